@@ -195,12 +195,12 @@ leftmost sample in the low bits:
    ``(2a, 2b+1)``, ``(2a+1, 2b+1)``, then Cb window ``(a, b)``, then Cr
    window ``(a, b)``. That is 768 beats for a 64x64 CTU.
 2. In the bottom CTU row, after all areas: the bottom windows, luma
-   ``(i, h/8)`` for ``i`` in 0 to 7, then Cb ``(i, h/16)`` and Cr
-   ``(i, h/16)`` for ``i`` in 0 to 3 (128 beats). Their horizontal edge is the
+   ``(i, h/8)`` for ``i`` in 0 to 7, then Cb ``(i, h/16)`` for ``i`` in 0
+   to 3, then Cr likewise (128 beats). Their horizontal edge is the
    picture edge and is not filtered.
 3. In the last CTU of a row, after that: the right windows, luma ``(8, j)``
-   for ``j`` in 0 to ``h/8 - 1`` (also ``h/8`` in the bottom row), then Cb
-   ``(4, j)`` and Cr ``(4, j)`` likewise. Their vertical edge is the tile
+   for ``j`` in 0 to ``h/8 - 1`` (also ``h/8`` in the bottom row), then all
+   Cb ``(4, j)``, then all Cr ``(4, j)`` likewise. Their vertical edge is the tile
    edge and is not filtered.
 
 ``dbk_last`` marks the last beat of a CTU. Every sample of the picture
@@ -315,7 +315,8 @@ edge ``d``  sum of Cb's and Cr's class ``d`` bins + ``LC*4``
 ==========  ===============================================================
 
 The cheapest type wins, and ties go to the first of off, band, edge 0, 1, 2,
-3. A component whose SAO enable is 0 takes type off without a search.
+3. A component whose SAO enable is 0 takes type off without a search and
+adds nothing to the costs below.
 
 Merge
 -----

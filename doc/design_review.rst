@@ -1,0 +1,142 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it. Each finding below was worked as a concrete
+case. The fix is in the specification unless a reason for none is given. A
+second review of the plan added findings 13 to 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - ``rst_n`` falls just after an edge. ``rec_ready`` is a flop and is
+       still 1 at the next edge, so the upstream counts a beat that the
+       ingress clears at that same edge. An asynchronously asserted
+       synchronizer output would also reach the synchronous resets untimed.
+     - serious
+     - Reset synchronizers assert and release on an edge. Handshake outputs
+       are gated by the synchronized reset after their port flops.
+     - ``+test=reset``: no transfer at or after the first reset edge, an
+       access in the first cycle after release.
+   * - 2
+     - A ring reset returns an update toggle to 0, which the core takes as an
+       update and copies default lambdas.
+     - serious
+     - Four-phase request and acknowledge. The core copies only on a rising
+       request, and a ring reset lowers the request without a copy.
+     - ``+test=ringreset``: SAO words match the model with unchanged
+       settings.
+   * - 3
+     - The core waits up to 275 ring cycles for a CTU boundary and the ring
+       rewrites a lambda meanwhile, so a boundary can capture mixed bits.
+     - serious
+     - The ring holds its words while the request is high and stages later
+       writes. The core copies within three cycles into a pending copy that
+       becomes active when a decision starts.
+     - ``+test=settings``; the crossings check with the qualified scheme.
+   * - 4
+     - A 64x32 CTU takes about 830 lane cycles and the decision 1,450 at one
+       lane, so the next CTU's bins overwrite a snapshot still in use.
+     - serious
+     - The statistics close a CTU only when the decision has released the
+       snapshot and cleared the next band half. Lambda is latched when the
+       decision starts.
+     - ``+test=edges`` (bottom row of 64x32 CTUs); throughput runs at one and
+       four lanes.
+   * - 5
+     - After a core reset in mid-CTU the band halves hold partial sums or
+       power-up contents.
+     - serious
+     - After every core reset the unit writes zero to all 128 words of the
+       four band macros before ``rec_ready`` rises.
+     - ``+test=reset`` compared with the model; gate simulation from random
+       and all-ones memory contents.
+   * - 6
+     - The CTU at (64, 64) filters edge x = 72 over rows 60 to 63, whose
+       blocks came with an earlier CTU. No memory holds their bS or QP.
+     - serious
+     - Blocks of the top block row and left block column carry those
+       neighbor segments. The unit keeps no side information between CTUs.
+     - ``+test=inter``: QP and bS changing across CTU boundaries on the
+       second CTU row.
+   * - 7
+     - The SAO window lags the 8-sample original words, so each word would be
+       needed in two areas and requested twice.
+     - serious
+     - Classification blocks are aligned to the original words. Each word is
+       requested once per CTU (768).
+     - Every run counts requests per word; ``+test=stalls`` with
+       ``org_req_ready`` gaps.
+   * - 8
+     - Sample (125, 64) of CTU (64, 64) needs its upper neighbors at row 63,
+       columns 124 to 126, held only in row word 8, which the CTU never read.
+     - moderate
+     - The CTU also reads word X/16 + 4 (chroma likewise) at its top area
+       row.
+     - ``+test=inter`` and ``+test=workload`` compare the top-right classes of
+       the second CTU row.
+   * - 9
+     - The four band regfiles as a facing pair of columns are 67.2 um tall,
+       and only 63 um remain below the macro row.
+     - serious
+     - They stand in one row against the south edge as two facing pairs.
+     - Floorplan script and the CI floorplan check.
+   * - 10
+     - VDD (25, 25) and VSS (25, 75) share x = 25, so no continuous strap can
+       put each bump's own net under every centre, and the busiest bump drops
+       an estimated 1.8 to 2.6% in M8 and M9 against a 1.2% share.
+     - serious
+     - Each bump lands on a 16 x 16 um M9 pad of its own net. M9 stops short
+       of the other net's pads and M8 ties the pieces together.
+     - Full sign-off run with the bump centres as power sources, and the IR
+       maps at 1.25 times.
+   * - 11
+     - The 1,833 SRAM input pins need about 50 ps of hold at every corner,
+       about 9,000 delay cells, and hold delay at the band write port would
+       stretch that loop.
+     - moderate
+     - The size budget carries the hold cells, the SRAM clock is planned
+       early, and the band loop keeps hold delay off the macro-data path.
+     - Post-tree run reporting hold cells and the band loop's slack.
+   * - 12
+     - A planned size of 100,000 cells lets synthesis reach 150,000 before
+       the size check fails.
+     - moderate
+     - None. The planned size is a ceiling of twice the 50,000 estimate, since
+       synthesis settings alone move the count by half. ``DECISION_LANES``
+       is set from the counted cells.
+     - Cell count per unit at the first synthesis (runs/).
+   * - 13
+     - Category 1 with count 100 and sum -200 has a rounded mean of -2, which
+       wins on distortion. HEVC sends no sign for edge offsets, so the
+       decoder would add +2 and the reconstructions would differ.
+     - serious
+     - The start of the search is clipped to 0..31 for categories 1 and 2 and
+       to -31..0 for categories 3 and 4. Bands keep the signed range.
+     - ``+test=wrongsign``.
+   * - 14
+     - The decision reads each band word once and clears it, but merge-left
+       and merge-up were tested last on this CTU's band statistics, which by
+       then hold zero or the next CTU's data.
+     - serious
+     - The left and above parameters are fetched before the band pass, and
+       the merge candidates' band distortion is summed as each word is read.
+     - ``+test=merge``.
+   * - 15
+     - Status crosses like settings, so a core reset clears the CTU count
+       while the ring is copying it and the ring captures a mixture of old and
+       cleared bits.
+     - serious
+     - The held status words are left out of the core reset. After a reset
+       they are reloaded and a new request is raised only after the band clear
+       and with the synchronized acknowledge low.
+     - ``+test=reset`` reads ``CTU_COUNT`` after the reset; the crossings
+       check.
