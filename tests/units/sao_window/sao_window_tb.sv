@@ -148,6 +148,16 @@ module sao_window_tb;
     endcase
   endfunction
 
+  function automatic string describe(logic [118:0] fields);
+    logic [118:0] expected;
+    expected = groups[group_index][438:320];
+    return {$sformatf("last %b/%b component %0d/%0d ctu %05x/%05x available %04x/%04x ", fields[118],
+                      expected[118], fields[117:116], expected[117:116], fields[115:96], expected[115:96],
+                      fields[95:80], expected[95:80]),
+            $sformatf("original %010x/%010x sample %010x/%010x", fields[79:40], expected[79:40], fields[39:0],
+                      expected[39:0])};
+  endfunction
+
   task automatic restart();
     window_index = 0;
     group_index = 0;
@@ -252,6 +262,8 @@ module sao_window_tb;
     int           difference;
     int           component;
     int           found;
+    longint       model_count;
+    longint       model_sum;
 
     if (group_index >= group_count) begin
       fail("lane group beyond the last");
@@ -259,13 +271,10 @@ module sao_window_tb;
     end
     expected = groups[group_index];
     last_progress = cycle;
-    if (lane_last !== expected[438] || lane_component !== expected[437:436] || lane_ctu !== {12'd0, expected[435:416]}
-        || lane_available !== expected[415:400] || lane_original !== expected[399:360]
-        || lane_sample !== expected[359:320])
-      fail($sformatf("group %0d: last %b/%b component %0d/%0d ctu %05x/%05x available %04x/%04x sample %010x/%010x original %010x/%010x",
-                     group_index, lane_last, expected[438], lane_component, expected[437:436], lane_ctu[19:0],
-                     expected[435:416], lane_available, expected[415:400], lane_sample, expected[359:320],
-                     lane_original, expected[399:360]));
+    if ({lane_last, lane_component, lane_ctu[19:0], lane_available, lane_original, lane_sample}
+        !== expected[438:320] || lane_ctu[31:20] !== 12'd0)
+      fail($sformatf("group %0d: %s", group_index, describe({lane_last, lane_component, lane_ctu[19:0],
+                                                             lane_available, lane_original, lane_sample})));
     for (int k = 0; k < 4; k++)
       for (int d = 0; d < 4; d++)
         if (expected[400 + 4 * k + d] && lane_neighbors[80*k+20*d +: 20] !== expected[80*k+20*d +: 20])
@@ -294,10 +303,11 @@ module sao_window_tb;
 
     if (lane_last) begin
       for (int n = 0; n < 144; n++) begin
-        if (bin_count[n] != longint'(model_bins[144 * ctu_index + n][47:32])
-            || bin_sum[n] != longint'($signed(model_bins[144 * ctu_index + n][31:0])))
+        model_count = longint'(model_bins[144 * ctu_index + n][47:32]);
+        model_sum = longint'($signed(model_bins[144 * ctu_index + n][31:0]));
+        if (bin_count[n] != model_count || bin_sum[n] != model_sum)
           fail($sformatf("CTU %0d bin %0d: count %0d sum %0d, model %0d %0d", ctu_index, n, bin_count[n],
-                         bin_sum[n], model_bins[144 * ctu_index + n][47:32], $signed(model_bins[144 * ctu_index + n][31:0])));
+                         bin_sum[n], model_count, model_sum));
         bin_count[n] = 0;
         bin_sum[n] = 0;
       end
@@ -350,20 +360,20 @@ module sao_window_tb;
       end
       if (!interrupted) begin
         if (ctu_index < ctu_count)
-          fail($sformatf("stalled with %0d of %0d lane groups and %0d of %0d windows", group_index, group_count,
-                         window_index, window_count));
+          fail($sformatf("stalled with %0d of %0d lane groups and %0d of %0d windows", group_index,
+                         group_count, window_index, window_count));
         repeat (50) @(posedge clk);
         if (group_index != group_count || window_index != window_count || responses.size() != 0
             || slot_ctu[ctu_count % 2] != ctu_count || slot_ctu[1 - ctu_count % 2] != ctu_count + 1)
-          fail($sformatf("at the end: %0d lane groups, %0d windows, %0d responses pending, slots at CTU %0d and %0d",
+          fail($sformatf("at the end: %0d lane groups, %0d windows, %0d responses pending, slots at %0d and %0d",
                          group_index, window_index, responses.size(), slot_ctu[0], slot_ctu[1]));
       end
     end
 
     interval = ctu_count > 2 ? (last_times[ctu_count - 1] - last_times[1]) / (ctu_count - 2) : 0;
     $display("FIGURE lane_cycles_per_ctu %0d", interval);
-    $display("%s: %0d CTUs, %0d lane groups, %0d requests, %0d cycles, seed %0d", errors == 0 ? "PASS" : "FAIL",
-             ctu_count, group_count, requests, cycle, seed);
+    $display("%s: %0d CTUs, %0d lane groups, %0d requests, %0d cycles, seed %0d",
+             errors == 0 ? "PASS" : "FAIL", ctu_count, group_count, requests, cycle, seed);
     $finish;
   end
 

@@ -183,13 +183,15 @@ def main():
         windows, groups = ctu_groups(geometry, ctu, reconstructed, deblocked, originals)
         header = header_bits(geometry, ctu)
         for component, i, j in windows:
+            samples = window_samples(geometry, ctu, component, i, j, reconstructed, deblocked)
             data = 0
-            for n, sample in enumerate(window_samples(geometry, ctu, component, i, j, reconstructed, deblocked)):
+            for n, sample in enumerate(samples):
                 data |= sample << (10 * n)
             window_words.append(header << 650 | component << 648 | i << 644 | j << 640 | data)
 
         # every sample of the CTU exactly once, with the model's bins
-        expected = ctu_bins([value_view(geometry, ctu, c, reconstructed, deblocked) for c in range(3)], originals)
+        views = [value_view(geometry, ctu, c, reconstructed, deblocked) for c in range(3)]
+        expected = ctu_bins(views, originals)
         count, total = group_bins(groups)
         model_count, model_total = model_bins(expected)
         assert (count == model_count).all() and (total == model_total).all(), "CTU {}".format(ctu.index)

@@ -85,6 +85,7 @@ module stats_tb;
   int     bypass_cr_hits;
   int     squashed_reads;
   int     close_waits;
+  int     close_stalls;
   int     rereads;
   int     clear_cycles;
   int     resets_done;
@@ -438,14 +439,18 @@ module stats_tb;
     end
 
     // coverage
-    if (dut.u_band_stats_0.write_valid && dut.u_band_stats_0.take_bypass_main)
-      bypass_main_hits++;
-    if (dut.u_band_stats_0.write_valid && dut.u_band_stats_0.take_bypass_cr)
-      bypass_cr_hits++;
+    if (dut.u_band_stats_0.write_valid && dut.u_band_stats_0.take_bypass) begin
+      if (dut.u_band_stats_0.write_chroma && dut.u_band_stats_0.write_cr)
+        bypass_cr_hits++;
+      else
+        bypass_main_hits++;
+    end
     if (dut.band_request && band_read)
       squashed_reads++;
     if (dut.ending && dut.snapshot_valid)
       close_waits++;
+    if (lane_valid && !lane_ready && !band_read && clear_done)
+      close_stalls++;
 
     if (reset) begin
       clear_cycles = 0;
@@ -488,6 +493,7 @@ module stats_tb;
         $display("stats_tb seed %0d: %0d ctus checked, %0d resets, %0d errors", seed, ctus_checked, resets_done, errors);
         $display("coverage: bypass main %0d, bypass cr %0d, squashed reads %0d, close waits %0d, rereads %0d",
                  bypass_main_hits, bypass_cr_hits, squashed_reads, close_waits, rereads);
+        $display("lane stalls at ctu ends %0d over %0d cycles", close_stalls, cycle);
         if (errors == 0)
           $display("PASS");
         else

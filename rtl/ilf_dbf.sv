@@ -1,0 +1,994 @@
+module ilf_dbf (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  // staging writes from the ingress
+  input  logic         beat_write,
+  input  logic [5:0]   beat_index,
+  input  logic [79:0]  beat_data,
+  input  logic         above_luma_write,
+  input  logic         above_luma_target,
+  input  logic [639:0] above_luma_data,
+  input  logic         above_chroma_write,
+  input  logic         above_chroma_target,
+  input  logic [319:0] above_chroma_data,
+  input  logic         column_write,
+  input  logic [1:0]   column_kind,
+  input  logic [3:0]   column_row,
+  input  logic [1:0]   column_components,
+  input  logic [39:0]  column_data,
+  input  logic [5:0]   staged,
+  output logic [5:0]   taken,
+
+  // slot descriptors
+  input  logic         slot_push,
+  input  logic [18:0]  slot_data,
+  output logic         slot_space,
+  output logic         slot_done,
+  output logic [18:0]  slot_done_data,
+
+  // side records and ctu contexts
+  input  logic [5:0]   side_blocks,
+  output logic [8:0]   luma_record_select,
+  input  logic [59:0]  luma_record,
+  output logic [8:0]   chroma_record_select,
+  input  logic [59:0]  chroma_record,
+  input  logic [59:0]  contexts,
+
+  // window stream
+  output logic         win_valid,
+  input  logic         win_ready,
+  output logic [1:0]   win_component,
+  output logic [3:0]   win_column,
+  output logic [3:0]   win_row,
+  output logic [639:0] win_data,
+  output logic [31:0]  win_ctu,
+
+  // deblocked rows
+  output logic         row_valid,
+  input  logic         row_ready,
+  output logic [79:0]  row_data,
+  output logic         row_last
+);
+
+  localparam logic [2:0] AREA = 3'd0;
+  localparam logic [2:0] CORNER_VIRTUAL = 3'd3;
+  localparam logic [2:0] BOTTOM_LUMA = 3'd4;
+  localparam logic [2:0] BOTTOM_CHROMA = 3'd5;
+  localparam logic [2:0] RIGHT_LUMA = 3'd6;
+  localparam logic [2:0] RIGHT_CHROMA = 3'd7;
+
+  localparam logic [1:0] FROM_TABLE = 2'd0;
+  localparam logic [1:0] FROM_ABOVE = 2'd1;
+  localparam logic [1:0] FROM_RIGHT = 2'd2;
+
+  localparam logic [1:0] LUMA_CORNER = 2'd0;
+  localparam logic [1:0] LUMA_LEFT = 2'd1;
+  localparam logic [1:0] CHROMA_CORNER = 2'd2;
+  localparam logic [1:0] CHROMA_LEFT = 2'd3;
+
+  // issue order within a pass; each segment reads its lines 0 and 3 before they are rewritten
+  localparam logic [23:0] LINE_ORDER = {3'd7, 3'd4, 3'd6, 3'd5, 3'd3, 3'd0, 3'd2, 3'd1};
+
+  // slot fields
+  function automatic logic [2:0] slot_type(input logic [18:0] slot);
+    return slot[2:0];
+  endfunction
+
+  function automatic logic [2:0] slot_a(input logic [18:0] slot);
+    return slot[5:3];
+  endfunction
+
+  function automatic logic [2:0] slot_b(input logic [18:0] slot);
+    return slot[8:6];
+  endfunction
+
+  function automatic logic [5:0] slot_presence(input logic [18:0] slot);
+    return slot[14:9];
+  endfunction
+
+  function automatic logic slot_table(input logic [18:0] slot);
+    return slot[15];
+  endfunction
+
+  function automatic logic slot_context(input logic [18:0] slot);
+    return slot[16];
+  endfunction
+
+  function automatic logic slot_last(input logic [18:0] slot);
+    return slot[17];
+  endfunction
+
+  function automatic logic [1:0] slot_passes(input logic [18:0] slot);
+    case (slot[2:0])
+      AREA:                       return 2'b11;
+      BOTTOM_LUMA, BOTTOM_CHROMA: return 2'b01;
+      RIGHT_LUMA, RIGHT_CHROMA:   return 2'b10;
+      default:                    return 2'b00;
+    endcase
+  endfunction
+
+  function automatic logic slot_to_win(input logic [18:0] slot);
+    return slot[2:0] <= CORNER_VIRTUAL;
+  endfunction
+
+  function automatic logic slot_to_dbk(input logic [18:0] slot);
+    return slot[2:0] == AREA || slot[2:0] >= BOTTOM_LUMA;
+  endfunction
+
+  // window geometry
+  function automatic logic [3:0] luma_column(input logic [18:0] slot, input logic [1:0] quadrant);
+    return {slot[5:3], quadrant[0]};
+  endfunction
+
+  function automatic logic [3:0] luma_row(input logic [18:0] slot, input logic [1:0] quadrant);
+    return {slot[8:6], quadrant[1]};
+  endfunction
+
+  // quarters in or out of the picture and of earlier ctus, bit 2*row half + column half
+  function automatic logic [3:0] quarters(input logic chroma, input logic [3:0] column, input logic [3:0] row,
+                                          input logic [29:0] ctu);
+    logic       left_edge;
+    logic       top_edge;
+    logic       tile_right;
+    logic [3:0] last_column;
+    logic [3:0] last_row;
+    logic       before_left;
+    logic       past_right;
+    logic       above;
+    logic       below;
+    left_edge = ctu[6:1] == 6'd0;
+    top_edge = ctu[13:7] == 7'd0;
+    tile_right = ctu[14];
+    last_column = chroma ? 4'd4 : 4'd8;
+    last_row = chroma ? {2'b00, ctu[17:16]} + 4'd1 : {1'b0, ctu[17:16], 1'b0} + 4'd2;
+    for (int q = 0; q < 4; q++) begin
+      before_left = column == 4'd0 && q % 2 == 0;
+      past_right = column == last_column && q % 2 == 1;
+      above = row == 4'd0 && q / 2 == 0;
+      below = row == last_row && q / 2 == 1;
+      quarters[q] = !(before_left && left_edge) && !(past_right && (tile_right || !above))
+                    && !(above && top_edge) && !below;
+    end
+  endfunction
+
+  function automatic logic [639:0] masked(input logic [639:0] window, input logic chroma, input logic [3:0] valid);
+    int quarter;
+    for (int r = 0; r < 8; r++) begin
+      for (int c = 0; c < 8; c++) begin
+        quarter = (chroma ? (r >= 2) : (r >= 4)) ? 2 : 0;
+        quarter += (chroma ? (c >= 2) : (c >= 4)) ? 1 : 0;
+        masked[10*(8*r+c) +: 10] = valid[quarter] ? window[10*(8*r+c) +: 10] : 10'd0;
+      end
+    end
+  endfunction
+
+  // segments filtered, luma {H1, H0, V1, V0}; edges of the picture and tile and segments outside it are off
+  function automatic logic [3:0] luma_segments(input logic [3:0] column, input logic [3:0] row,
+                                               input logic [29:0] ctu);
+    logic       left_off;
+    logic       top_off;
+    logic       bottom_off;
+    logic [3:0] last_row;
+    last_row = {1'b0, ctu[17:16], 1'b0} + 4'd2;
+    left_off = column == 4'd0 && ctu[6:1] == 6'd0;
+    top_off = row == 4'd0 && ctu[13:7] == 7'd0;
+    bottom_off = row == last_row && ctu[15];
+    luma_segments[0] = !left_off && !top_off && column != 4'd8;
+    luma_segments[1] = !left_off && row < last_row && column != 4'd8;
+    luma_segments[2] = !top_off && !bottom_off && !left_off;
+    luma_segments[3] = !top_off && !bottom_off && column < 4'd8;
+  endfunction
+
+  // chroma {H3..H0, V3..V0}, each the luma segment of the same lines
+  function automatic logic [7:0] chroma_segments(input logic [3:0] column, input logic [3:0] row,
+                                                 input logic [29:0] ctu);
+    logic       left_off;
+    logic       top_off;
+    logic       bottom_off;
+    logic [3:0] last_row;
+    last_row = {2'b00, ctu[17:16]} + 4'd1;
+    left_off = column == 4'd0 && ctu[6:1] == 6'd0;
+    top_off = row == 4'd0 && ctu[13:7] == 7'd0;
+    bottom_off = row == last_row && ctu[15];
+    chroma_segments[0] = !left_off && !top_off && column != 4'd4;
+    chroma_segments[3:1] = {3{!left_off && row < last_row && column != 4'd4}};
+    chroma_segments[4] = !top_off && !bottom_off && !left_off;
+    chroma_segments[7:5] = {3{!top_off && !bottom_off && column < 4'd4}};
+  endfunction
+
+  function automatic logic [8:0] record_select(input logic [1:0] source, input logic side_table, input logic [1:0] window,
+                                               input logic pass, input logic [2:0] index);
+    return {index, pass, window, side_table, source};
+  endfunction
+
+  // staging sources of luma quadrant q, row r, column half h
+  function automatic int beat_source(input int q, input int r, input int h);
+    case (q)
+      0:       return (r >= 4 && h == 1) ? r - 4 : -1;
+      1:       return r < 4 ? -1 : (h == 0 ? r - 4 : r + 4);
+      2:       return h == 0 ? -1 : (r < 4 ? r + 4 : r + 12);
+      default: return h == 0 ? (r < 4 ? r + 4 : r + 12) : (r < 4 ? r + 12 : r + 20);
+    endcase
+  endfunction
+
+  function automatic int beat_half(input int q, input int h);
+    return (q % 2 == 1 && h == 0) ? 1 : 0;
+  endfunction
+
+  function automatic int left_source(input int q, input int r, input int h);
+    if (h != 0)
+      return -1;
+    if (q == 0)
+      return r >= 4 ? r - 4 : -1;
+    if (q == 2)
+      return r + 4;
+    return -1;
+  endfunction
+
+  // slot queue, read in order by the luma pipe, the chroma pipe and the output register
+  logic [18:0] slots [4];
+  logic [1:0]  slot_write;
+  logic [2:0]  slot_count;
+  logic [1:0]  luma_slot;
+  logic [1:0]  chroma_slot;
+  logic [1:0]  output_slot;
+  logic        output_pop;
+
+  assign slot_space = slot_count != 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_write <= 2'd0;
+      slot_count <= 3'd0;
+    end else begin
+      if (slot_push)
+        slot_write <= slot_write + 2'd1;
+      slot_count <= slot_count + {2'b00, slot_push} - {2'b00, output_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_push)
+      slots[slot_write] <= slot_data;
+  end
+
+  // luma staging, one quadrant per luma window of a slot
+  logic [639:0] stage_luma [4];
+
+  for (genvar q = 0; q < 4; q++) begin : g_luma_stage
+    for (genvar r = 0; r < 8; r++) begin : g_row
+      for (genvar h = 0; h < 2; h++) begin : g_half
+        localparam int BEAT = beat_source(q, r, h);
+        localparam int HALF = beat_half(q, h);
+        localparam int LEFT = left_source(q, r, h);
+        localparam bit ABOVE = q < 2 && r < 4;
+        localparam bit CORNER = q == 0 && r < 4 && h == 0;
+        logic        write;
+        logic [39:0] data;
+        logic [39:0] value;
+        logic        group_clock;
+
+        always_comb begin
+          write = 1'b0;
+          data = beat_data[40*HALF +: 40];
+          if (BEAT >= 0 && beat_write && beat_index == 6'(BEAT))
+            write = 1'b1;
+          if (ABOVE && above_luma_write && above_luma_target == 1'(q)) begin
+            write = 1'b1;
+            data = above_luma_data[10*(16*(r%4)+8*(q%2)+4*h) +: 40];
+          end
+          if (CORNER && column_write && column_kind == LUMA_CORNER && column_row == 4'(r)) begin
+            write = 1'b1;
+            data = column_data;
+          end
+          if (LEFT >= 0 && column_write && column_kind == LUMA_LEFT && column_row == 4'(LEFT)) begin
+            write = 1'b1;
+            data = column_data;
+          end
+        end
+
+        ilf_clock_gate u_clock_gate (
+          .clk       (clk),
+          .enable    (write),
+          .scan_en   (scan_en),
+          .gated_clk (group_clock)
+        );
+
+        always_ff @(posedge group_clock)
+          value <= data;
+
+        assign stage_luma[q][10*(8*r+4*h) +: 40] = value;
+      end
+    end
+  end
+
+  // chroma staging; the chroma filter works on these registers in place
+  logic [639:0] stage_chroma [2];
+  logic         chroma_out_valid;
+  logic [39:0]  chroma_out_line;
+  logic [4:0]   chroma_out_tag;
+
+  for (genvar c = 0; c < 2; c++) begin : g_chroma_stage
+    logic [639:0] value;
+    logic         pass_h;
+    logic [2:0]   index;
+    logic         writeback;
+
+    assign pass_h = chroma_out_tag[3];
+    assign index = chroma_out_tag[2:0];
+    assign writeback = chroma_out_valid && chroma_out_tag[4] == 1'(c);
+
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < 8; r++) begin
+        for (int k = 0; k < 8; k++) begin
+          if (r < 2 && above_chroma_write && above_chroma_target == 1'(c))
+            value[10*(8*r+k) +: 10] <= above_chroma_data[160*c+10*(8*r+k) +: 10];
+          if (r < 2 && k < 2 && column_write && column_kind == CHROMA_CORNER && column_components[c]
+              && column_row == 4'(r))
+            value[10*(8*r+k) +: 10] <= column_data[20*c+10*k +: 10];
+          if (r >= 2 && k < 2 && column_write && column_kind == CHROMA_LEFT && column_components[c]
+              && column_row == 4'(r - 2))
+            value[10*(8*r+k) +: 10] <= column_data[20*c+10*k +: 10];
+          if (r >= 2 && k >= 2 && beat_write && beat_index == 6'(32 + 8*c + r - 2))
+            value[10*(8*r+k) +: 10] <= beat_data[10*(k-2) +: 10];
+          if (writeback && !pass_h && index == 3'(r) && (k == 1 || k == 2))
+            value[10*(8*r+k) +: 10] <= chroma_out_line[10*k +: 10];
+          if (writeback && pass_h && index == 3'(k) && (r == 1 || r == 2))
+            value[10*(8*r+k) +: 10] <= chroma_out_line[10*r +: 10];
+        end
+      end
+    end
+
+    assign stage_chroma[c] = value;
+  end
+
+  // output register state, needed by both pipes
+  logic        output_valid;
+  logic        output_release;
+  logic        output_free;
+  logic        output_take_luma;
+  logic        output_take_chroma;
+  logic        output_take;
+
+  // luma pipe
+  logic [2:0]   luma_next;
+  logic         luma_slot_valid;
+  logic [18:0]  luma_entry;
+  logic [29:0]  luma_entry_context;
+  logic         luma_found;
+  logic [1:0]   luma_quadrant_next;
+  logic [3:0]   luma_column_next;
+  logic [3:0]   luma_row_next;
+  logic [1:0]   luma_passes_next;
+  logic         luma_side_ready;
+  logic [8:0]   luma_first_select;
+  logic         luma_load;
+
+  logic         luma_active;
+  logic [4:0]   luma_cycle;
+  logic [1:0]   luma_passes;
+  logic [3:0]   luma_enables;
+  logic [1:0]   luma_quadrant;
+  logic         luma_table;
+  logic         luma_done;
+
+  logic [1:0]   luma_record_state;
+  logic         luma_second_needed;
+  logic [59:0]  luma_records;
+  logic         luma_record_fetch;
+  logic [1:0]   luma_record_state_next;
+
+  logic [1:0]   luma_bs [2];
+  logic [8:0]   luma_beta [2];
+  logic [6:0]   luma_tc [2];
+  logic [1:0]   bs_value [2];
+  logic [8:0]   beta_value [2];
+  logic [6:0]   tc_value [2];
+  logic         luma_params_load;
+
+  logic [639:0] luma_window;
+  logic [639:0] luma_merged;
+  logic         luma_window_clock;
+
+  logic         luma_issue;
+  logic         luma_issue_h;
+  logic [2:0]   luma_index;
+  logic         luma_segment;
+  logic [79:0]  luma_line;
+  logic [79:0]  luma_line0;
+  logic [79:0]  luma_line3;
+  logic         luma_out_valid;
+  logic [79:0]  luma_out_line;
+  logic [3:0]   luma_out_tag;
+
+  localparam logic [1:0] RECORDS_EMPTY = 2'd0;
+  localparam logic [1:0] RECORDS_SECOND = 2'd1;
+  localparam logic [1:0] RECORDS_NEXT = 2'd2;
+
+  logic [1:0]   luma_distance;
+
+  assign luma_distance = luma_slot - output_slot;
+  assign luma_slot_valid = {1'b0, luma_distance} < slot_count;
+  assign luma_entry = slots[luma_slot];
+  assign luma_entry_context = contexts[30*slot_context(luma_entry) +: 30];
+
+  always_comb begin
+    luma_found = 1'b0;
+    luma_quadrant_next = 2'd0;
+    for (int q = 3; q >= 0; q--) begin
+      if (slot_presence(luma_entry)[q] && 3'(q) >= luma_next) begin
+        luma_found = luma_slot_valid;
+        luma_quadrant_next = 2'(q);
+      end
+    end
+  end
+
+  assign luma_column_next = luma_column(luma_entry, luma_quadrant_next);
+  assign luma_row_next = luma_row(luma_entry, luma_quadrant_next);
+  assign luma_passes_next = slot_passes(luma_entry);
+  assign luma_side_ready = slot_type(luma_entry) != AREA
+                           || side_blocks[3*slot_table(luma_entry) +: 3] > {1'b0, luma_quadrant_next};
+
+  always_comb begin
+    case (slot_type(luma_entry))
+      BOTTOM_LUMA: luma_first_select = record_select(FROM_ABOVE, 1'b0, 2'd0, 1'b0, luma_column_next[2:0]);
+      RIGHT_LUMA:  luma_first_select = record_select(FROM_RIGHT, 1'b0, 2'd0, 1'b1, luma_row_next[2:0]);
+      default:     luma_first_select = record_select(FROM_TABLE, slot_table(luma_entry), luma_quadrant_next,
+                                                     1'b0, 3'd0);
+    endcase
+  end
+
+  // records: the current window's second pass first, then the next window's first pass
+  always_comb begin
+    luma_record_fetch = 1'b0;
+    luma_record_state_next = luma_record_state;
+    luma_record_select = luma_first_select;
+    if (luma_record_state == RECORDS_EMPTY) begin
+      if (luma_second_needed) begin
+        luma_record_fetch = 1'b1;
+        luma_record_state_next = RECORDS_SECOND;
+        luma_record_select = record_select(FROM_TABLE, luma_table, luma_quadrant, 1'b1, 3'd0);
+      end else if (luma_found && luma_side_ready && luma_passes_next != 2'b00) begin
+        luma_record_fetch = 1'b1;
+        luma_record_state_next = RECORDS_NEXT;
+      end
+    end
+  end
+
+  assign luma_done = luma_active && (luma_passes == 2'b00
+                                     || (luma_passes != 2'b11 && luma_cycle >= 5'd9)
+                                     || luma_cycle >= 5'd18);
+
+  assign luma_load = luma_found && staged[{1'b0, luma_quadrant_next}] && luma_side_ready
+                     && (luma_passes_next == 2'b00 || luma_record_state == RECORDS_NEXT)
+                     && (!luma_active || output_take_luma);
+
+  assign luma_params_load = (luma_load && luma_passes_next != 2'b00)
+                            || (luma_active && luma_passes == 2'b11 && luma_cycle == 5'd8);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      luma_slot <= 2'd0;
+      luma_next <= 3'd0;
+      luma_active <= 1'b0;
+      luma_cycle <= 5'd0;
+      luma_record_state <= RECORDS_EMPTY;
+      luma_second_needed <= 1'b0;
+    end else begin
+      if (luma_load) begin
+        luma_next <= {1'b0, luma_quadrant_next} + 3'd1;
+      end else if (luma_slot_valid && !luma_found) begin
+        luma_slot <= luma_slot + 2'd1;
+        luma_next <= 3'd0;
+      end
+
+      if (luma_load)
+        luma_active <= 1'b1;
+      else if (output_take_luma)
+        luma_active <= 1'b0;
+
+      if (luma_load)
+        luma_cycle <= 5'd0;
+      else if (luma_active && luma_cycle != 5'd31)
+        luma_cycle <= luma_cycle + 5'd1;
+
+      if (luma_load) begin
+        luma_record_state <= RECORDS_EMPTY;
+        luma_second_needed <= luma_passes_next == 2'b11;
+      end else if (luma_active && luma_passes == 2'b11 && luma_cycle == 5'd8) begin
+        luma_record_state <= RECORDS_EMPTY;
+      end else begin
+        luma_record_state <= luma_record_state_next;
+        if (luma_record_fetch && luma_record_state_next == RECORDS_SECOND)
+          luma_second_needed <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (luma_load) begin
+      luma_passes <= luma_passes_next;
+      luma_enables <= luma_segments(luma_column_next, luma_row_next, luma_entry_context);
+      luma_quadrant <= luma_quadrant_next;
+      luma_table <= slot_table(luma_entry);
+    end
+    if (luma_record_fetch)
+      luma_records <= luma_record;
+    if (luma_params_load) begin
+      for (int s = 0; s < 2; s++) begin
+        luma_bs[s] <= bs_value[s];
+        luma_beta[s] <= beta_value[s];
+        luma_tc[s] <= tc_value[s];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_luma_bs
+    logic [29:0] record;
+    logic [6:0]  unused_cb;
+    logic [6:0]  unused_cr;
+
+    assign record = luma_records[30*s +: 30];
+
+    ilf_bs u_bs (
+      .segment          (record[7:0]),
+      .qp_p             (record[13:8]),
+      .qp_q             (record[20:15]),
+      .intra_p          (record[14]),
+      .intra_q          (record[21]),
+      .beta_offset_div2 (record[25:22]),
+      .tc_offset_div2   (record[29:26]),
+      .cb_qp_offset     (5'd0),
+      .cr_qp_offset     (5'd0),
+      .bs               (bs_value[s]),
+      .beta             (beta_value[s]),
+      .tc               (tc_value[s]),
+      .tc_cb            (unused_cb),
+      .tc_cr            (unused_cr)
+    );
+  end
+
+  // pass schedule: first pass issued in cycles 0-7, second in 9-16 reading the merged window
+  logic [2:0] luma_step;
+
+  always_comb begin
+    luma_issue = 1'b0;
+    luma_issue_h = 1'b0;
+    luma_step = luma_cycle[2:0];
+    if (luma_active && luma_passes != 2'b00 && luma_cycle < 5'd8) begin
+      luma_issue = 1'b1;
+      luma_issue_h = !luma_passes[0];
+    end else if (luma_active && luma_passes == 2'b11 && luma_cycle >= 5'd9 && luma_cycle < 5'd17) begin
+      luma_issue = 1'b1;
+      luma_issue_h = 1'b1;
+      luma_step = luma_cycle[2:0] - 3'd1;
+    end
+    luma_index = LINE_ORDER[3*luma_step +: 3];
+  end
+
+  assign luma_segment = luma_index[2];
+
+  always_comb begin
+    luma_merged = luma_window;
+    if (luma_out_valid) begin
+      for (int r = 0; r < 8; r++) begin
+        for (int c = 0; c < 8; c++) begin
+          if (luma_out_tag[3] ? luma_out_tag[2:0] == 3'(c) : luma_out_tag[2:0] == 3'(r))
+            luma_merged[10*(8*r+c) +: 10] = luma_out_line[10*(luma_out_tag[3] ? r : c) +: 10];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      if (luma_issue_h) begin
+        luma_line[10*s +: 10] = luma_merged[10*(8*s+int'(luma_index)) +: 10];
+        luma_line0[10*s +: 10] = luma_merged[10*(8*s+4*luma_segment) +: 10];
+        luma_line3[10*s +: 10] = luma_merged[10*(8*s+4*luma_segment+3) +: 10];
+      end else begin
+        luma_line[10*s +: 10] = luma_merged[10*(8*int'(luma_index)+s) +: 10];
+        luma_line0[10*s +: 10] = luma_merged[10*(8*4*luma_segment+s) +: 10];
+        luma_line3[10*s +: 10] = luma_merged[10*(8*(4*luma_segment+3)+s) +: 10];
+      end
+    end
+  end
+
+  ilf_luma_filter #(
+    .TAG_BITS (4)
+  ) u_luma_filter (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (luma_issue),
+    .in_line   (luma_line),
+    .in_line0  (luma_line0),
+    .in_line3  (luma_line3),
+    .in_bs     (luma_enables[{luma_issue_h, luma_segment}] ? luma_bs[luma_segment] : 2'd0),
+    .in_beta   (luma_beta[luma_segment]),
+    .in_tc     (luma_tc[luma_segment]),
+    .in_tag    ({luma_issue_h, luma_index}),
+    .out_valid (luma_out_valid),
+    .out_line  (luma_out_line),
+    .out_tag   (luma_out_tag)
+  );
+
+  ilf_clock_gate u_luma_window_clock_gate (
+    .clk       (clk),
+    .enable    (luma_load | luma_out_valid),
+    .scan_en   (scan_en),
+    .gated_clk (luma_window_clock)
+  );
+
+  always_ff @(posedge luma_window_clock) begin
+    if (luma_load)
+      luma_window <= masked(stage_luma[luma_quadrant_next], 1'b0,
+                            quarters(1'b0, luma_column_next, luma_row_next, luma_entry_context));
+    else
+      luma_window <= luma_merged;
+  end
+
+  // chroma pipe: two prep steps fetch the records, four evaluate them, then the passes run in place
+  logic [1:0]   chroma_next;
+  logic         chroma_slot_valid;
+  logic [18:0]  chroma_entry;
+  logic [29:0]  chroma_entry_context;
+  logic         chroma_found;
+  logic         chroma_component_next;
+  logic         chroma_side_ready;
+  logic         chroma_start;
+
+  logic         chroma_active;
+  logic         chroma_component;
+  logic [4:0]   chroma_step;
+  logic [1:0]   chroma_passes;
+  logic [7:0]   chroma_enables;
+  logic [2:0]   chroma_type;
+  logic         chroma_table;
+  logic [2:0]   chroma_a;
+  logic [2:0]   chroma_b;
+  logic [1:0]   chroma_done;
+  logic         chroma_finish;
+
+  logic [119:0] chroma_records;
+  logic [6:0]   chroma_tc [2][4];
+  logic         chroma_fetch;
+  logic         chroma_fetch_second;
+  logic         chroma_fetch_pass;
+  logic         chroma_evaluate;
+  logic         chroma_evaluate_pass;
+  logic [1:0]   chroma_evaluate_index;
+  logic [29:0]  chroma_bs_record;
+  logic [1:0]   chroma_bs_value;
+  logic [8:0]   chroma_beta_value;
+  logic [6:0]   chroma_tc_luma;
+  logic [6:0]   chroma_tc_cb;
+  logic [6:0]   chroma_tc_cr;
+  logic [29:0]  chroma_context;
+
+  logic         chroma_issue;
+  logic         chroma_issue_h;
+  logic [2:0]   chroma_index;
+  logic [39:0]  chroma_line;
+  logic [6:0]   chroma_line_tc;
+  logic         chroma_first_h;
+
+  logic [1:0]   chroma_distance;
+
+  assign chroma_distance = chroma_slot - output_slot;
+  assign chroma_slot_valid = {1'b0, chroma_distance} < slot_count;
+  assign chroma_entry = slots[chroma_slot];
+  assign chroma_entry_context = contexts[30*slot_context(chroma_entry) +: 30];
+
+  always_comb begin
+    chroma_found = 1'b0;
+    chroma_component_next = 1'b0;
+    for (int c = 1; c >= 0; c--) begin
+      if (slot_presence(chroma_entry)[4+c] && 2'(c) >= chroma_next) begin
+        chroma_found = chroma_slot_valid;
+        chroma_component_next = 1'(c);
+      end
+    end
+  end
+
+  assign chroma_side_ready = slot_type(chroma_entry) != AREA || side_blocks[3*slot_table(chroma_entry) +: 3] >= 3'd3;
+  assign chroma_start = !chroma_active && chroma_found && staged[4+chroma_component_next]
+                        && !chroma_done[chroma_component_next] && chroma_side_ready;
+
+  assign chroma_first_h = !chroma_passes[0];
+  assign chroma_finish = chroma_active && (chroma_passes == 2'b00
+                                           || (chroma_passes != 2'b11 && chroma_step == 5'd14)
+                                           || chroma_step == 5'd22);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chroma_slot <= 2'd0;
+      chroma_next <= 2'd0;
+      chroma_active <= 1'b0;
+      chroma_step <= 5'd0;
+      chroma_done <= 2'b00;
+    end else begin
+      if (chroma_start) begin
+        chroma_next <= {1'b0, chroma_component_next} + 2'd1;
+      end else if (chroma_slot_valid && !chroma_found) begin
+        chroma_slot <= chroma_slot + 2'd1;
+        chroma_next <= 2'd0;
+      end
+
+      if (chroma_start)
+        chroma_active <= 1'b1;
+      else if (chroma_finish)
+        chroma_active <= 1'b0;
+
+      if (chroma_start)
+        chroma_step <= 5'd0;
+      else if (chroma_active)
+        chroma_step <= chroma_step + 5'd1;
+
+      for (int c = 0; c < 2; c++) begin
+        if (chroma_finish && chroma_component == 1'(c))
+          chroma_done[c] <= 1'b1;
+        else if (output_take_chroma && taken[4+c])
+          chroma_done[c] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chroma_start) begin
+      chroma_component <= chroma_component_next;
+      chroma_passes <= slot_passes(chroma_entry);
+      chroma_enables <= chroma_segments({1'b0, slot_a(chroma_entry)}, {1'b0, slot_b(chroma_entry)}, chroma_entry_context);
+      chroma_type <= slot_type(chroma_entry);
+      chroma_table <= slot_table(chroma_entry);
+      chroma_a <= slot_a(chroma_entry);
+      chroma_b <= slot_b(chroma_entry);
+      chroma_context <= chroma_entry_context;
+    end
+  end
+
+  // steps 0 and 1 fetch the first pass, 5 and 6 the second; evaluation follows one step behind
+  always_comb begin
+    chroma_fetch = 1'b0;
+    chroma_fetch_second = 1'b0;
+    chroma_fetch_pass = 1'b0;
+    if (chroma_active && chroma_passes != 2'b00) begin
+      if (chroma_step == 5'd0 || chroma_step == 5'd1) begin
+        chroma_fetch = 1'b1;
+        chroma_fetch_second = chroma_step[0];
+        chroma_fetch_pass = chroma_first_h;
+      end else if (chroma_passes == 2'b11 && (chroma_step == 5'd5 || chroma_step == 5'd6)) begin
+        chroma_fetch = 1'b1;
+        chroma_fetch_second = chroma_step == 5'd6;
+        chroma_fetch_pass = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    chroma_evaluate = 1'b0;
+    chroma_evaluate_pass = chroma_first_h;
+    chroma_evaluate_index = 2'(chroma_step - 5'd1);
+    if (chroma_active && chroma_passes != 2'b00 && chroma_step >= 5'd1 && chroma_step <= 5'd4) begin
+      chroma_evaluate = 1'b1;
+    end else if (chroma_active && chroma_passes == 2'b11 && chroma_step >= 5'd6 && chroma_step <= 5'd9) begin
+      chroma_evaluate = 1'b1;
+      chroma_evaluate_pass = 1'b1;
+      chroma_evaluate_index = 2'(chroma_step - 5'd6);
+    end
+  end
+
+  // pair A is the upper or left luma window of the area, pair B the lower or right one
+  always_comb begin
+    case (chroma_type)
+      BOTTOM_CHROMA: chroma_record_select = record_select(FROM_ABOVE, 1'b0, 2'd0, 1'b0, {chroma_a[1:0], 1'b0});
+      RIGHT_CHROMA:  chroma_record_select = record_select(FROM_RIGHT, 1'b0, 2'd0, 1'b1, {chroma_b[1:0], 1'b0});
+      default:       chroma_record_select = record_select(FROM_TABLE, chroma_table,
+                                                          chroma_fetch_second ? (chroma_fetch_pass ? 2'd1 : 2'd2)
+                                                                              : 2'd0,
+                                                          chroma_fetch_pass, 3'd0);
+    endcase
+  end
+
+  assign chroma_bs_record = chroma_records[30*chroma_evaluate_index +: 30];
+
+  ilf_bs u_chroma_bs (
+    .segment          (chroma_bs_record[7:0]),
+    .qp_p             (chroma_bs_record[13:8]),
+    .qp_q             (chroma_bs_record[20:15]),
+    .intra_p          (chroma_bs_record[14]),
+    .intra_q          (chroma_bs_record[21]),
+    .beta_offset_div2 (chroma_bs_record[25:22]),
+    .tc_offset_div2   (chroma_bs_record[29:26]),
+    .cb_qp_offset     (chroma_context[24:20]),
+    .cr_qp_offset     (chroma_context[29:25]),
+    .bs               (chroma_bs_value),
+    .beta             (chroma_beta_value),
+    .tc               (chroma_tc_luma),
+    .tc_cb            (chroma_tc_cb),
+    .tc_cr            (chroma_tc_cr)
+  );
+
+  always_ff @(posedge clk) begin
+    if (chroma_fetch)
+      chroma_records[60*chroma_fetch_second +: 60] <= chroma_record;
+    if (chroma_evaluate)
+      chroma_tc[chroma_evaluate_pass][chroma_evaluate_index] <= chroma_component ? chroma_tc_cr : chroma_tc_cb;
+  end
+
+  always_comb begin
+    chroma_issue = 1'b0;
+    chroma_issue_h = chroma_first_h;
+    chroma_index = 3'(chroma_step - 5'd5);
+    if (chroma_active && chroma_passes != 2'b00 && chroma_step >= 5'd5 && chroma_step <= 5'd12) begin
+      chroma_issue = 1'b1;
+    end else if (chroma_active && chroma_passes == 2'b11 && chroma_step >= 5'd13 && chroma_step <= 5'd20) begin
+      chroma_issue = 1'b1;
+      chroma_issue_h = 1'b1;
+      chroma_index = 3'(chroma_step - 5'd13);
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      if (chroma_issue_h)
+        chroma_line[10*s +: 10] = stage_chroma[chroma_component][10*(8*s+int'(chroma_index)) +: 10];
+      else
+        chroma_line[10*s +: 10] = stage_chroma[chroma_component][10*(8*int'(chroma_index)+s) +: 10];
+    end
+  end
+
+  assign chroma_line_tc = chroma_enables[{chroma_issue_h, chroma_index[2:1]}]
+                          ? chroma_tc[chroma_issue_h][chroma_index[2:1]] : 7'd0;
+
+  ilf_chroma_filter #(
+    .TAG_BITS (5)
+  ) u_chroma_filter (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (chroma_issue),
+    .in_line   (chroma_line),
+    .in_tc     (chroma_line_tc),
+    .in_tag    ({chroma_component, chroma_issue_h, chroma_index}),
+    .out_valid (chroma_out_valid),
+    .out_line  (chroma_out_line),
+    .out_tag   (chroma_out_tag)
+  );
+
+  // output register: windows leave in slot order, luma quadrants first, then Cb and Cr
+  logic [18:0]  output_entry;
+  logic [29:0]  output_entry_context;
+  logic [2:0]   output_quadrant_next;
+  logic [1:0]   output_chroma_next;
+  logic         output_expect_luma;
+  logic [1:0]   output_quadrant;
+  logic         output_expect_chroma;
+  logic         output_component_next;
+  logic         output_slot_final;
+  logic [639:0] output_data;
+  logic         output_win;
+  logic [3:0]   output_rows;
+  logic         output_last;
+  logic         output_clock;
+  logic [3:0]   output_column_next;
+  logic [3:0]   output_row_next;
+
+  assign output_entry = slots[output_slot];
+  assign output_entry_context = contexts[30*slot_context(output_entry) +: 30];
+
+  always_comb begin
+    output_expect_luma = 1'b0;
+    output_quadrant = 2'd0;
+    for (int q = 3; q >= 0; q--) begin
+      if (slot_presence(output_entry)[q] && 3'(q) >= output_quadrant_next) begin
+        output_expect_luma = slot_count != 3'd0;
+        output_quadrant = 2'(q);
+      end
+    end
+    output_expect_chroma = 1'b0;
+    output_component_next = 1'b0;
+    for (int c = 1; c >= 0; c--) begin
+      if (slot_presence(output_entry)[4+c] && 2'(c) >= output_chroma_next) begin
+        output_expect_chroma = slot_count != 3'd0 && !output_expect_luma;
+        output_component_next = 1'(c);
+      end
+    end
+  end
+
+  assign output_release = output_valid && (!output_win || win_ready)
+                          && (output_rows == 4'd0 || (output_rows == 4'd1 && row_ready));
+  assign output_free = !output_valid || output_release;
+  assign output_take_luma = output_free && output_expect_luma && luma_done;
+  assign output_take_chroma = output_free && output_expect_chroma && chroma_done[output_component_next];
+  assign output_take = output_take_luma || output_take_chroma;
+
+  // the slot is done with its last window: no later quadrant and no chroma, or the last chroma present
+  always_comb begin
+    output_slot_final = 1'b0;
+    if (output_take_luma)
+      output_slot_final = slot_presence(output_entry)[5:4] == 2'b00
+                          && (slot_presence(output_entry)[3:0] >> (output_quadrant + 2'd1)) == 4'd0;
+    if (output_take_chroma)
+      output_slot_final = output_component_next || !slot_presence(output_entry)[5];
+  end
+
+  assign output_pop = output_take && output_slot_final;
+  assign slot_done = output_pop;
+  assign slot_done_data = output_entry;
+
+  always_comb begin
+    taken = 6'd0;
+    if (luma_load)
+      taken[{1'b0, luma_quadrant_next}] = 1'b1;
+    if (output_take_chroma)
+      taken[4+output_component_next] = 1'b1;
+  end
+
+  assign output_column_next = output_take_luma ? luma_column(output_entry, output_quadrant)
+                                               : {1'b0, slot_a(output_entry)};
+  assign output_row_next = output_take_luma ? luma_row(output_entry, output_quadrant)
+                                            : {1'b0, slot_b(output_entry)};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_slot <= 2'd0;
+      output_quadrant_next <= 3'd0;
+      output_chroma_next <= 2'd0;
+      output_valid <= 1'b0;
+      output_win <= 1'b0;
+      output_rows <= 4'd0;
+    end else begin
+      if (output_pop) begin
+        output_slot <= output_slot + 2'd1;
+        output_quadrant_next <= 3'd0;
+        output_chroma_next <= 2'd0;
+      end else if (output_take_luma) begin
+        output_quadrant_next <= {1'b0, output_quadrant} + 3'd1;
+      end else if (output_take_chroma) begin
+        output_quadrant_next <= 3'd4;
+        output_chroma_next <= {1'b0, output_component_next} + 2'd1;
+      end
+
+      if (output_take) begin
+        output_valid <= 1'b1;
+        output_win <= slot_to_win(output_entry);
+        output_rows <= slot_to_dbk(output_entry) ? 4'd8 : 4'd0;
+      end else begin
+        if (output_release)
+          output_valid <= 1'b0;
+        if (win_valid && win_ready)
+          output_win <= 1'b0;
+        if (row_valid && row_ready)
+          output_rows <= output_rows - 4'd1;
+      end
+    end
+  end
+
+  ilf_clock_gate u_output_clock_gate (
+    .clk       (clk),
+    .enable    (output_take),
+    .scan_en   (scan_en),
+    .gated_clk (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (output_take_luma)
+      output_data <= luma_merged;
+    else
+      output_data <= masked(stage_chroma[output_component_next], 1'b1,
+                            quarters(1'b1, output_column_next, output_row_next, output_entry_context));
+    output_last <= slot_last(output_entry) && output_slot_final;
+    win_component <= output_take_luma ? 2'd0 : {output_component_next, !output_component_next};
+    win_column <= output_column_next;
+    win_row <= output_row_next;
+    win_ctu <= {12'd0, output_entry_context[19:1], 1'b1};
+  end
+
+  assign win_valid = output_valid && output_win;
+  assign win_data = output_data;
+  assign row_valid = output_valid && output_rows != 4'd0;
+  assign row_data = output_data[80*int'(3'(4'd8 - output_rows)) +: 80];
+  assign row_last = output_last && output_rows == 4'd1;
+
+endmodule

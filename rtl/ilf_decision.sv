@@ -1,0 +1,1223 @@
+module ilf_decision #(
+  parameter int DECISION_LANES = 2
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             snap_valid,
+  input  logic [31:0]      snap_ctu,
+  input  logic [48*13-1:0] eo_count,
+  input  logic [48*24-1:0] eo_sum,
+  output logic             band_read,
+  output logic [5:0]       band_address,
+  input  logic [255:0]     band_data,
+  input  logic             band_data_valid,
+  output logic             snap_release,
+  input  logic [15:0]      lambda_luma,
+  input  logic [15:0]      lambda_chroma,
+  input  logic [1:0]       sao_enable,
+  output logic             param_valid,
+  output logic [127:0]     param_data,
+  input  logic             param_ready
+);
+
+  localparam int LANES = DECISION_LANES;
+
+  // statistics of real samples keep every cost below 2^33 in magnitude
+  localparam int COST = 36;
+
+  localparam logic [1:0] TYPE_OFF = 2'd0;
+  localparam logic [1:0] TYPE_BAND = 2'd1;
+  localparam logic [1:0] TYPE_EDGE = 2'd2;
+
+  localparam logic [2:0] KIND_LUMA_BAND = 3'd0;
+  localparam logic [2:0] KIND_CB_BAND = 3'd1;
+  localparam logic [2:0] KIND_CR_BAND = 3'd2;
+  localparam logic [2:0] KIND_EDGE = 3'd3;
+  localparam logic [2:0] KIND_MERGE_LEFT = 3'd4;
+  localparam logic [2:0] KIND_MERGE_UP = 3'd5;
+  localparam logic [2:0] KIND_RERUN = 3'd6;
+
+  localparam logic [1:0] ITEM_LUMA_WORD = 2'd0;
+  localparam logic [1:0] ITEM_CHROMA_WORD = 2'd1;
+  localparam logic [1:0] ITEM_EDGE = 2'd2;
+  localparam logic [1:0] ITEM_RERUN = 2'd3;
+
+  typedef struct packed {
+    logic [23:0] cr_offset;
+    logic [23:0] cb_offset;
+    logic [4:0]  cr_band;
+    logic [4:0]  cb_band;
+    logic [1:0]  chroma_class;
+    logic [1:0]  chroma_type;
+    logic [23:0] luma_offset;
+    logic [4:0]  luma_band;
+    logic [1:0]  luma_class;
+    logic [1:0]  luma_type;
+  } parameters_t;
+
+  typedef enum logic [3:0] {
+    S_IDLE,
+    S_ABOVE_LOW,
+    S_ABOVE_HIGH,
+    S_LUMA_BAND,
+    S_LUMA_EDGE,
+    S_CHROMA_EDGE,
+    S_CHROMA_BAND,
+    S_DRAIN,
+    S_DECIDE,
+    S_RERUN_LUMA,
+    S_RERUN_CHROMA,
+    S_RERUN_DRAIN,
+    S_OFFER,
+    S_STORE_LOW,
+    S_STORE_HIGH
+  } state_t;
+
+  typedef enum logic [4:0] {
+    M_RETIRE,
+    M_FINAL_29,
+    M_FINAL_30,
+    M_FINAL_31,
+    M_LUMA_EIGHT,
+    M_LUMA_TWO,
+    M_LUMA_ONE,
+    M_LUMA_PICK,
+    M_CHROMA_PAIR,
+    M_CHROMA_SIXTEEN,
+    M_CHROMA_FOUR,
+    M_CHROMA_PICK,
+    M_NEW_SUM,
+    M_NEW_RATE,
+    M_LEFT_COST,
+    M_LEFT_PICK,
+    M_UP_COST,
+    M_UP_PICK
+  } micro_t;
+
+  function automatic logic [1:0] type_of(parameters_t p, logic [1:0] component);
+    return component == 2'd0 ? p.luma_type : p.chroma_type;
+  endfunction
+
+  function automatic logic [1:0] class_of(parameters_t p, logic [1:0] component);
+    return component == 2'd0 ? p.luma_class : p.chroma_class;
+  endfunction
+
+  function automatic logic [4:0] band_of(parameters_t p, logic [1:0] component);
+    case (component)
+      2'd0:    return p.luma_band;
+      2'd1:    return p.cb_band;
+      default: return p.cr_band;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] offset_of(parameters_t p, logic [1:0] component, logic [1:0] k);
+    case (component)
+      2'd0:    return p.luma_offset[6*k +: 6];
+      2'd1:    return p.cb_offset[6*k +: 6];
+      default: return p.cr_offset[6*k +: 6];
+    endcase
+  endfunction
+
+  // which offset of a candidate applies to a bin, and whether the candidate uses the bin at all
+  function automatic logic [1:0] candidate_slot(parameters_t p, logic [1:0] component, logic band_item,
+                                                logic [5:0] index);
+    logic [4:0] distance;
+    distance = index[4:0] - band_of(p, component);
+    return band_item ? distance[1:0] : index[1:0];
+  endfunction
+
+  function automatic logic candidate_covers(parameters_t p, logic [1:0] component, logic band_item,
+                                            logic [5:0] index);
+    logic [4:0] distance;
+    distance = index[4:0] - band_of(p, component);
+    if (band_item)
+      return type_of(p, component) == TYPE_BAND && distance[4:2] == 3'd0;
+    return type_of(p, component) == TYPE_EDGE && class_of(p, component) == index[3:2];
+  endfunction
+
+  function automatic parameters_t tidy(parameters_t p, logic luma_on, logic chroma_on);
+    parameters_t t;
+    t = '0;
+    t.luma_type = luma_on ? p.luma_type : TYPE_OFF;
+    t.luma_class = t.luma_type == TYPE_EDGE ? p.luma_class : 2'd0;
+    t.luma_band = t.luma_type == TYPE_BAND ? p.luma_band : 5'd0;
+    t.luma_offset = t.luma_type != TYPE_OFF ? p.luma_offset : 24'd0;
+    t.chroma_type = chroma_on ? p.chroma_type : TYPE_OFF;
+    t.chroma_class = t.chroma_type == TYPE_EDGE ? p.chroma_class : 2'd0;
+    t.cb_band = t.chroma_type == TYPE_BAND ? p.cb_band : 5'd0;
+    t.cr_band = t.chroma_type == TYPE_BAND ? p.cr_band : 5'd0;
+    t.cb_offset = t.chroma_type != TYPE_OFF ? p.cb_offset : 24'd0;
+    t.cr_offset = t.chroma_type != TYPE_OFF ? p.cr_offset : 24'd0;
+    return t;
+  endfunction
+
+  state_t state;
+  micro_t micro;
+  logic   start;
+
+  // settings and position of the ctu being decided
+  logic        settings_clock;
+  logic [15:0] luma_lambda;
+  logic [15:0] chroma_lambda;
+  logic [19:0] chroma_twelve;
+  logic        luma_on;
+  logic        chroma_on;
+  logic [5:0]  ctu_col;
+  logic [6:0]  ctu_row;
+  logic        merge_left_allowed;
+  logic        merge_up_allowed;
+
+  // parameters
+  parameters_t fresh;
+  parameters_t left;
+  parameters_t above;
+  parameters_t chosen;
+  parameters_t sent;
+  logic        left_clock;
+  logic        above_clock;
+  logic [48:0] above_low;
+  logic [63:0] above_read_data;
+  logic        choose_left;
+  logic        choose_up;
+  logic        merged;
+
+  // item under dispatch
+  logic [5:0]         counter;
+  logic               item_clock;
+  logic [5:0]         item_mask;
+  logic [5:0]         item_mask_next;
+  logic [1:0]         item_kind;
+  logic [5:0]         item_index;
+  logic [12:0]        item_count [2];
+  logic signed [23:0] item_sum [2];
+  logic               item_free;
+
+  // band reads
+  logic        band_wanted;
+  logic [1:0]  return_wanted;
+  logic [5:0]  return_word;
+  logic        read_flight;
+  logic        read_issue;
+  logic        read_wanted;
+  logic        band_phase;
+  logic        band_arrive;
+  logic [12:0] arrive_count [2];
+  logic [23:0] arrive_sum [2];
+
+  // edge items
+  logic        edge_phase;
+  logic [5:0]  edge_index;
+  logic [12:0] edge_count;
+  logic [23:0] edge_sum;
+  logic        edge_load;
+  logic [5:0]  load_index;
+  logic [1:0]  load_kind;
+  logic [5:0]  load_mask;
+
+  // dispatch
+  logic [2:0]         job_slot;
+  logic               job_second;
+  logic [1:0]         job_role;
+  logic [1:0]         job_component;
+  logic               job_band;
+  logic [12:0]        job_count;
+  logic signed [23:0] job_sum;
+  parameters_t        job_candidate;
+  logic [5:0]         job_offset;
+  logic               job_multiply;
+  logic               job_negative;
+  logic [4:0]         job_magnitude;
+  logic               job_zero;
+  logic [2:0]         job_kind;
+  logic [5:0]         job_index;
+  logic signed [25:0] job_remainder;
+  logic               dispatch;
+
+  // engines
+  logic [LANES-1:0]       dispatch_pointer;
+  logic [LANES-1:0]       retire_pointer;
+  logic [LANES-1:0]       init_free;
+  logic [LANES-1:0]       init_busy;
+  logic [LANES-1:0]       eval_busy;
+  logic [LANES-1:0]       load;
+  logic [LANES-1:0]       handoff;
+  logic [LANES-1:0]       retire;
+  logic [LANES-1:0]       result_valid;
+  logic signed [COST-1:0] result_cost [LANES];
+  logic [4:0]             result_magnitude [LANES];
+  logic                   result_negative [LANES];
+  logic [2:0]             result_kind [LANES];
+  logic [5:0]             result_index [LANES];
+  logic                   engines_idle;
+
+  // retired result, a search cost relative to J(0) = L or the distortion of a merge job
+  logic                   hold;
+  logic                   retiring;
+  logic signed [COST-1:0] retired_cost;
+  logic [4:0]             retired_magnitude;
+  logic                   retired_negative;
+  logic [2:0]             retired_kind;
+  logic [5:0]             retired_index;
+  logic [5:0]             retired_offset;
+  logic [1:0]             retired_component;
+  logic                   retired_first;
+  logic                   retired_last;
+  logic                   edge_retire;
+
+  // type and merge costs
+  logic                   class_clock;
+  logic                   luma_clock;
+  logic                   chroma_clock;
+  logic                   left_distortion_clock;
+  logic                   up_distortion_clock;
+  logic signed [COST-1:0] class_cost;
+  logic signed [COST-1:0] luma_cost;
+  logic signed [COST-1:0] chroma_cost;
+  logic signed [COST-1:0] left_distortion;
+  logic signed [COST-1:0] up_distortion;
+  logic signed [COST-1:0] add_a;
+  logic signed [COST-1:0] add_b;
+  logic signed [COST-1:0] add_sum;
+  logic [20:0]            lambda_term;
+  logic signed [COST-1:0] compare_b;
+  logic signed [COST-1:0] compare_j;
+  logic                   compare_strict;
+  logic signed [COST:0]   compare_difference;
+  logic                   compare_less;
+  logic                   final_chroma;
+  logic                   final_unit;
+
+  // band windows
+  logic                   window_update;
+  logic                   window_final;
+  logic                   window_unit;
+  logic                   window_win;
+  logic [4:0]             window_band;
+  logic [1:0]             band_slot;
+  logic [1:0]             final_slot;
+  logic [1:0]             final_head;
+  logic [1:0]             window_pick;
+  logic signed [COST-1:0] window_operand;
+  logic signed [COST-1:0] window_slot [2][3];
+  logic signed [COST-1:0] window_head [2][3];
+  logic signed [COST-1:0] window_best [2];
+  logic [5:0]             window_recent [2][3];
+  logic [5:0]             window_head_offset [2][3];
+  logic signed [COST-1:0] slot_sum [3];
+  logic signed [COST:0]   window_margin;
+  logic [4:0]             window_position;
+  logic [23:0]            window_offsets;
+
+  assign start = state == S_IDLE && snap_valid;
+
+  // settings and ctu position, loaded as the decision starts
+  ilf_clock_gate u_settings_clock_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
+    luma_lambda <= lambda_luma;
+    chroma_lambda <= lambda_chroma;
+    chroma_twelve <= {1'b0, lambda_chroma, 3'd0} + {2'd0, lambda_chroma, 2'd0};
+    luma_on <= sao_enable[0];
+    chroma_on <= sao_enable[1];
+    ctu_col <= snap_ctu[6:1];
+    ctu_row <= snap_ctu[13:7];
+    merge_left_allowed <= snap_ctu[18] & (snap_ctu[6:1] != 6'd0);
+    merge_up_allowed <= snap_ctu[19] & (snap_ctu[13:7] != 7'd0);
+  end
+
+  // above candidate: low word in flops, high word held on the macro output until the word is stored
+  ilf_sram_1rw #(
+    .WORDS (128),
+    .BITS  (64)
+  ) u_sao_above (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (state == S_ABOVE_LOW || state == S_ABOVE_HIGH || state == S_STORE_LOW || state == S_STORE_HIGH),
+    .write      (state == S_STORE_LOW || state == S_STORE_HIGH),
+    .address    ({ctu_col, state == S_ABOVE_HIGH || state == S_STORE_HIGH}),
+    .write_data (state == S_STORE_HIGH ? {18'd0, left[94:49]} : {left[48:0], choose_up, choose_left, ctu_row, ctu_col}),
+    .read_data  (above_read_data)
+  );
+
+  ilf_clock_gate u_above_clock_gate (
+    .clk       (clk),
+    .enable    (state == S_ABOVE_HIGH),
+    .scan_en   (scan_en),
+    .gated_clk (above_clock)
+  );
+
+  always_ff @(posedge above_clock) begin
+    above_low <= above_read_data[63:15];
+  end
+
+  assign above = {above_read_data[45:0], above_low};
+
+  // main sequence
+  assign merged = choose_left || merge_up_allowed && compare_less;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= S_IDLE;
+      counter <= '0;
+      param_valid <= 1'b0;
+      snap_release <= 1'b0;
+    end else begin
+      snap_release <= 1'b0;
+      case (state)
+        S_IDLE: begin
+          counter <= '0;
+          if (snap_valid)
+            state <= snap_ctu[19] && snap_ctu[13:7] != 7'd0 ? S_ABOVE_LOW : S_LUMA_BAND;
+        end
+        S_ABOVE_LOW:
+          state <= S_ABOVE_HIGH;
+        S_ABOVE_HIGH:
+          state <= S_LUMA_BAND;
+        S_LUMA_BAND: begin
+          if (read_issue)
+            counter <= counter + 6'd1;
+          if (counter[5] && !read_flight) begin
+            counter <= '0;
+            state <= luma_on ? S_LUMA_EDGE : chroma_on ? S_CHROMA_EDGE : S_CHROMA_BAND;
+          end
+        end
+        S_LUMA_EDGE: begin
+          if (edge_load)
+            counter <= counter + 6'd1;
+          if (edge_load && counter == 6'd15) begin
+            counter <= '0;
+            state <= chroma_on ? S_CHROMA_EDGE : S_CHROMA_BAND;
+          end
+        end
+        S_CHROMA_EDGE: begin
+          if (edge_load)
+            counter <= counter + 6'd1;
+          if (edge_load && counter == 6'd31) begin
+            counter <= '0;
+            state <= S_CHROMA_BAND;
+          end
+        end
+        S_CHROMA_BAND: begin
+          if (read_issue)
+            counter <= counter + 6'd1;
+          if (counter[5] && !read_flight) begin
+            counter <= '0;
+            state <= S_DRAIN;
+          end
+        end
+        S_DRAIN:
+          if (engines_idle && item_mask == 6'd0 && micro == M_RETIRE)
+            state <= S_DECIDE;
+        S_DECIDE:
+          if (micro == M_UP_PICK) begin
+            if (merged)
+              state <= S_RERUN_DRAIN;
+            else if (fresh.luma_type == TYPE_EDGE)
+              state <= S_RERUN_LUMA;
+            else if (fresh.chroma_type == TYPE_EDGE)
+              state <= S_RERUN_CHROMA;
+            else
+              state <= S_RERUN_DRAIN;
+          end
+        S_RERUN_LUMA: begin
+          if (edge_load)
+            counter <= counter + 6'd1;
+          if (edge_load && counter == 6'd3) begin
+            counter <= '0;
+            state <= fresh.chroma_type == TYPE_EDGE ? S_RERUN_CHROMA : S_RERUN_DRAIN;
+          end
+        end
+        S_RERUN_CHROMA: begin
+          if (edge_load)
+            counter <= counter + 6'd1;
+          if (edge_load && counter == 6'd7) begin
+            counter <= '0;
+            state <= S_RERUN_DRAIN;
+          end
+        end
+        S_RERUN_DRAIN:
+          if (engines_idle && item_mask == 6'd0) begin
+            snap_release <= 1'b1;
+            param_valid <= 1'b1;
+            state <= S_OFFER;
+          end
+        S_OFFER:
+          if (param_ready) begin
+            param_valid <= 1'b0;
+            state <= S_STORE_LOW;
+          end
+        S_STORE_LOW:
+          state <= S_STORE_HIGH;
+        default:
+          state <= S_IDLE;
+      endcase
+    end
+  end
+
+  // word offered, kept as the next left candidate once taken
+  assign chosen = choose_left ? left : choose_up ? above : fresh;
+  assign sent = tidy(chosen, luma_on, chroma_on);
+  assign param_data = {18'd0, sent, choose_up, choose_left, ctu_row, ctu_col};
+
+  ilf_clock_gate u_left_clock_gate (
+    .clk       (clk),
+    .enable    (reset || state == S_OFFER && param_ready),
+    .scan_en   (scan_en),
+    .gated_clk (left_clock)
+  );
+
+  always_ff @(posedge left_clock) begin
+    if (reset) begin
+      left.luma_type <= TYPE_OFF;
+      left.chroma_type <= TYPE_OFF;
+    end else begin
+      left <= sent;
+    end
+  end
+
+  // band reads; only one wanted read is in flight, so a returning word is always return_word
+  assign band_phase = state == S_LUMA_BAND || state == S_CHROMA_BAND;
+  assign read_wanted = state == S_LUMA_BAND ? luma_on : chroma_on;
+  assign read_flight = (band_read & band_wanted) | (|return_wanted);
+  assign read_issue = band_phase && !counter[5] && (!read_wanted || (!read_flight && item_free));
+  assign band_arrive = band_data_valid & return_wanted[1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      band_read <= 1'b0;
+      band_wanted <= 1'b0;
+      return_wanted <= 2'b00;
+    end else begin
+      band_read <= read_issue;
+      band_wanted <= read_wanted;
+      return_wanted <= {return_wanted[0], band_read & band_wanted};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      band_address <= {state == S_CHROMA_BAND, counter[4:0]};
+      if (read_wanted)
+        return_word <= {state == S_CHROMA_BAND, counter[4:0]};
+    end
+  end
+
+  // lane words: luma sum 23:0 and count 39:24, chroma halves sum 19:0 and count 31:20
+  always_comb begin
+    arrive_count[0] = '0;
+    arrive_sum[0] = '0;
+    arrive_count[1] = '0;
+    arrive_sum[1] = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (return_word[5]) begin
+        arrive_count[0] = arrive_count[0] + 13'(band_data[64*k+20 +: 12]);
+        arrive_sum[0] = arrive_sum[0] + {{4{band_data[64*k+19]}}, band_data[64*k +: 20]};
+      end else begin
+        arrive_count[0] = arrive_count[0] + band_data[64*k+24 +: 13];
+        arrive_sum[0] = arrive_sum[0] + band_data[64*k +: 24];
+      end
+      arrive_count[1] = arrive_count[1] + 13'(band_data[64*k+52 +: 12]);
+      arrive_sum[1] = arrive_sum[1] + {{4{band_data[64*k+51]}}, band_data[64*k+32 +: 20]};
+    end
+  end
+
+  // edge items come straight from the snapshot
+  assign edge_phase = state == S_LUMA_EDGE || state == S_CHROMA_EDGE || state == S_RERUN_LUMA ||
+                      state == S_RERUN_CHROMA;
+
+  always_comb begin
+    case (state)
+      S_LUMA_EDGE:   edge_index = {2'b00, counter[3:0]};
+      S_CHROMA_EDGE: edge_index = {counter[2] ? 2'b10 : 2'b01, counter[4:3], counter[1:0]};
+      S_RERUN_LUMA:  edge_index = {2'b00, fresh.luma_class, counter[1:0]};
+      default:       edge_index = {counter[2] ? 2'b10 : 2'b01, fresh.chroma_class, counter[1:0]};
+    endcase
+  end
+
+  assign edge_load = edge_phase && item_free;
+
+  // an and-or select maps far smaller than the shift that an indexed part-select becomes
+  always_comb begin
+    edge_count = '0;
+    edge_sum = '0;
+    for (int n = 0; n < 48; n++)
+      if (edge_index == 6'(n)) begin
+        edge_count = edge_count | eo_count[13*n +: 13];
+        edge_sum = edge_sum | eo_sum[24*n +: 24];
+      end
+  end
+
+  // jobs of a new item: bit 3r is the search of bin r, bits 3r+1 and 3r+2 its left and up merges
+  assign load_kind = band_arrive ? (return_word[5] ? ITEM_CHROMA_WORD : ITEM_LUMA_WORD) :
+                     state == S_RERUN_LUMA || state == S_RERUN_CHROMA ? ITEM_RERUN : ITEM_EDGE;
+  assign load_index = band_arrive ? return_word : edge_index;
+
+  always_comb begin
+    logic       band_item;
+    logic [1:0] component;
+    logic       enabled;
+    load_mask = '0;
+    band_item = load_kind == ITEM_LUMA_WORD || load_kind == ITEM_CHROMA_WORD;
+    for (int r = 0; r < 2; r++) begin
+      case (load_kind)
+        ITEM_LUMA_WORD:   component = 2'd0;
+        ITEM_CHROMA_WORD: component = r == 0 ? 2'd1 : 2'd2;
+        default:          component = load_index[5:4];
+      endcase
+      enabled = component == 2'd0 ? luma_on : chroma_on;
+      if (r == 0 || load_kind == ITEM_CHROMA_WORD) begin
+        if (load_kind == ITEM_RERUN) begin
+          load_mask[3*r] = 1'b1;
+        end else if (enabled) begin
+          load_mask[3*r] = 1'b1;
+          load_mask[3*r+1] = merge_left_allowed && candidate_covers(left, component, band_item, load_index) &&
+            offset_of(left, component, candidate_slot(left, component, band_item, load_index)) != 6'd0;
+          load_mask[3*r+2] = merge_up_allowed && candidate_covers(above, component, band_item, load_index) &&
+            offset_of(above, component, candidate_slot(above, component, band_item, load_index)) != 6'd0;
+        end
+      end
+    end
+  end
+
+  // item register
+  assign item_free = item_mask_next == 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      item_mask <= '0;
+    else if (band_arrive || edge_load)
+      item_mask <= load_mask;
+    else
+      item_mask <= item_mask_next;
+  end
+
+  ilf_clock_gate u_item_clock_gate (
+    .clk       (clk),
+    .enable    (band_arrive || edge_load),
+    .scan_en   (scan_en),
+    .gated_clk (item_clock)
+  );
+
+  always_ff @(posedge item_clock) begin
+    item_kind <= load_kind;
+    item_index <= load_index;
+    item_count[0] <= band_arrive ? arrive_count[0] : edge_count;
+    item_sum[0] <= band_arrive ? arrive_sum[0] : edge_sum;
+    item_count[1] <= arrive_count[1];
+    item_sum[1] <= arrive_sum[1];
+  end
+
+  // job of the lowest pending bit
+  always_comb begin
+    job_slot = 3'd0;
+    for (int s = 5; s >= 0; s--)
+      if (item_mask[s])
+        job_slot = 3'(s);
+  end
+
+  assign job_second = job_slot >= 3'd3;
+  assign job_role = job_second ? 2'(job_slot - 3'd3) : job_slot[1:0];
+  assign job_band = item_kind == ITEM_LUMA_WORD || item_kind == ITEM_CHROMA_WORD;
+  assign job_component = item_kind == ITEM_LUMA_WORD ? 2'd0 :
+                         item_kind == ITEM_CHROMA_WORD ? (job_second ? 2'd2 : 2'd1) : item_index[5:4];
+  assign job_count = item_count[job_second];
+  assign job_sum = item_sum[job_second];
+  assign job_candidate = job_role == 2'd1 ? left : above;
+  assign job_offset = offset_of(job_candidate, job_component,
+                                candidate_slot(job_candidate, job_component, job_band, item_index));
+  assign job_multiply = job_role != 2'd0;
+  assign job_negative = job_multiply ? job_offset[5] : job_band ? job_sum[23] : item_index[1];
+  assign job_magnitude = job_offset[5] ? 5'(-job_offset) : job_offset[4:0];
+
+  // a search whose mean is zero or of the wrong sign has no candidate but 0
+  assign job_zero = !job_multiply && (job_count == 13'd0 || job_sum == 24'd0 || job_sum[23] != job_negative);
+
+  always_comb begin
+    if (job_role == 2'd1)
+      job_kind = KIND_MERGE_LEFT;
+    else if (job_role == 2'd2)
+      job_kind = KIND_MERGE_UP;
+    else
+      case (item_kind)
+        ITEM_LUMA_WORD:   job_kind = KIND_LUMA_BAND;
+        ITEM_CHROMA_WORD: job_kind = job_second ? KIND_CR_BAND : KIND_CB_BAND;
+        ITEM_EDGE:        job_kind = KIND_EDGE;
+        default:          job_kind = KIND_RERUN;
+      endcase
+  end
+
+  assign job_index = job_band ? {1'b0, item_index[4:0]} : item_index;
+
+  // 2A + N, with A the sum taken toward the sign of the offset
+  assign job_remainder = 26'(job_count) + (job_negative ? -(26'(job_sum) <<< 1) : (26'(job_sum) <<< 1));
+
+  assign dispatch = item_mask != 6'd0 && (|(init_free & dispatch_pointer));
+  assign load = dispatch ? dispatch_pointer : '0;
+  assign item_mask_next = dispatch ? item_mask & ~(6'd1 << job_slot) : item_mask;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dispatch_pointer <= LANES'(1);
+      retire_pointer <= LANES'(1);
+    end else begin
+      if (dispatch)
+        dispatch_pointer <= LANES'({dispatch_pointer, dispatch_pointer} >> (LANES - 1));
+      if (retiring)
+        retire_pointer <= LANES'({retire_pointer, retire_pointer} >> (LANES - 1));
+    end
+  end
+
+  assign engines_idle = !(|init_busy) && !(|eval_busy);
+
+  // engines: a divider that forms D(q) and L*q on the way, then a stepper over the later candidates
+  for (genvar k = 0; k < LANES; k++) begin : g_engine
+    logic                   init_active;
+    logic                   init_stepping;
+    logic                   init_clock;
+    logic                   init_done;
+    logic                   init_multiply;
+    logic [2:0]             step;
+    logic signed [30:0]     shifted_remainder;
+    logic [22:0]            square_count;
+    logic [17:0]            scaled_count;
+    logic signed [30:0]     distortion;
+    logic [20:0]            lambda_product;
+    logic [4:0]             quotient;
+    logic                   saturate;
+    logic                   init_negative;
+    logic                   init_chroma;
+    logic [2:0]             init_kind;
+    logic [5:0]             init_index;
+    logic [15:0]            init_lambda;
+    logic signed [30:0]     remainder_less;
+    logic                   take;
+    logic signed [30:0]     remainder_next;
+    logic                   band_rate;
+    logic signed [COST-1:0] rate_offset;
+    logic signed [COST-1:0] first_cost;
+
+    logic                   eval_active;
+    logic                   eval_clock;
+    logic                   eval_chroma;
+    logic                   eval_negative;
+    logic [2:0]             eval_kind;
+    logic [5:0]             eval_index;
+    logic [12:0]            eval_count;
+    logic signed [COST-1:0] cost;
+    logic signed [30:0]     cost_step;
+    logic [4:0]             magnitude;
+    logic [2:0]             steps_left;
+    logic signed [COST-1:0] best_cost;
+    logic [4:0]             best_magnitude;
+    logic [15:0]            eval_lambda;
+    logic signed [19:0]     step_increase;
+    logic signed [COST-1:0] next_cost;
+    logic signed [COST:0]   next_margin;
+
+    assign init_lambda = init_chroma ? chroma_lambda : luma_lambda;
+
+    // step j holds the remainder as rem << j, N << 2j and N << j; j = 5 only looks for the clip at 31
+    assign remainder_less = shifted_remainder - signed'({7'd0, square_count, 1'b0});
+    assign take = init_multiply ? quotient[4] : saturate | ~remainder_less[30];
+    assign remainder_next = take && step != 3'd5 ? remainder_less : shifted_remainder;
+    assign init_stepping = init_active && !init_done;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        init_active <= 1'b0;
+      else if (load[k])
+        init_active <= 1'b1;
+      else if (handoff[k])
+        init_active <= 1'b0;
+    end
+
+    assign init_busy[k] = init_active;
+
+    ilf_clock_gate u_init_clock_gate (
+      .clk       (clk),
+      .enable    (load[k] || init_stepping),
+      .scan_en   (scan_en),
+      .gated_clk (init_clock)
+    );
+
+    always_ff @(posedge init_clock) begin
+      if (load[k]) begin
+        init_multiply <= job_multiply;
+        step <= job_multiply ? 3'd4 : 3'd5;
+        shifted_remainder <= job_multiply ? 31'(job_remainder) <<< 4 : 31'(job_remainder) <<< 5;
+        square_count <= job_multiply ? 23'(job_count) << 8 : 23'(job_count) << 10;
+        scaled_count <= job_multiply ? 18'(job_count) << 4 : 18'(job_count) << 5;
+        distortion <= '0;
+        lambda_product <= '0;
+        quotient <= job_multiply ? job_magnitude : 5'd0;
+        saturate <= 1'b0;
+        init_done <= job_zero;
+        init_negative <= job_negative;
+        init_chroma <= job_component != 2'd0;
+        init_kind <= job_kind;
+        init_index <= job_index;
+      end else begin
+        step <= step - 3'd1;
+        init_done <= step == 3'd0;
+        if (step == 3'd5) begin
+          saturate <= ~remainder_less[30];
+        end else begin
+          quotient <= {quotient[3:0], take};
+          lambda_product <= {lambda_product[19:0], 1'b0} + (take ? 21'(init_lambda) : 21'd0);
+          if (take)
+            distortion <= distortion + signed'({13'd0, scaled_count}) + signed'({8'd0, square_count}) -
+                          shifted_remainder;
+        end
+        if (step == 3'd0) begin
+          shifted_remainder <= remainder_next;
+        end else begin
+          shifted_remainder <= remainder_next >>> 1;
+          square_count <= square_count >> 2;
+          scaled_count <= scaled_count >> 1;
+        end
+      end
+    end
+
+    // first candidate against candidate 0: J(q) - L = 16 D + L q + L (band - [q = 31])
+    assign band_rate = init_kind == KIND_LUMA_BAND || init_kind == KIND_CB_BAND || init_kind == KIND_CR_BAND;
+    assign rate_offset = quotient == 5'd31 ? (band_rate ? COST'(0) : -COST'(init_lambda)) :
+                                             (band_rate ? COST'(init_lambda) : COST'(0));
+    assign first_cost = (COST'(distortion) <<< 4) + COST'(lambda_product) + rate_offset;
+
+    assign handoff[k] = init_active && init_done && (!eval_active || retire[k]);
+    assign init_free[k] = !init_active || handoff[k];
+
+    // J(m-1) = J(m) + 16 T(m) - L [m != 31], and T grows by 2N a step
+    assign eval_lambda = eval_chroma ? chroma_lambda : luma_lambda;
+    assign step_increase = signed'({2'd0, eval_count, 5'd0}) - signed'(magnitude == 5'd31 ? {4'd0, eval_lambda} : 20'd0);
+    assign next_cost = cost + COST'(cost_step);
+    assign next_margin = (COST+1)'(cost) + (COST+1)'(cost_step) - (COST+1)'(best_cost);
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        eval_active <= 1'b0;
+      else if (handoff[k])
+        eval_active <= 1'b1;
+      else if (retire[k])
+        eval_active <= 1'b0;
+    end
+
+    assign eval_busy[k] = eval_active;
+
+    ilf_clock_gate u_eval_clock_gate (
+      .clk       (clk),
+      .enable    (handoff[k] || eval_active && steps_left != 3'd0),
+      .scan_en   (scan_en),
+      .gated_clk (eval_clock)
+    );
+
+    always_ff @(posedge eval_clock) begin
+      if (handoff[k]) begin
+        eval_chroma <= init_chroma;
+        eval_negative <= init_negative;
+        eval_kind <= init_kind;
+        eval_index <= init_index;
+        eval_count <= scaled_count[12:0];
+        cost <= first_cost;
+        cost_step <= (shifted_remainder <<< 4) - (quotient == 5'd31 ? 31'd0 : 31'(init_lambda));
+        magnitude <= quotient;
+        if (init_multiply) begin
+          best_cost <= COST'(distortion);
+          best_magnitude <= '0;
+          steps_left <= '0;
+        end else if (quotient == 5'd0) begin
+          best_cost <= '0;
+          best_magnitude <= '0;
+          steps_left <= '0;
+        end else begin
+          best_cost <= first_cost[COST-1] ? first_cost : COST'(0);
+          best_magnitude <= first_cost[COST-1] ? quotient : 5'd0;
+          steps_left <= quotient[4:3] != 2'd0 ? 3'd7 : 3'(quotient - 5'd1);
+        end
+      end else begin
+        cost <= next_cost;
+        cost_step <= cost_step + 31'(step_increase);
+        magnitude <= magnitude - 5'd1;
+        steps_left <= steps_left - 3'd1;
+        if (next_margin[COST]) begin
+          best_cost <= next_cost;
+          best_magnitude <= magnitude - 5'd1;
+        end
+      end
+    end
+
+    assign result_valid[k] = eval_active && steps_left == 3'd0;
+    assign retire[k] = result_valid[k] && retire_pointer[k] && !hold;
+    assign result_cost[k] = best_cost;
+    assign result_magnitude[k] = best_magnitude;
+    assign result_negative[k] = eval_negative;
+    assign result_kind[k] = eval_kind;
+    assign result_index[k] = eval_index;
+  end
+
+  // results retire in dispatch order
+  assign hold = micro != M_RETIRE;
+  assign retiring = |retire;
+
+  always_comb begin
+    retired_cost = '0;
+    retired_magnitude = '0;
+    retired_negative = 1'b0;
+    retired_kind = '0;
+    retired_index = '0;
+    for (int k = 0; k < LANES; k++)
+      if (retire_pointer[k]) begin
+        retired_cost = retired_cost | result_cost[k];
+        retired_magnitude = retired_magnitude | result_magnitude[k];
+        retired_negative = retired_negative | result_negative[k];
+        retired_kind = retired_kind | result_kind[k];
+        retired_index = retired_index | result_index[k];
+      end
+  end
+
+  assign retired_offset = retired_negative ? -{1'b0, retired_magnitude} : {1'b0, retired_magnitude};
+  assign retired_component = retired_index[5:4];
+  assign retired_first = retired_index[1:0] == 2'd0 && retired_component != 2'd2;
+  assign retired_last = retired_index[1:0] == 2'd3 && retired_component != 2'd1;
+  assign edge_retire = retiring && retired_kind == KIND_EDGE;
+
+  // relative bin costs: a band type adds 4 L for its bins, an edge class 4 L per component
+  always_comb begin
+    case (micro)
+      M_LUMA_EIGHT:     lambda_term = {2'd0, luma_lambda, 3'd0};
+      M_LUMA_TWO:       lambda_term = {4'd0, luma_lambda, 1'd0};
+      M_CHROMA_SIXTEEN: lambda_term = {1'd0, chroma_lambda, 4'd0};
+      M_CHROMA_FOUR:    lambda_term = {3'd0, chroma_lambda, 2'd0};
+      M_NEW_RATE:       lambda_term = merge_left_allowed && merge_up_allowed ? {4'd0, luma_lambda, 1'd0} :
+                                      merge_left_allowed || merge_up_allowed ? {5'd0, luma_lambda} : 21'd0;
+      M_UP_COST:        lambda_term = merge_left_allowed ? {4'd0, luma_lambda, 1'd0} : {5'd0, luma_lambda};
+      default:          lambda_term = {5'd0, luma_lambda};
+    endcase
+  end
+
+  always_comb begin
+    add_a = class_cost;
+    add_b = COST'(lambda_term);
+    case (micro)
+      M_RETIRE: begin
+        add_b = retired_cost;
+        if (retired_kind == KIND_MERGE_LEFT) begin
+          add_a = left_distortion;
+          add_b = retired_cost <<< 4;
+        end else if (retired_kind == KIND_MERGE_UP) begin
+          add_a = up_distortion;
+          add_b = retired_cost <<< 4;
+        end else if (retired_first) begin
+          add_a = retired_component == 2'd0 ? COST'({luma_lambda, 3'd0}) : COST'(chroma_twelve);
+        end
+      end
+      M_LUMA_EIGHT:
+        add_a = window_best[0];
+      M_CHROMA_PAIR: begin
+        add_a = window_best[0];
+        add_b = window_best[1];
+      end
+      M_NEW_SUM: begin
+        add_a = luma_cost;
+        add_b = chroma_cost;
+      end
+      M_LEFT_COST:
+        add_a = left_distortion;
+      M_UP_COST:
+        add_a = up_distortion;
+      default: ;
+    endcase
+  end
+
+  assign add_sum = add_a + add_b;
+
+  // class_cost + compare_b against a component cost; ties stay with the cost unless compare_strict is 0
+  assign compare_b = micro == M_RETIRE ? retired_cost : COST'(0);
+  assign compare_j = (micro == M_RETIRE ? retired_component != 2'd0 : micro == M_CHROMA_PICK) ? chroma_cost : luma_cost;
+  assign compare_strict = micro != M_CHROMA_PICK || fresh.chroma_type != TYPE_EDGE;
+  assign compare_difference = (COST+1)'(class_cost) + (COST+1)'(compare_b) + ~(COST+1)'(compare_j) +
+                              (COST+1)'(compare_strict);
+  assign compare_less = compare_difference[COST];
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      micro <= M_RETIRE;
+    end else begin
+      case (micro)
+        M_RETIRE: begin
+          if (retiring && retired_index[4:0] == 5'd31 &&
+              (retired_kind == KIND_LUMA_BAND || retired_kind == KIND_CR_BAND))
+            micro <= M_FINAL_29;
+          else if (state == S_DRAIN && engines_idle && item_mask == 6'd0)
+            micro <= M_NEW_SUM;
+        end
+        M_FINAL_29:       micro <= M_FINAL_30;
+        M_FINAL_30:       micro <= M_FINAL_31;
+        M_FINAL_31:       micro <= final_chroma && !final_unit ? M_FINAL_29 : final_chroma ? M_CHROMA_PAIR : M_LUMA_EIGHT;
+        M_LUMA_EIGHT:     micro <= M_LUMA_TWO;
+        M_LUMA_TWO:       micro <= M_LUMA_ONE;
+        M_LUMA_ONE:       micro <= M_LUMA_PICK;
+        M_CHROMA_PAIR:    micro <= M_CHROMA_SIXTEEN;
+        M_CHROMA_SIXTEEN: micro <= M_CHROMA_FOUR;
+        M_CHROMA_FOUR:    micro <= M_CHROMA_PICK;
+        M_NEW_SUM:        micro <= M_NEW_RATE;
+        M_NEW_RATE:       micro <= M_LEFT_COST;
+        M_LEFT_COST:      micro <= M_LEFT_PICK;
+        M_LEFT_PICK:      micro <= M_UP_COST;
+        M_UP_COST:        micro <= M_UP_PICK;
+        default:          micro <= M_RETIRE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (micro == M_RETIRE && retiring) begin
+      final_chroma <= retired_kind == KIND_CR_BAND;
+      final_unit <= 1'b0;
+    end else if (micro == M_FINAL_31) begin
+      final_unit <= 1'b1;
+    end
+  end
+
+  // type costs; luma_cost ends up as the cost of the word
+  ilf_clock_gate u_class_clock_gate (
+    .clk       (clk),
+    .enable    (edge_retire || micro == M_LUMA_EIGHT || micro == M_LUMA_TWO || micro == M_LUMA_ONE ||
+                micro == M_CHROMA_PAIR || micro == M_CHROMA_SIXTEEN || micro == M_CHROMA_FOUR ||
+                micro == M_NEW_SUM || micro == M_LEFT_COST || micro == M_UP_COST),
+    .scan_en   (scan_en),
+    .gated_clk (class_clock)
+  );
+
+  always_ff @(posedge class_clock) begin
+    class_cost <= add_sum;
+  end
+
+  ilf_clock_gate u_luma_clock_gate (
+    .clk       (clk),
+    .enable    (start || edge_retire && retired_last && retired_component == 2'd0 && compare_less ||
+                micro == M_LUMA_PICK && compare_less || micro == M_NEW_RATE ||
+                micro == M_LEFT_PICK && merge_left_allowed && compare_less),
+    .scan_en   (scan_en),
+    .gated_clk (luma_clock)
+  );
+
+  always_ff @(posedge luma_clock) begin
+    if (start)
+      luma_cost <= sao_enable[0] ? COST'(lambda_luma) : COST'(0);
+    else if (micro == M_RETIRE || micro == M_NEW_RATE)
+      luma_cost <= add_sum;
+    else
+      luma_cost <= class_cost;
+  end
+
+  ilf_clock_gate u_chroma_clock_gate (
+    .clk       (clk),
+    .enable    (start || edge_retire && retired_last && retired_component == 2'd2 && compare_less ||
+                micro == M_CHROMA_PICK && compare_less),
+    .scan_en   (scan_en),
+    .gated_clk (chroma_clock)
+  );
+
+  always_ff @(posedge chroma_clock) begin
+    if (start)
+      chroma_cost <= sao_enable[1] ? COST'(lambda_chroma) : COST'(0);
+    else if (micro == M_RETIRE)
+      chroma_cost <= add_sum;
+    else
+      chroma_cost <= class_cost;
+  end
+
+  ilf_clock_gate u_left_distortion_clock_gate (
+    .clk       (clk),
+    .enable    (start || retiring && retired_kind == KIND_MERGE_LEFT),
+    .scan_en   (scan_en),
+    .gated_clk (left_distortion_clock)
+  );
+
+  always_ff @(posedge left_distortion_clock) begin
+    left_distortion <= start ? COST'(0) : add_sum;
+  end
+
+  ilf_clock_gate u_up_distortion_clock_gate (
+    .clk       (clk),
+    .enable    (start || retiring && retired_kind == KIND_MERGE_UP),
+    .scan_en   (scan_en),
+    .gated_clk (up_distortion_clock)
+  );
+
+  always_ff @(posedge up_distortion_clock) begin
+    up_distortion <= start ? COST'(0) : add_sum;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      choose_left <= 1'b0;
+      choose_up <= 1'b0;
+    end else if (micro == M_LEFT_PICK && merge_left_allowed && compare_less) begin
+      choose_left <= 1'b1;
+    end else if (micro == M_UP_PICK && merge_up_allowed && compare_less) begin
+      choose_left <= 1'b0;
+      choose_up <= 1'b1;
+    end
+  end
+
+  // band windows: slot p mod 3 holds window p, and windows 29 to 31 take their first bands from the heads.
+  // unit 0 serves luma and then cb, unit 1 cr; the units never update in the same cycle, so they share one datapath.
+  assign window_band = retired_index[4:0];
+  assign window_update = retiring && (retired_kind == KIND_LUMA_BAND || retired_kind == KIND_CB_BAND ||
+                                      retired_kind == KIND_CR_BAND);
+  assign window_final = micro == M_FINAL_29 || micro == M_FINAL_30 || micro == M_FINAL_31;
+  assign window_unit = window_update ? retired_kind == KIND_CR_BAND : final_unit;
+
+  always_comb begin
+    case (window_band)
+      5'd0, 5'd3, 5'd6, 5'd9, 5'd12, 5'd15, 5'd18, 5'd21, 5'd24, 5'd27, 5'd30: band_slot = 2'd0;
+      5'd1, 5'd4, 5'd7, 5'd10, 5'd13, 5'd16, 5'd19, 5'd22, 5'd25, 5'd28, 5'd31: band_slot = 2'd1;
+      default: band_slot = 2'd2;
+    endcase
+    case (micro)
+      M_FINAL_29: begin
+        final_slot = 2'd2;
+        final_head = 2'd0;
+      end
+      M_FINAL_30: begin
+        final_slot = 2'd0;
+        final_head = 2'd1;
+      end
+      default: begin
+        final_slot = 2'd1;
+        final_head = 2'd2;
+      end
+    endcase
+  end
+
+  assign window_pick = window_final ? final_slot : band_slot;
+  assign window_operand = window_final ? window_head[window_unit][final_head] : retired_cost;
+
+  for (genvar i = 0; i < 3; i++) begin : g_slot
+    assign slot_sum[i] = window_slot[window_unit][i] + window_operand;
+  end
+
+  assign window_margin = (COST+1)'(window_slot[window_unit][window_pick]) + (COST+1)'(window_operand) -
+                         (COST+1)'(window_best[window_unit]);
+  assign window_win = window_update && window_band == 5'd3 ||
+                      (window_update && window_band > 5'd3 || window_final) && window_margin[COST];
+
+  for (genvar u = 0; u < 2; u++) begin : g_window
+    logic                   update_clock;
+    logic                   best_clock;
+    logic signed [COST-1:0] slot [3];
+    logic signed [COST-1:0] head [3];
+    logic signed [COST-1:0] best;
+    logic [5:0]             recent [3];
+    logic [5:0]             head_offset [3];
+
+    ilf_clock_gate u_update_clock_gate (
+      .clk       (clk),
+      .enable    (window_update && window_unit == 1'(u)),
+      .scan_en   (scan_en),
+      .gated_clk (update_clock)
+    );
+
+    always_ff @(posedge update_clock) begin
+      for (int i = 0; i < 3; i++)
+        slot[i] <= 2'(i) == band_slot ? retired_cost : slot_sum[i];
+      if (window_band == 5'd0)
+        head[0] <= retired_cost;
+      if (window_band == 5'd1)
+        head[1] <= slot_sum[0];
+      if (window_band == 5'd2)
+        head[2] <= slot_sum[0];
+      if (window_band <= 5'd2)
+        head_offset[window_band[1:0]] <= retired_offset;
+      recent[0] <= retired_offset;
+      recent[1] <= recent[0];
+      recent[2] <= recent[1];
+    end
+
+    ilf_clock_gate u_best_clock_gate (
+      .clk       (clk),
+      .enable    (window_win && window_unit == 1'(u)),
+      .scan_en   (scan_en),
+      .gated_clk (best_clock)
+    );
+
+    always_ff @(posedge best_clock) begin
+      best <= slot_sum[window_pick];
+    end
+
+    assign window_slot[u] = slot;
+    assign window_head[u] = head;
+    assign window_best[u] = best;
+    assign window_recent[u] = recent;
+    assign window_head_offset[u] = head_offset;
+  end
+
+  always_comb begin
+    logic [5:0] recent [3];
+    logic [5:0] head [3];
+    recent = window_recent[window_unit];
+    head = window_head_offset[window_unit];
+    if (window_update) begin
+      window_position = window_band - 5'd3;
+      window_offsets = {retired_offset, recent[0], recent[1], recent[2]};
+    end else if (micro == M_FINAL_29) begin
+      window_position = 5'd29;
+      window_offsets = {head[0], recent[0], recent[1], recent[2]};
+    end else if (micro == M_FINAL_30) begin
+      window_position = 5'd30;
+      window_offsets = {head[1], head[0], recent[0], recent[1]};
+    end else begin
+      window_position = 5'd31;
+      window_offsets = {head[2], head[1], head[0], recent[0]};
+    end
+  end
+
+  // parameters being built; band fields and offsets are scratch until the type is settled
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fresh.luma_type <= TYPE_OFF;
+      fresh.chroma_type <= TYPE_OFF;
+    end else begin
+      if (window_win) begin
+        if (window_unit) begin
+          fresh.cr_band <= window_position;
+          fresh.cr_offset <= window_offsets;
+        end else if (window_update ? retired_kind == KIND_CB_BAND : final_chroma) begin
+          fresh.cb_band <= window_position;
+          fresh.cb_offset <= window_offsets;
+        end else begin
+          fresh.luma_band <= window_position;
+          fresh.luma_offset <= window_offsets;
+        end
+      end
+      if (edge_retire && micro == M_RETIRE && retired_last && compare_less) begin
+        if (retired_component == 2'd0) begin
+          fresh.luma_type <= TYPE_EDGE;
+          fresh.luma_class <= retired_index[3:2];
+        end else begin
+          fresh.chroma_type <= TYPE_EDGE;
+          fresh.chroma_class <= retired_index[3:2];
+        end
+      end
+      if (retiring && retired_kind == KIND_RERUN)
+        case (retired_component)
+          2'd0:    fresh.luma_offset[6*retired_index[1:0] +: 6] <= retired_offset;
+          2'd1:    fresh.cb_offset[6*retired_index[1:0] +: 6] <= retired_offset;
+          default: fresh.cr_offset[6*retired_index[1:0] +: 6] <= retired_offset;
+        endcase
+      if (micro == M_LUMA_PICK && compare_less)
+        fresh.luma_type <= TYPE_BAND;
+      if (micro == M_CHROMA_PICK && compare_less)
+        fresh.chroma_type <= TYPE_BAND;
+    end
+  end
+
+endmodule

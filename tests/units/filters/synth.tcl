@@ -1,0 +1,45 @@
+yosys -import
+
+set root [file normalize [file join [file dirname [info script]] ../../..]]
+set top $::env(TOP)
+set out $::env(OUT)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set sequential $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set combinational [list \
+  $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz]
+
+read_liberty -lib $sequential
+foreach lib $combinational {
+  read_liberty -lib $lib
+}
+read_slang --top $top $root/rtl/$top.sv
+synth -top $top -flatten
+
+# the platform keeps fractional drive strengths, scan flops and clock gates out of mapping; the flow's speed
+# script buffers and sizes, without which the wide selects of the luma filter stay on minimum-size gates
+dfflibmap -liberty $sequential -dont_use SDF* -dont_use ICG*
+set constraints [open $out/$top.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraints "set_load 3.898"
+close $constraints
+set abc_args [list -script $::env(FLOW_HOME)/scripts/abc_speed.script -constr $out/$top.constr -D 833]
+foreach lib $combinational {
+  lappend abc_args -liberty $lib
+}
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7*} {
+  lappend abc_args -dont_use $pattern
+}
+abc {*}$abc_args
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+splitnets -ports
+
+set stat_args [list -liberty $sequential]
+foreach lib $combinational {
+  lappend stat_args -liberty $lib
+}
+tee -o $out/$top.stat stat {*}$stat_args
+write_verilog -noattr $out/$top.v
