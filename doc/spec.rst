@@ -455,15 +455,23 @@ Hop count         Node action
 
 Settings cross to the core by a four-phase handshake. The ring node keeps a
 *staged* copy, which writes update, and a *held* copy, which the core reads.
-When the staged copy differs from the held one, or the core asks for a fresh
-copy, and the request and the synchronized acknowledge are both low, the node
-loads the held copy and raises the request on the next ring edge. It keeps the
+When a write has arrived since the last transfer, or the core asks for a
+fresh copy, and the request and the synchronized acknowledge are both low, the
+node loads the held copy and raises the request at the same ring edge. A write
+of a value equal to the held one is sent too, because after a ring reset the
+staged copy holds the reset values while the core keeps its own. It keeps the
 held copy still while the request is high. The core synchronizes the request,
 copies the held words into its *pending* copy within three cycles of the
 synchronized rising edge, and raises the acknowledge. The node lowers the
 request when it sees the acknowledge, and the core lowers the acknowledge when
 it sees the request low. The pending copy becomes active when the next
 decision starts. A ring reset lowers the request without a copy.
+
+Each transfer carries all three settings registers, but writes that arrive
+during a transfer go in the next one. A decision that starts between two
+transfers therefore sees the first of them only, so a CTU can be decided
+under part of a group of writes. Software that needs a group to apply
+together must write it while no decision can start.
 
 After a core reset the core raises its fresh-copy request, which the ring
 synchronizes, and keeps ``rec_ready`` low until the copy has arrived. If the

@@ -61,8 +61,7 @@ Run (plusargs)                     Checks
 =================================  ==========================================================
 ``+test=workload``                 all-intra 256x192 picture, inputs never stalled, outputs
                                    always ready. Prints ``FIGURE ctu_interval_cycles`` (mean
-                                   interval between SAO words over the CTUs after the first
-                                   two) and ``FIGURE decision_cycles`` (the longest time from
+                                   interval between SAO words after the first) and ``FIGURE decision_cycles`` (the longest time from
                                    the data of a CTU's last original request to its SAO word
                                    offered, which bounds the decision from above).
 ``+test=inter``                    inter picture with QP and bS changing across CTU
@@ -80,4 +79,23 @@ Run (plusargs)                     Checks
 ``+test=merge``                    merge candidates decided on band statistics
 =================================  ==========================================================
 
+The stalls, reset and ringreset runs use the ``inter`` case, whose settings
+set 0 differs from the ring's reset values. The other runs use the case of
+their own name. ``ctu_interval_cycles`` is the offer time of the last SAO
+word less that of the second, over the number of words between them.
+
 A watchdog ends every run. All runs together take under 40 seconds.
+
+Known limits of the bench
+=========================
+
+* A ring reset during a settings transfer is not tested, because its outcome
+  (which of two consistent sets the core holds) cannot be told from the
+  ports in a fixed case.
+* Output data while valid is 0 is not checked, since the specification leaves
+  it free.
+* No case has a wrong ``ctu_first`` flag, so the sequence-error flag is never
+  set, and ``CTU_COUNT`` never wraps.
+* The settings run writes each later set while no decision can start, because
+  the three registers of a set cross as separate transfers (see the
+  specification's settings section).

@@ -30,10 +30,8 @@ module ilf_dbf (
 
   // side records and ctu contexts
   input  logic [5:0]   side_blocks,
-  output logic [8:0]   luma_record_select,
-  input  logic [59:0]  luma_record,
-  output logic [8:0]   chroma_record_select,
-  input  logic [59:0]  chroma_record,
+  output logic [8:0]   record_select,
+  input  logic [59:0]  record,
   input  logic [59:0]  contexts,
 
   // window stream
@@ -379,14 +377,17 @@ module ilf_dbf (
   logic [59:0]  luma_records;
   logic         luma_record_fetch;
   logic [1:0]   luma_record_state_next;
+  logic [8:0]   luma_record_select;
 
   logic [1:0]   luma_bs [2];
   logic [8:0]   luma_beta [2];
   logic [6:0]   luma_tc [2];
-  logic [1:0]   bs_value [2];
-  logic [8:0]   beta_value [2];
-  logic [6:0]   tc_value [2];
-  logic         luma_params_load;
+  logic [29:0]  luma_bs_record;
+  logic [1:0]   bs_value;
+  logic [8:0]   beta_value;
+  logic [6:0]   tc_value;
+  logic         luma_params_first;
+  logic         luma_params_second;
 
   logic [639:0] luma_window;
   logic [639:0] luma_merged;
@@ -465,8 +466,11 @@ module ilf_dbf (
                      && (luma_passes_next == 2'b00 || luma_record_state == RECORDS_NEXT)
                      && (!luma_active || output_take_luma);
 
-  assign luma_params_load = (luma_load && luma_passes_next != 2'b00)
-                            || (luma_active && luma_passes == 2'b11 && luma_cycle == 5'd8);
+  // one bS evaluation a cycle: segment 0 at the load or at cycle 8, segment 1 a cycle later
+  assign luma_params_first = (luma_load && luma_passes_next != 2'b00)
+                             || (luma_active && luma_passes == 2'b11 && luma_cycle == 5'd8);
+  assign luma_params_second = (luma_active && luma_passes != 2'b00 && luma_cycle == 5'd0)
+                              || (luma_active && luma_passes == 2'b11 && luma_cycle == 5'd9);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -515,40 +519,40 @@ module ilf_dbf (
       luma_table <= slot_table(luma_entry);
     end
     if (luma_record_fetch)
-      luma_records <= luma_record;
-    if (luma_params_load) begin
-      for (int s = 0; s < 2; s++) begin
-        luma_bs[s] <= bs_value[s];
-        luma_beta[s] <= beta_value[s];
-        luma_tc[s] <= tc_value[s];
-      end
+      luma_records <= record;
+    if (luma_params_first) begin
+      luma_bs[0] <= bs_value;
+      luma_beta[0] <= beta_value;
+      luma_tc[0] <= tc_value;
+    end
+    if (luma_params_second) begin
+      luma_bs[1] <= bs_value;
+      luma_beta[1] <= beta_value;
+      luma_tc[1] <= tc_value;
     end
   end
 
-  for (genvar s = 0; s < 2; s++) begin : g_luma_bs
-    logic [29:0] record;
-    logic [6:0]  unused_cb;
-    logic [6:0]  unused_cr;
+  assign luma_bs_record = luma_params_second ? luma_records[59:30] : luma_records[29:0];
 
-    assign record = luma_records[30*s +: 30];
+  logic [6:0] luma_unused_cb;
+  logic [6:0] luma_unused_cr;
 
-    ilf_bs u_bs (
-      .segment          (record[7:0]),
-      .qp_p             (record[13:8]),
-      .qp_q             (record[20:15]),
-      .intra_p          (record[14]),
-      .intra_q          (record[21]),
-      .beta_offset_div2 (record[25:22]),
-      .tc_offset_div2   (record[29:26]),
-      .cb_qp_offset     (5'd0),
-      .cr_qp_offset     (5'd0),
-      .bs               (bs_value[s]),
-      .beta             (beta_value[s]),
-      .tc               (tc_value[s]),
-      .tc_cb            (unused_cb),
-      .tc_cr            (unused_cr)
-    );
-  end
+  ilf_bs u_luma_bs (
+    .segment          (luma_bs_record[7:0]),
+    .qp_p             (luma_bs_record[13:8]),
+    .qp_q             (luma_bs_record[20:15]),
+    .intra_p          (luma_bs_record[14]),
+    .intra_q          (luma_bs_record[21]),
+    .beta_offset_div2 (luma_bs_record[25:22]),
+    .tc_offset_div2   (luma_bs_record[29:26]),
+    .cb_qp_offset     (5'd0),
+    .cr_qp_offset     (5'd0),
+    .bs               (bs_value),
+    .beta             (beta_value),
+    .tc               (tc_value),
+    .tc_cb            (luma_unused_cb),
+    .tc_cr            (luma_unused_cr)
+  );
 
   // pass schedule: first pass issued in cycles 0-7, second in 9-16 reading the merged window
   logic [2:0] luma_step;
@@ -654,6 +658,8 @@ module ilf_dbf (
   logic [119:0] chroma_records;
   logic [6:0]   chroma_tc [2][4];
   logic         chroma_fetch;
+  logic         chroma_stall;
+  logic [8:0]   chroma_record_select;
   logic         chroma_fetch_second;
   logic         chroma_fetch_pass;
   logic         chroma_evaluate;
@@ -723,7 +729,7 @@ module ilf_dbf (
 
       if (chroma_start)
         chroma_step <= 5'd0;
-      else if (chroma_active)
+      else if (chroma_active && !chroma_stall)
         chroma_step <= chroma_step + 5'd1;
 
       for (int c = 0; c < 2; c++) begin
@@ -791,6 +797,10 @@ module ilf_dbf (
     endcase
   end
 
+  // the luma pipe has the record port first; a chroma fetch waits and holds its step
+  assign chroma_stall = chroma_fetch && luma_record_fetch;
+  assign record_select = luma_record_fetch ? luma_record_select : chroma_record_select;
+
   assign chroma_bs_record = chroma_records[30*chroma_evaluate_index +: 30];
 
   ilf_bs u_chroma_bs (
@@ -811,8 +821,8 @@ module ilf_dbf (
   );
 
   always_ff @(posedge clk) begin
-    if (chroma_fetch)
-      chroma_records[60*chroma_fetch_second +: 60] <= chroma_record;
+    if (chroma_fetch && !chroma_stall)
+      chroma_records[60*chroma_fetch_second +: 60] <= record;
     if (chroma_evaluate)
       chroma_tc[chroma_evaluate_pass][chroma_evaluate_index] <= chroma_component ? chroma_tc_cr : chroma_tc_cb;
   end
@@ -822,9 +832,9 @@ module ilf_dbf (
     chroma_issue_h = chroma_first_h;
     chroma_index = 3'(chroma_step - 5'd5);
     if (chroma_active && chroma_passes != 2'b00 && chroma_step >= 5'd5 && chroma_step <= 5'd12) begin
-      chroma_issue = 1'b1;
+      chroma_issue = !chroma_stall;
     end else if (chroma_active && chroma_passes == 2'b11 && chroma_step >= 5'd13 && chroma_step <= 5'd20) begin
-      chroma_issue = 1'b1;
+      chroma_issue = !chroma_stall;
       chroma_issue_h = 1'b1;
       chroma_index = 3'(chroma_step - 5'd13);
     end

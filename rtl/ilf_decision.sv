@@ -79,6 +79,8 @@ module ilf_decision #(
     M_FINAL_29,
     M_FINAL_30,
     M_FINAL_31,
+    M_FINAL_SETTLE,
+    M_EDGE_PICK,
     M_LUMA_EIGHT,
     M_LUMA_TWO,
     M_LUMA_ONE,
@@ -150,6 +152,40 @@ module ilf_decision #(
     t.cb_offset = t.chroma_type != TYPE_OFF ? p.cb_offset : 24'd0;
     t.cr_offset = t.chroma_type != TYPE_OFF ? p.cr_offset : 24'd0;
     return t;
+  endfunction
+
+  // four-operand sums as two carry-save rows and one carry-propagate add
+  function automatic logic [12:0] add_four_count(logic [12:0] a, logic [12:0] b, logic [12:0] c, logic [12:0] d);
+    logic [12:0] sum_one;
+    logic [12:0] carry_one;
+    logic [12:0] sum_two;
+    logic [12:0] carry_two;
+    sum_one = a ^ b ^ c;
+    carry_one = ((a & b) | (a & c) | (b & c)) << 1;
+    sum_two = sum_one ^ carry_one ^ d;
+    carry_two = ((sum_one & carry_one) | (sum_one & d) | (carry_one & d)) << 1;
+    return sum_two + carry_two;
+  endfunction
+
+  function automatic logic signed [COST-1:0] add_three(logic signed [COST-1:0] a, logic signed [COST-1:0] b,
+                                                      logic signed [COST-1:0] c, logic carry);
+    logic signed [COST-1:0] sum;
+    logic signed [COST-1:0] carries;
+    sum = a ^ b ^ c;
+    carries = ((a & b) | (a & c) | (b & c)) <<< 1;
+    return sum + carries + COST'(carry);
+  endfunction
+
+  function automatic logic [23:0] add_four_sum(logic [23:0] a, logic [23:0] b, logic [23:0] c, logic [23:0] d);
+    logic [23:0] sum_one;
+    logic [23:0] carry_one;
+    logic [23:0] sum_two;
+    logic [23:0] carry_two;
+    sum_one = a ^ b ^ c;
+    carry_one = ((a & b) | (a & c) | (b & c)) << 1;
+    sum_two = sum_one ^ carry_one ^ d;
+    carry_two = ((sum_one & carry_one) | (sum_one & d) | (carry_one & d)) << 1;
+    return sum_two + carry_two;
   endfunction
 
   state_t state;
@@ -231,7 +267,6 @@ module ilf_decision #(
   logic               job_zero;
   logic [2:0]         job_kind;
   logic [5:0]         job_index;
-  logic signed [25:0] job_remainder;
   logic               dispatch;
 
   // engines
@@ -252,8 +287,10 @@ module ilf_decision #(
   logic                   engines_idle;
 
   // retired result, a search cost relative to J(0) = L or the distortion of a merge job
-  logic                   hold;
+  logic                   retire_ready;
   logic                   retiring;
+  logic                   retired_valid;
+  logic                   consume;
   logic signed [COST-1:0] retired_cost;
   logic [4:0]             retired_magnitude;
   logic                   retired_negative;
@@ -264,6 +301,7 @@ module ilf_decision #(
   logic                   retired_first;
   logic                   retired_last;
   logic                   edge_retire;
+  logic                   all_quiet;
 
   // type and merge costs
   logic                   class_clock;
@@ -280,19 +318,19 @@ module ilf_decision #(
   logic signed [COST-1:0] add_b;
   logic signed [COST-1:0] add_sum;
   logic [20:0]            lambda_term;
-  logic signed [COST-1:0] compare_b;
   logic signed [COST-1:0] compare_j;
   logic                   compare_strict;
   logic signed [COST:0]   compare_difference;
   logic                   compare_less;
   logic                   final_chroma;
   logic                   final_unit;
+  logic                   pick_chroma;
+  logic [1:0]             pick_class;
 
   // band windows
   logic                   window_update;
   logic                   window_final;
   logic                   window_unit;
-  logic                   window_win;
   logic [4:0]             window_band;
   logic [1:0]             band_slot;
   logic [1:0]             final_slot;
@@ -305,9 +343,17 @@ module ilf_decision #(
   logic [5:0]             window_recent [2][3];
   logic [5:0]             window_head_offset [2][3];
   logic signed [COST-1:0] slot_sum [3];
-  logic signed [COST:0]   window_margin;
   logic [4:0]             window_position;
   logic [23:0]            window_offsets;
+  logic                   pending_valid;
+  logic                   pending_force;
+  logic                   pending_unit;
+  logic                   pending_cb;
+  logic signed [COST-1:0] pending_cost;
+  logic [4:0]             pending_position;
+  logic [23:0]            pending_offsets;
+  logic signed [COST:0]   pending_margin;
+  logic                   window_win;
 
   assign start = state == S_IDLE && snap_valid;
 
@@ -412,7 +458,7 @@ module ilf_decision #(
           end
         end
         S_DRAIN:
-          if (engines_idle && item_mask == 6'd0 && micro == M_RETIRE)
+          if (all_quiet && micro == M_RETIRE)
             state <= S_DECIDE;
         S_DECIDE:
           if (micro == M_UP_PICK) begin
@@ -442,7 +488,7 @@ module ilf_decision #(
           end
         end
         S_RERUN_DRAIN:
-          if (engines_idle && item_mask == 6'd0) begin
+          if (all_quiet) begin
             snap_release <= 1'b1;
             param_valid <= 1'b1;
             state <= S_OFFER;
@@ -510,20 +556,17 @@ module ilf_decision #(
 
   // lane words: luma sum 23:0 and count 39:24, chroma halves sum 19:0 and count 31:20
   always_comb begin
-    arrive_count[0] = '0;
-    arrive_sum[0] = '0;
-    arrive_count[1] = '0;
-    arrive_sum[1] = '0;
+    logic [12:0] count_lane [2][4];
+    logic [23:0] sum_lane [2][4];
     for (int k = 0; k < 4; k++) begin
-      if (return_word[5]) begin
-        arrive_count[0] = arrive_count[0] + 13'(band_data[64*k+20 +: 12]);
-        arrive_sum[0] = arrive_sum[0] + {{4{band_data[64*k+19]}}, band_data[64*k +: 20]};
-      end else begin
-        arrive_count[0] = arrive_count[0] + band_data[64*k+24 +: 13];
-        arrive_sum[0] = arrive_sum[0] + band_data[64*k +: 24];
-      end
-      arrive_count[1] = arrive_count[1] + 13'(band_data[64*k+52 +: 12]);
-      arrive_sum[1] = arrive_sum[1] + {{4{band_data[64*k+51]}}, band_data[64*k+32 +: 20]};
+      count_lane[0][k] = return_word[5] ? 13'(band_data[64*k+20 +: 12]) : band_data[64*k+24 +: 13];
+      sum_lane[0][k] = return_word[5] ? {{4{band_data[64*k+19]}}, band_data[64*k +: 20]} : band_data[64*k +: 24];
+      count_lane[1][k] = 13'(band_data[64*k+52 +: 12]);
+      sum_lane[1][k] = {{4{band_data[64*k+51]}}, band_data[64*k+32 +: 20]};
+    end
+    for (int r = 0; r < 2; r++) begin
+      arrive_count[r] = add_four_count(count_lane[r][0], count_lane[r][1], count_lane[r][2], count_lane[r][3]);
+      arrive_sum[r] = add_four_sum(sum_lane[r][0], sum_lane[r][1], sum_lane[r][2], sum_lane[r][3]);
     end
   end
 
@@ -654,9 +697,6 @@ module ilf_decision #(
 
   assign job_index = job_band ? {1'b0, item_index[4:0]} : item_index;
 
-  // 2A + N, with A the sum taken toward the sign of the offset
-  assign job_remainder = 26'(job_count) + (job_negative ? -(26'(job_sum) <<< 1) : (26'(job_sum) <<< 1));
-
   assign dispatch = item_mask != 6'd0 && (|(init_free & dispatch_pointer));
   assign load = dispatch ? dispatch_pointer : '0;
   assign item_mask_next = dispatch ? item_mask & ~(6'd1 << job_slot) : item_mask;
@@ -678,15 +718,17 @@ module ilf_decision #(
   // engines: a divider that forms D(q) and L*q on the way, then a stepper over the later candidates
   for (genvar k = 0; k < LANES; k++) begin : g_engine
     logic                   init_active;
-    logic                   init_stepping;
     logic                   init_clock;
+    logic                   init_stepping;
+    logic                   preparing;
+    logic                   finishing;
     logic                   init_done;
     logic                   init_multiply;
     logic [2:0]             step;
     logic signed [30:0]     shifted_remainder;
-    logic [22:0]            square_count;
-    logic [17:0]            scaled_count;
-    logic signed [30:0]     distortion;
+    logic [20:0]            square_count;
+    logic [16:0]            scaled_count;
+    logic signed [COST-1:0] distortion;
     logic [20:0]            lambda_product;
     logic [4:0]             quotient;
     logic                   saturate;
@@ -695,12 +737,20 @@ module ilf_decision #(
     logic [2:0]             init_kind;
     logic [5:0]             init_index;
     logic [15:0]            init_lambda;
+    logic [12:0]            count;
+    logic [25:0]            doubled_sum;
+    logic signed [25:0]     remainder;
     logic signed [30:0]     remainder_less;
+    logic signed [30:0]     remainder_clip;
     logic                   take;
     logic signed [30:0]     remainder_next;
+    logic signed [COST-1:0] step_sum;
+    logic signed [COST-1:0] step_carry;
+    logic signed [COST-1:0] distortion_next;
     logic                   band_rate;
     logic signed [COST-1:0] rate_offset;
-    logic signed [COST-1:0] first_cost;
+    logic signed [COST-1:0] first_sum;
+    logic signed [COST-1:0] first_carry;
 
     logic                   eval_active;
     logic                   eval_clock;
@@ -710,6 +760,7 @@ module ilf_decision #(
     logic [5:0]             eval_index;
     logic [12:0]            eval_count;
     logic signed [COST-1:0] cost;
+    logic signed [COST-1:0] lead;
     logic signed [30:0]     cost_step;
     logic [4:0]             magnitude;
     logic [2:0]             steps_left;
@@ -718,15 +769,32 @@ module ilf_decision #(
     logic [15:0]            eval_lambda;
     logic signed [19:0]     step_increase;
     logic signed [COST-1:0] next_cost;
-    logic signed [COST:0]   next_margin;
+    logic signed [COST-1:0] next_lead;
 
     assign init_lambda = init_chroma ? chroma_lambda : luma_lambda;
-
-    // step j holds the remainder as rem << j, N << 2j and N << j; j = 5 only looks for the clip at 31
-    assign remainder_less = shifted_remainder - signed'({7'd0, square_count, 1'b0});
-    assign take = init_multiply ? quotient[4] : saturate | ~remainder_less[30];
-    assign remainder_next = take && step != 3'd5 ? remainder_less : shifted_remainder;
     assign init_stepping = init_active && !init_done;
+
+    // prepare: the remainder starts at 2A + N, A being the sum taken toward the sign of the offset
+    assign count = scaled_count[16:4];
+    assign doubled_sum = {shifted_remainder[24:0], 1'b0};
+    assign remainder = signed'(26'(count)) + signed'(doubled_sum ^ {26{init_negative}}) + signed'(26'(init_negative));
+
+    // step j holds rem << j, N << 2j and N << j; a quotient of 32 or more is clipped to 31
+    assign remainder_less = shifted_remainder - signed'({9'd0, square_count, 1'b0});
+    assign remainder_clip = shifted_remainder - signed'({8'd0, square_count, 2'b0});
+    assign take = init_multiply ? quotient[4] : saturate | ~remainder_less[30];
+    assign remainder_next = take ? remainder_less : shifted_remainder;
+
+    // D(m + 2^j) = D(m) + (N << 2j) + (N << j) - (rem << j)
+    assign step_sum = distortion ^ COST'(scaled_count) ^ COST'(square_count);
+    assign step_carry = ((distortion & COST'(scaled_count)) | (distortion & COST'(square_count)) |
+                         (COST'(scaled_count) & COST'(square_count))) <<< 1;
+    assign distortion_next = add_three(step_sum, step_carry, ~COST'(shifted_remainder), 1'b1);
+
+    // finish: J(q) - L = 16 D + L q + L (band - [q = 31]), and the first step 16 T - L [q != 31]
+    assign band_rate = init_kind == KIND_LUMA_BAND || init_kind == KIND_CB_BAND || init_kind == KIND_CR_BAND;
+    assign rate_offset = quotient == 5'd31 ? (band_rate ? COST'(0) : -COST'(init_lambda)) :
+                                             (band_rate ? COST'(init_lambda) : COST'(0));
 
     always_ff @(posedge clk) begin
       if (reset)
@@ -749,55 +817,57 @@ module ilf_decision #(
     always_ff @(posedge init_clock) begin
       if (load[k]) begin
         init_multiply <= job_multiply;
-        step <= job_multiply ? 3'd4 : 3'd5;
-        shifted_remainder <= job_multiply ? 31'(job_remainder) <<< 4 : 31'(job_remainder) <<< 5;
-        square_count <= job_multiply ? 23'(job_count) << 8 : 23'(job_count) << 10;
-        scaled_count <= job_multiply ? 18'(job_count) << 4 : 18'(job_count) << 5;
+        shifted_remainder <= 31'(job_sum);
+        square_count <= 21'(job_count) << 8;
+        scaled_count <= 17'(job_count) << 4;
         distortion <= '0;
         lambda_product <= '0;
         quotient <= job_multiply ? job_magnitude : 5'd0;
         saturate <= 1'b0;
+        step <= 3'd4;
+        preparing <= 1'b1;
+        finishing <= 1'b0;
         init_done <= job_zero;
         init_negative <= job_negative;
         init_chroma <= job_component != 2'd0;
         init_kind <= job_kind;
         init_index <= job_index;
+      end else if (preparing) begin
+        preparing <= 1'b0;
+        shifted_remainder <= 31'(remainder) <<< 4;
+      end else if (finishing) begin
+        finishing <= 1'b0;
+        init_done <= 1'b1;
+        distortion <= add_three(distortion <<< 4, COST'(lambda_product), rate_offset, 1'b0);
+        shifted_remainder <= (shifted_remainder <<< 4) - (quotient == 5'd31 ? 31'd0 : 31'(init_lambda));
       end else begin
-        step <= step - 3'd1;
-        init_done <= step == 3'd0;
-        if (step == 3'd5) begin
-          saturate <= ~remainder_less[30];
-        end else begin
-          quotient <= {quotient[3:0], take};
-          lambda_product <= {lambda_product[19:0], 1'b0} + (take ? 21'(init_lambda) : 21'd0);
-          if (take)
-            distortion <= distortion + signed'({13'd0, scaled_count}) + signed'({8'd0, square_count}) -
-                          shifted_remainder;
-        end
+        if (step == 3'd4 && !init_multiply)
+          saturate <= ~remainder_clip[30];
+        quotient <= {quotient[3:0], take};
+        lambda_product <= {lambda_product[19:0], 1'b0} + (take ? 21'(init_lambda) : 21'd0);
+        if (take)
+          distortion <= distortion_next;
         if (step == 3'd0) begin
           shifted_remainder <= remainder_next;
+          finishing <= !init_multiply;
+          init_done <= init_multiply;
         end else begin
           shifted_remainder <= remainder_next >>> 1;
           square_count <= square_count >> 2;
           scaled_count <= scaled_count >> 1;
+          step <= step - 3'd1;
         end
       end
     end
 
-    // first candidate against candidate 0: J(q) - L = 16 D + L q + L (band - [q = 31])
-    assign band_rate = init_kind == KIND_LUMA_BAND || init_kind == KIND_CB_BAND || init_kind == KIND_CR_BAND;
-    assign rate_offset = quotient == 5'd31 ? (band_rate ? COST'(0) : -COST'(init_lambda)) :
-                                             (band_rate ? COST'(init_lambda) : COST'(0));
-    assign first_cost = (COST'(distortion) <<< 4) + COST'(lambda_product) + rate_offset;
-
     assign handoff[k] = init_active && init_done && (!eval_active || retire[k]);
     assign init_free[k] = !init_active || handoff[k];
 
-    // J(m-1) = J(m) + 16 T(m) - L [m != 31], and T grows by 2N a step
+    // stepper: cost is J(m) - L, lead is cost minus the best so far; J(m-1) = J(m) + 16 T(m) - L [m != 31]
     assign eval_lambda = eval_chroma ? chroma_lambda : luma_lambda;
     assign step_increase = signed'({2'd0, eval_count, 5'd0}) - signed'(magnitude == 5'd31 ? {4'd0, eval_lambda} : 20'd0);
     assign next_cost = cost + COST'(cost_step);
-    assign next_margin = (COST+1)'(cost) + (COST+1)'(cost_step) - (COST+1)'(best_cost);
+    assign next_lead = lead + COST'(cost_step);
 
     always_ff @(posedge clk) begin
       if (reset)
@@ -824,11 +894,12 @@ module ilf_decision #(
         eval_kind <= init_kind;
         eval_index <= init_index;
         eval_count <= scaled_count[12:0];
-        cost <= first_cost;
-        cost_step <= (shifted_remainder <<< 4) - (quotient == 5'd31 ? 31'd0 : 31'(init_lambda));
+        cost <= distortion;
+        lead <= distortion[COST-1] ? COST'(0) : distortion;
+        cost_step <= shifted_remainder;
         magnitude <= quotient;
         if (init_multiply) begin
-          best_cost <= COST'(distortion);
+          best_cost <= distortion;
           best_magnitude <= '0;
           steps_left <= '0;
         end else if (quotient == 5'd0) begin
@@ -836,8 +907,8 @@ module ilf_decision #(
           best_magnitude <= '0;
           steps_left <= '0;
         end else begin
-          best_cost <= first_cost[COST-1] ? first_cost : COST'(0);
-          best_magnitude <= first_cost[COST-1] ? quotient : 5'd0;
+          best_cost <= distortion[COST-1] ? distortion : COST'(0);
+          best_magnitude <= distortion[COST-1] ? quotient : 5'd0;
           steps_left <= quotient[4:3] != 2'd0 ? 3'd7 : 3'(quotient - 5'd1);
         end
       end else begin
@@ -845,15 +916,18 @@ module ilf_decision #(
         cost_step <= cost_step + 31'(step_increase);
         magnitude <= magnitude - 5'd1;
         steps_left <= steps_left - 3'd1;
-        if (next_margin[COST]) begin
+        if (next_lead[COST-1]) begin
+          lead <= '0;
           best_cost <= next_cost;
           best_magnitude <= magnitude - 5'd1;
+        end else begin
+          lead <= next_lead;
         end
       end
     end
 
     assign result_valid[k] = eval_active && steps_left == 3'd0;
-    assign retire[k] = result_valid[k] && retire_pointer[k] && !hold;
+    assign retire[k] = result_valid[k] && retire_pointer[k] && retire_ready;
     assign result_cost[k] = best_cost;
     assign result_magnitude[k] = best_magnitude;
     assign result_negative[k] = eval_negative;
@@ -861,33 +935,44 @@ module ilf_decision #(
     assign result_index[k] = eval_index;
   end
 
-  // results retire in dispatch order
-  assign hold = micro != M_RETIRE;
+  // results retire in dispatch order into one register, and the consumer works from there
+  assign consume = retired_valid && micro == M_RETIRE;
+  assign retire_ready = !retired_valid || consume;
   assign retiring = |retire;
 
-  always_comb begin
-    retired_cost = '0;
-    retired_magnitude = '0;
-    retired_negative = 1'b0;
-    retired_kind = '0;
-    retired_index = '0;
-    for (int k = 0; k < LANES; k++)
-      if (retire_pointer[k]) begin
-        retired_cost = retired_cost | result_cost[k];
-        retired_magnitude = retired_magnitude | result_magnitude[k];
-        retired_negative = retired_negative | result_negative[k];
-        retired_kind = retired_kind | result_kind[k];
-        retired_index = retired_index | result_index[k];
-      end
+  always_ff @(posedge clk) begin
+    if (reset || start)
+      retired_valid <= 1'b0;
+    else if (retire_ready)
+      retired_valid <= retiring;
+  end
+
+  always_ff @(posedge clk) begin
+    if (retiring) begin
+      retired_cost <= '0;
+      retired_magnitude <= '0;
+      retired_negative <= 1'b0;
+      retired_kind <= '0;
+      retired_index <= '0;
+      for (int k = 0; k < LANES; k++)
+        if (retire_pointer[k]) begin
+          retired_cost <= result_cost[k];
+          retired_magnitude <= result_magnitude[k];
+          retired_negative <= result_negative[k];
+          retired_kind <= result_kind[k];
+          retired_index <= result_index[k];
+        end
+    end
   end
 
   assign retired_offset = retired_negative ? -{1'b0, retired_magnitude} : {1'b0, retired_magnitude};
   assign retired_component = retired_index[5:4];
   assign retired_first = retired_index[1:0] == 2'd0 && retired_component != 2'd2;
   assign retired_last = retired_index[1:0] == 2'd3 && retired_component != 2'd1;
-  assign edge_retire = retiring && retired_kind == KIND_EDGE;
+  assign edge_retire = consume && retired_kind == KIND_EDGE;
+  assign all_quiet = engines_idle && item_mask == 6'd0 && !retired_valid && !pending_valid;
 
-  // relative bin costs: a band type adds 4 L for its bins, an edge class 4 L per component
+  // bin costs are relative to L, so a band type adds 4 L for its bins and an edge class 4 L per component
   always_comb begin
     case (micro)
       M_LUMA_EIGHT:     lambda_term = {2'd0, luma_lambda, 3'd0};
@@ -937,12 +1022,10 @@ module ilf_decision #(
 
   assign add_sum = add_a + add_b;
 
-  // class_cost + compare_b against a component cost; ties stay with the cost unless compare_strict is 0
-  assign compare_b = micro == M_RETIRE ? retired_cost : COST'(0);
-  assign compare_j = (micro == M_RETIRE ? retired_component != 2'd0 : micro == M_CHROMA_PICK) ? chroma_cost : luma_cost;
+  // class_cost against a component cost; ties stay with the component cost unless compare_strict is 0
+  assign compare_j = (micro == M_EDGE_PICK ? pick_chroma : micro == M_CHROMA_PICK) ? chroma_cost : luma_cost;
   assign compare_strict = micro != M_CHROMA_PICK || fresh.chroma_type != TYPE_EDGE;
-  assign compare_difference = (COST+1)'(class_cost) + (COST+1)'(compare_b) + ~(COST+1)'(compare_j) +
-                              (COST+1)'(compare_strict);
+  assign compare_difference = (COST+1)'(class_cost) + ~(COST+1)'(compare_j) + (COST+1)'(compare_strict);
   assign compare_less = compare_difference[COST];
 
   always_ff @(posedge clk) begin
@@ -951,15 +1034,18 @@ module ilf_decision #(
     end else begin
       case (micro)
         M_RETIRE: begin
-          if (retiring && retired_index[4:0] == 5'd31 &&
+          if (consume && retired_index[4:0] == 5'd31 &&
               (retired_kind == KIND_LUMA_BAND || retired_kind == KIND_CR_BAND))
             micro <= M_FINAL_29;
-          else if (state == S_DRAIN && engines_idle && item_mask == 6'd0)
+          else if (edge_retire && retired_last)
+            micro <= M_EDGE_PICK;
+          else if (state == S_DRAIN && all_quiet)
             micro <= M_NEW_SUM;
         end
         M_FINAL_29:       micro <= M_FINAL_30;
         M_FINAL_30:       micro <= M_FINAL_31;
-        M_FINAL_31:       micro <= final_chroma && !final_unit ? M_FINAL_29 : final_chroma ? M_CHROMA_PAIR : M_LUMA_EIGHT;
+        M_FINAL_31:       micro <= M_FINAL_SETTLE;
+        M_FINAL_SETTLE:   micro <= final_chroma && !final_unit ? M_FINAL_29 : final_chroma ? M_CHROMA_PAIR : M_LUMA_EIGHT;
         M_LUMA_EIGHT:     micro <= M_LUMA_TWO;
         M_LUMA_TWO:       micro <= M_LUMA_ONE;
         M_LUMA_ONE:       micro <= M_LUMA_PICK;
@@ -977,10 +1063,12 @@ module ilf_decision #(
   end
 
   always_ff @(posedge clk) begin
-    if (micro == M_RETIRE && retiring) begin
+    if (consume) begin
       final_chroma <= retired_kind == KIND_CR_BAND;
       final_unit <= 1'b0;
-    end else if (micro == M_FINAL_31) begin
+      pick_chroma <= retired_component != 2'd0;
+      pick_class <= retired_index[3:2];
+    end else if (micro == M_FINAL_SETTLE) begin
       final_unit <= 1'b1;
     end
   end
@@ -1001,9 +1089,8 @@ module ilf_decision #(
 
   ilf_clock_gate u_luma_clock_gate (
     .clk       (clk),
-    .enable    (start || edge_retire && retired_last && retired_component == 2'd0 && compare_less ||
-                micro == M_LUMA_PICK && compare_less || micro == M_NEW_RATE ||
-                micro == M_LEFT_PICK && merge_left_allowed && compare_less),
+    .enable    (start || micro == M_EDGE_PICK && !pick_chroma && compare_less || micro == M_LUMA_PICK && compare_less ||
+                micro == M_NEW_RATE || micro == M_LEFT_PICK && merge_left_allowed && compare_less),
     .scan_en   (scan_en),
     .gated_clk (luma_clock)
   );
@@ -1011,7 +1098,7 @@ module ilf_decision #(
   always_ff @(posedge luma_clock) begin
     if (start)
       luma_cost <= sao_enable[0] ? COST'(lambda_luma) : COST'(0);
-    else if (micro == M_RETIRE || micro == M_NEW_RATE)
+    else if (micro == M_NEW_RATE)
       luma_cost <= add_sum;
     else
       luma_cost <= class_cost;
@@ -1019,8 +1106,7 @@ module ilf_decision #(
 
   ilf_clock_gate u_chroma_clock_gate (
     .clk       (clk),
-    .enable    (start || edge_retire && retired_last && retired_component == 2'd2 && compare_less ||
-                micro == M_CHROMA_PICK && compare_less),
+    .enable    (start || micro == M_EDGE_PICK && pick_chroma && compare_less || micro == M_CHROMA_PICK && compare_less),
     .scan_en   (scan_en),
     .gated_clk (chroma_clock)
   );
@@ -1028,15 +1114,13 @@ module ilf_decision #(
   always_ff @(posedge chroma_clock) begin
     if (start)
       chroma_cost <= sao_enable[1] ? COST'(lambda_chroma) : COST'(0);
-    else if (micro == M_RETIRE)
-      chroma_cost <= add_sum;
     else
       chroma_cost <= class_cost;
   end
 
   ilf_clock_gate u_left_distortion_clock_gate (
     .clk       (clk),
-    .enable    (start || retiring && retired_kind == KIND_MERGE_LEFT),
+    .enable    (start || consume && retired_kind == KIND_MERGE_LEFT),
     .scan_en   (scan_en),
     .gated_clk (left_distortion_clock)
   );
@@ -1047,7 +1131,7 @@ module ilf_decision #(
 
   ilf_clock_gate u_up_distortion_clock_gate (
     .clk       (clk),
-    .enable    (start || retiring && retired_kind == KIND_MERGE_UP),
+    .enable    (start || consume && retired_kind == KIND_MERGE_UP),
     .scan_en   (scan_en),
     .gated_clk (up_distortion_clock)
   );
@@ -1071,8 +1155,8 @@ module ilf_decision #(
   // band windows: slot p mod 3 holds window p, and windows 29 to 31 take their first bands from the heads.
   // unit 0 serves luma and then cb, unit 1 cr; the units never update in the same cycle, so they share one datapath.
   assign window_band = retired_index[4:0];
-  assign window_update = retiring && (retired_kind == KIND_LUMA_BAND || retired_kind == KIND_CB_BAND ||
-                                      retired_kind == KIND_CR_BAND);
+  assign window_update = consume && (retired_kind == KIND_LUMA_BAND || retired_kind == KIND_CB_BAND ||
+                                     retired_kind == KIND_CR_BAND);
   assign window_final = micro == M_FINAL_29 || micro == M_FINAL_30 || micro == M_FINAL_31;
   assign window_unit = window_update ? retired_kind == KIND_CR_BAND : final_unit;
 
@@ -1104,11 +1188,6 @@ module ilf_decision #(
   for (genvar i = 0; i < 3; i++) begin : g_slot
     assign slot_sum[i] = window_slot[window_unit][i] + window_operand;
   end
-
-  assign window_margin = (COST+1)'(window_slot[window_unit][window_pick]) + (COST+1)'(window_operand) -
-                         (COST+1)'(window_best[window_unit]);
-  assign window_win = window_update && window_band == 5'd3 ||
-                      (window_update && window_band > 5'd3 || window_final) && window_margin[COST];
 
   for (genvar u = 0; u < 2; u++) begin : g_window
     logic                   update_clock;
@@ -1144,13 +1223,13 @@ module ilf_decision #(
 
     ilf_clock_gate u_best_clock_gate (
       .clk       (clk),
-      .enable    (window_win && window_unit == 1'(u)),
+      .enable    (window_win && pending_unit == 1'(u)),
       .scan_en   (scan_en),
       .gated_clk (best_clock)
     );
 
     always_ff @(posedge best_clock) begin
-      best <= slot_sum[window_pick];
+      best <= pending_cost;
     end
 
     assign window_slot[u] = slot;
@@ -1180,6 +1259,28 @@ module ilf_decision #(
     end
   end
 
+  // a finished window is compared with the best one cycle later; window 0 always takes the place
+  always_ff @(posedge clk) begin
+    if (reset || start)
+      pending_valid <= 1'b0;
+    else
+      pending_valid <= window_update && window_band >= 5'd3 || window_final;
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_update && window_band >= 5'd3 || window_final) begin
+      pending_force <= window_update && window_band == 5'd3;
+      pending_unit <= window_unit;
+      pending_cb <= window_update ? retired_kind == KIND_CB_BAND : final_chroma;
+      pending_cost <= slot_sum[window_pick];
+      pending_position <= window_position;
+      pending_offsets <= window_offsets;
+    end
+  end
+
+  assign pending_margin = (COST+1)'(pending_cost) - (COST+1)'(window_best[pending_unit]);
+  assign window_win = pending_valid && (pending_force || pending_margin[COST]);
+
   // parameters being built; band fields and offsets are scratch until the type is settled
   always_ff @(posedge clk) begin
     if (start) begin
@@ -1187,27 +1288,27 @@ module ilf_decision #(
       fresh.chroma_type <= TYPE_OFF;
     end else begin
       if (window_win) begin
-        if (window_unit) begin
-          fresh.cr_band <= window_position;
-          fresh.cr_offset <= window_offsets;
-        end else if (window_update ? retired_kind == KIND_CB_BAND : final_chroma) begin
-          fresh.cb_band <= window_position;
-          fresh.cb_offset <= window_offsets;
+        if (pending_unit) begin
+          fresh.cr_band <= pending_position;
+          fresh.cr_offset <= pending_offsets;
+        end else if (pending_cb) begin
+          fresh.cb_band <= pending_position;
+          fresh.cb_offset <= pending_offsets;
         end else begin
-          fresh.luma_band <= window_position;
-          fresh.luma_offset <= window_offsets;
+          fresh.luma_band <= pending_position;
+          fresh.luma_offset <= pending_offsets;
         end
       end
-      if (edge_retire && micro == M_RETIRE && retired_last && compare_less) begin
-        if (retired_component == 2'd0) begin
-          fresh.luma_type <= TYPE_EDGE;
-          fresh.luma_class <= retired_index[3:2];
-        end else begin
+      if (micro == M_EDGE_PICK && compare_less) begin
+        if (pick_chroma) begin
           fresh.chroma_type <= TYPE_EDGE;
-          fresh.chroma_class <= retired_index[3:2];
+          fresh.chroma_class <= pick_class;
+        end else begin
+          fresh.luma_type <= TYPE_EDGE;
+          fresh.luma_class <= pick_class;
         end
       end
-      if (retiring && retired_kind == KIND_RERUN)
+      if (consume && retired_kind == KIND_RERUN)
         case (retired_component)
           2'd0:    fresh.luma_offset[6*retired_index[1:0] +: 6] <= retired_offset;
           2'd1:    fresh.cb_offset[6*retired_index[1:0] +: 6] <= retired_offset;

@@ -39,10 +39,8 @@ module ilf_ingress (
 
   // side records and ctu contexts
   output logic [5:0]   side_blocks,
-  input  logic [8:0]   luma_record_select,
-  output logic [59:0]  luma_record,
-  input  logic [8:0]   chroma_record_select,
-  output logic [59:0]  chroma_record,
+  input  logic [8:0]   record_select,
+  output logic [59:0]  record,
   output logic [59:0]  contexts
 );
 
@@ -214,10 +212,12 @@ module ilf_ingress (
           table_busy[t] <= 1'b1;
           block_count[t] <= 3'd0;
         end else begin
-          if (slot_done && slot_done_data[2:0] == AREA && slot_done_data[15] == 1'(t))
+          if (slot_done && slot_done_data[2:0] == AREA && slot_done_data[15] == 1'(t)) begin
             table_busy[t] <= 1'b0;
-          if (side_pop && side_phase == 2'd2 && side_table == 1'(t))
+            block_count[t] <= 3'd0;
+          end else if (side_pop && side_phase == 2'd2 && side_table == 1'(t)) begin
             block_count[t] <= block_count[t] + 3'd1;
+          end
         end
       end
     end
@@ -317,41 +317,51 @@ module ilf_ingress (
   end
 
   // vertical segments below the area row, horizontal ones right of the area, and the ctu's right column
-  always_ff @(posedge clk) begin
-    if (side_pop && side_phase == 2'd1) begin
-      if (side_k == 2'd2)
-        above_record[{side_a, 1'b0}] <= vertical_bottom;
-      if (side_k == 2'd3)
-        above_record[{side_a, 1'b1}] <= vertical_bottom;
-      if (side_k == 2'd1)
-        carry_record[0] <= horizontal_right;
-      if (side_k == 2'd3)
-        carry_record[1] <= horizontal_right;
-      if (side_a == 2'd3 && side_k[0])
-        right_record[{side_b, side_k[1]}] <= horizontal_right;
+  for (genvar n = 0; n < 18; n++) begin : g_carried
+    logic        write;
+    logic [29:0] value;
+    logic        record_clock;
+
+    always_comb begin
+      if (n < 8)
+        write = side_k[1] && side_k[0] == n[0] && side_a == 2'(n / 2);
+      else if (n < 10)
+        write = side_k[0] && side_k[1] == n[0];
+      else
+        write = side_a == 2'd3 && side_k[0] && {side_b, side_k[1]} == 3'(n - 10);
+      write = write && side_pop && side_phase == 2'd1;
+    end
+
+    ilf_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (write),
+      .scan_en   (scan_en),
+      .gated_clk (record_clock)
+    );
+
+    always_ff @(posedge record_clock)
+      value <= n < 8 ? vertical_bottom : horizontal_right;
+
+    if (n < 8) begin : g_above
+      assign above_record[n] = value;
+    end else if (n < 10) begin : g_carry
+      assign carry_record[n-8] = value;
+    end else begin : g_right
+      assign right_record[n-10] = value;
     end
   end
 
   assign side_blocks = {block_count[1], block_count[0]};
 
-  function automatic logic [59:0] record_pair(input logic [8:0] select);
-    logic       half;
-    logic [1:0] window;
-    logic       pass;
-    logic [2:0] index;
-    half = select[2];
-    window = select[4:3];
-    pass = select[5];
-    index = select[8:6];
-    case (select[1:0])
-      2'd0:    return {side_table_record[half][{window, pass, 1'b1}], side_table_record[half][{window, pass, 1'b0}]};
-      2'd1:    return {30'd0, above_record[index]};
-      default: return {30'd0, right_record[index]};
+  // record pair: {segment 1, segment 0} of a window pass, or one above or right record
+  always_comb begin
+    case (record_select[1:0])
+      2'd0:    record = {side_table_record[record_select[2]][{record_select[4:3], record_select[5], 1'b1}],
+                         side_table_record[record_select[2]][{record_select[4:3], record_select[5], 1'b0}]};
+      2'd1:    record = {30'd0, above_record[record_select[8:6]]};
+      default: record = {30'd0, right_record[record_select[8:6]]};
     endcase
-  endfunction
-
-  assign luma_record = record_pair(luma_record_select);
-  assign chroma_record = record_pair(chroma_record_select);
+  end
 
   // slot fill: memory reads, beats and line-store writes of one slot at a time
   logic        fill_active;

@@ -49,17 +49,15 @@ module ilf_luma_filter #(
   endfunction
 
   // samples p3 to q3 of the three lines
-  logic [9:0] sample [8];
-  logic [9:0] sample0 [8];
-  logic [9:0] sample3 [8];
+  logic [7:0][9:0] sample;
+  logic [7:0][9:0] sample0;
+  logic [7:0][9:0] sample3;
 
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      sample[s] = in_line[10*s +: 10];
-      sample0[s] = in_line0[10*s +: 10];
-      sample3[s] = in_line3[10*s +: 10];
-    end
-  end
+  assign sample = in_line;
+  assign sample0 = in_line0;
+  assign sample3 = in_line3;
+
+  // stage 1 adds ahead of its registers, so the lines must come from flops through little more than a 2:1 select
 
   // stage 1: decision terms of lines 0 and 3
   logic [10:0] curvature_p0;
@@ -108,7 +106,7 @@ module ilf_luma_filter #(
   // stage 1 registers
   logic                stage_valid;
   logic [TAG_BITS-1:0] stage_tag;
-  logic [9:0]          stage_sample [8];
+  logic [7:0][9:0]     stage_sample;
   logic                stage_active;
   logic [8:0]          stage_beta;
   logic [6:0]          stage_tc;
@@ -263,7 +261,7 @@ module ilf_luma_filter #(
   end
 
   // stage 2: result
-  logic [9:0] result [8];
+  logic [7:0][9:0] result;
 
   always_comb begin
     result = stage_sample;
@@ -293,9 +291,7 @@ module ilf_luma_filter #(
 
   always_ff @(posedge clk) begin
     out_tag <= stage_tag;
-    for (int s = 0; s < 8; s++) begin
-      out_line[10*s +: 10] <= result[s];
-    end
+    out_line <= result;
   end
 
 endmodule

@@ -64,6 +64,8 @@ module ilf_org_fetch (
 
   // requests and returns
   logic        request_valid;
+  logic        sequence_clock;
+  logic        request_clock;
   logic        can_issue;
   logic        issue;
   logic        step;
@@ -206,7 +208,16 @@ module ilf_org_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // org_req_ready arrives late, so the step reaches the sequence and request registers only
+  // through their clock gates
+  ilf_clock_gate u_sequence_clock_gate (
+    .clk       (clk),
+    .enable    (step | ~active),
+    .scan_en   (scan_en),
+    .gated_clk (sequence_clock)
+  );
+
+  always_ff @(posedge sequence_clock) begin
     if (!active) begin
       height <= header_height;
       area_column <= 2'd0;
@@ -214,7 +225,7 @@ module ilf_org_fetch (
       phase <= REGULAR;
       item <= 3'd0;
       row <= 3'd0;
-    end else if (step) begin
+    end else begin
       area_column <= next_area_column;
       area_row <= next_area_row;
       phase <= next_phase;
@@ -233,22 +244,30 @@ module ilf_org_fetch (
       request_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (issue)
-      org_req_addr <= address;
+  ilf_clock_gate u_request_clock_gate (
+    .clk       (clk),
+    .enable    (issue | reset),
+    .scan_en   (scan_en),
+    .gated_clk (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    org_req_addr <= address;
+    if (reset)
+      issued <= 4'd0;
+    else
+      issued <= issued + 4'd1;
   end
 
   assign org_req_valid = request_valid & ~reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      issued <= 4'd0;
       response_pipe <= 3'd0;
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
       original_valid <= 1'b0;
     end else begin
-      issued <= issue ? issued + 4'd1 : issued;
       response_pipe <= {response_pipe[1:0], request_valid & org_req_ready};
       write_pointer <= write_next;
       read_pointer <= original_pop ? read_pointer + 4'd1 : read_pointer;

@@ -99,6 +99,7 @@ module ilf_sao_window (
 
   // neighborhood
   logic [9:0]  tile [10][10];
+  logic [9:0]  strip [3][10];
   logic [9:0]  patch_next [3][6];
   logic [9:0]  patch [3][6];
   logic [15:0] available_next;
@@ -276,8 +277,14 @@ module ilf_sao_window (
           bottom_rows[r][k] <= window[r][k+1];
     end
 
-    assign chroma_hold[c] = hold;
-    assign chroma_bottom[c] = bottom_rows;
+    for (genvar r = 0; r < 8; r++) begin : g_row
+      for (genvar k = 0; k < 7; k++) begin : g_entry
+        assign chroma_hold[c][r][k] = hold[r][k];
+        if (r < 2) begin : g_bottom
+          assign chroma_bottom[c][r][k] = bottom_rows[r][k];
+        end
+      end
+    end
   end
 
   // line store, written with the block's two bottom rows when the block is done
@@ -386,13 +393,15 @@ module ilf_sao_window (
       end
     end
 
+    // rows first, then the half, so the half select drives only the last mux
     for (int r = 0; r < 3; r++) begin
-      for (int k = 0; k < 6; k++) begin
-        patch_next[r][k] = 10'd0;
+      for (int k = 0; k < 10; k++) begin
+        strip[r][k] = 10'd0;
         for (int n = 0; n < 8; n++)
-          if (row_select[n])
-            patch_next[r][k] |= left_group ? tile[n+r][k] : tile[n+r][k+4];
+          strip[r][k] |= {10{row_select[n]}} & tile[n+r][k];
       end
+      for (int k = 0; k < 6; k++)
+        patch_next[r][k] = left_group ? strip[r][k] : strip[r][k+4];
     end
   end
 
@@ -436,7 +445,9 @@ module ilf_sao_window (
   );
 
   always_ff @(posedge output_clock) begin
-    patch <= patch_next;
+    for (int r = 0; r < 3; r++)
+      for (int k = 0; k < 6; k++)
+        patch[r][k] <= patch_next[r][k];
     lane_original <= half ? original_data[79:40] : original_data[39:0];
     lane_available <= available_next;
     lane_component <= window_component;

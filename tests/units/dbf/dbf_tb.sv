@@ -53,10 +53,8 @@ module dbf_tb;
   logic         slot_done;
   logic [18:0]  slot_done_data;
   logic [5:0]   side_blocks;
-  logic [8:0]   luma_record_select;
-  logic [59:0]  luma_record;
-  logic [8:0]   chroma_record_select;
-  logic [59:0]  chroma_record;
+  logic [8:0]   record_select;
+  logic [59:0]  record;
   logic [59:0]  contexts;
   logic         row_valid;
   logic         row_ready;
@@ -97,10 +95,8 @@ module dbf_tb;
     .slot_done           (slot_done),
     .slot_done_data      (slot_done_data),
     .side_blocks         (side_blocks),
-    .luma_record_select  (luma_record_select),
-    .luma_record         (luma_record),
-    .chroma_record_select(chroma_record_select),
-    .chroma_record       (chroma_record),
+    .record_select       (record_select),
+    .record              (record),
     .contexts            (contexts)
   );
 
@@ -130,10 +126,8 @@ module dbf_tb;
     .slot_done           (slot_done),
     .slot_done_data      (slot_done_data),
     .side_blocks         (side_blocks),
-    .luma_record_select  (luma_record_select),
-    .luma_record         (luma_record),
-    .chroma_record_select(chroma_record_select),
-    .chroma_record       (chroma_record),
+    .record_select       (record_select),
+    .record              (record),
     .contexts            (contexts),
     .win_valid           (win_valid),
     .win_ready           (win_ready),

@@ -11,7 +11,7 @@ SOURCES := \
 	$(ROOT)/rtl/ilf_chroma_filter.sv \
 	filters_tb.sv
 
-.PHONY: run vectors synth clean
+.PHONY: run icarus vectors synth clean
 
 $(BENCH): $(SOURCES)
 	mkdir -p $(BUILD)
@@ -27,6 +27,14 @@ run: $(BENCH) vectors
 		$(BENCH) +vectors=$(BUILD)/vectors_$$seed +seed=$$seed | grep -E '^(ERROR|FAIL|PASS|bs)' || exit 1; \
 	done | tee $(BUILD)/run.log
 	! grep -qE '^(ERROR|FAIL)' $(BUILD)/run.log
+
+# four-state run under the other simulator, on a shorter set
+icarus:
+	mkdir -p $(BUILD)
+	python3 vectors.py --out $(BUILD)/vectors_icarus --seed 11 --count 4000
+	iverilog -g2012 -o $(BUILD)/filters_tb.vvp $(SOURCES)
+	vvp -n $(BUILD)/filters_tb.vvp +vectors=$(BUILD)/vectors_icarus +seed=11 | tee $(BUILD)/icarus.log
+	grep -q '^PASS' $(BUILD)/icarus.log
 
 # each unit alone, mapped to ASAP7 LVT at SS and timed against the core clock
 synth:

@@ -23,10 +23,6 @@ def line_word(samples):
     return pack((s, 10) for s in samples)
 
 
-def signed_offset(rng, low, high):
-    return rng.randint(low, high)
-
-
 def side_information(rng):
     field = rng.getrandbits(8)
     if rng.random() < 0.7:
@@ -39,10 +35,10 @@ def side_information(rng):
         qp_q=qp_q,
         intra_p=rng.getrandbits(1),
         intra_q=rng.getrandbits(1),
-        beta_offset_div2=signed_offset(rng, -6, 6),
-        tc_offset_div2=signed_offset(rng, -6, 6),
-        cb_qp_offset=signed_offset(rng, -12, 12),
-        cr_qp_offset=signed_offset(rng, -12, 12),
+        beta_offset_div2=rng.randint(-6, 6),
+        tc_offset_div2=rng.randint(-6, 6),
+        cb_qp_offset=rng.randint(-12, 12),
+        cr_qp_offset=rng.randint(-12, 12),
     )
 
 
@@ -110,7 +106,7 @@ def luma_vectors(rng, count):
         bs, beta, tc, _, _ = deblock.segment_parameters(**side)
         threshold = rng.random() < 0.1
         if threshold or rng.random() < 0.15:
-            bs = rng.randint(1, 2)
+            bs = rng.randint(1, 2) if threshold else rng.randint(0, 2)
             beta = 4 * rng.choice([0, 6, 18, 40, 64])
             tc = 4 * rng.choice([1, 2, 3, 4, 8, 13])
         lines = edge_lines(rng, tc if threshold and beta else 0)

@@ -94,6 +94,7 @@ module sao_window_tb;
   // run settings
   string        folder;
   int unsigned  seed = 1;
+  int unsigned  random_state;
   int           window_gap = 0;
   int           lane_gap = 0;
   int           org_gap = 0;
@@ -111,16 +112,13 @@ module sao_window_tb;
   longint       last_times [MAX_CTUS];
 
   // bins gathered from the lanes
-  longint       bin_count [144];
-  longint       bin_sum [144];
+  int           bin_count [144];
+  int           bin_sum [144];
 
   // original port
-  typedef struct {
-    longint      due;
-    logic [79:0] word;
-  } response_t;
-
-  response_t    responses [$];
+  // due edge in the upper bits, word in the lower
+  logic [143:0] responses [$];
+  logic [143:0] response;
   int           slot_ctu [2];
   int           slot_words [2];
   bit           requested [2][768];
@@ -166,7 +164,8 @@ module sao_window_tb;
     responses.delete();
     slot_ctu[0] = 0;
     slot_ctu[1] = 1;
-    slot_words = '{0, 0};
+    slot_words[0] = 0;
+    slot_words[1] = 0;
     for (int s = 0; s < 2; s++)
       for (int n = 0; n < 768; n++)
         requested[s][n] = 1'b0;
@@ -192,9 +191,13 @@ module sao_window_tb;
     end
     lane_ready <= $urandom_range(99) >= lane_gap;
     org_req_ready <= $urandom_range(99) >= org_gap;
-    if (responses.size() != 0 && responses[0].due == cycle + 1)
-      org_rsp_data <= responses.pop_front().word;
-    else
+    response = '0;
+    if (responses.size() != 0)
+      response = responses[0];
+    if (responses.size() != 0 && response[143:80] == 64'(cycle + 1)) begin
+      org_rsp_data <= response[79:0];
+      response = responses.pop_front();
+    end else
       org_rsp_data <= {$urandom, $urandom, $urandom};
   end
 
@@ -242,7 +245,7 @@ module sao_window_tb;
       fail($sformatf("word %0d of CTU %0d requested twice", index, ctu));
     requested[slot][index] = 1'b1;
     slot_words[slot]++;
-    responses.push_back('{cycle + 3, org[768 * ctu + index]});
+    responses.push_back({64'(cycle + 3), org[768 * ctu + index]});
 
     // every word of the CTU once, so the slot moves on to the CTU two places later
     if (slot_words[slot] == 12 * ctu_height(ctu)) begin
@@ -262,8 +265,8 @@ module sao_window_tb;
     int           difference;
     int           component;
     int           found;
-    longint       model_count;
-    longint       model_sum;
+    int           model_count;
+    int           model_sum;
 
     if (group_index >= group_count) begin
       fail("lane group beyond the last");
@@ -303,8 +306,8 @@ module sao_window_tb;
 
     if (lane_last) begin
       for (int n = 0; n < 144; n++) begin
-        model_count = longint'(model_bins[144 * ctu_index + n][47:32]);
-        model_sum = longint'($signed(model_bins[144 * ctu_index + n][31:0]));
+        model_count = int'(model_bins[144 * ctu_index + n][47:32]);
+        model_sum = $signed(model_bins[144 * ctu_index + n][31:0]);
         if (bin_count[n] != model_count || bin_sum[n] != model_sum)
           fail($sformatf("CTU %0d bin %0d: count %0d sum %0d, model %0d %0d", ctu_index, n, bin_count[n],
                          bin_sum[n], model_count, model_sum));
@@ -328,7 +331,8 @@ module sao_window_tb;
     void'($value$plusargs("lane_gap=%d", lane_gap));
     void'($value$plusargs("org_gap=%d", org_gap));
     void'($value$plusargs("reset_after=%d", reset_after));
-    void'($urandom(seed));
+    random_state = seed;
+    void'($urandom(random_state));
 
     $readmemh({folder, "/meta.hex"}, meta);
     window_count = int'(meta[0]);

@@ -7,8 +7,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
-from model.ilf import (CTU_SIZE, Geometry, ctu_originals, org_words, read_case, run, value_view,
-                       window_origin)
+from model.ilf import Geometry, ctu_originals, org_words, read_case, run, value_view, window_origin
 from model.sao import BANDS, CLASS_NEIGHBORS, ctu_bins, edge_category
 
 
@@ -52,8 +51,10 @@ def window_samples(geometry, ctu, component, i, j, reconstructed, deblocked):
 
 def block_rows(ctu, component, j):
     """Rows of the classification block left of window row j, within the CTU."""
-    shift, strips, rows = (5, ctu.height // 8, ctu.height) if component == 0 else (3, ctu.height // 16,
-                                                                                   ctu.height // 2)
+    if component == 0:
+        shift, strips, rows = 5, ctu.height // 8, ctu.height
+    else:
+        shift, strips, rows = 3, ctu.height // 16, ctu.height // 2
     first = 0 if j == 0 else 8 * j - shift
     last = rows - 1 if j == strips else 8 * j + 7 - shift
     return range(first, last + 1)
@@ -86,7 +87,7 @@ def ctu_groups(geometry, ctu, reconstructed, deblocked, originals):
     return windows, groups
 
 
-def header_bits(geometry, ctu):
+def header_bits(ctu):
     return (1 | ctu.col << 1 | ctu.row << 7 | int(ctu.last_in_row) << 14 | int(ctu.bottom_row) << 15
             | (ctu.height // 16 - 1) << 16)
 
@@ -181,7 +182,7 @@ def main():
     for ctu in geometry.ctus:
         originals = ctu_originals(ctu, words)
         windows, groups = ctu_groups(geometry, ctu, reconstructed, deblocked, originals)
-        header = header_bits(geometry, ctu)
+        header = header_bits(ctu)
         for component, i, j in windows:
             samples = window_samples(geometry, ctu, component, i, j, reconstructed, deblocked)
             data = 0
@@ -195,7 +196,7 @@ def main():
         count, total = group_bins(groups)
         model_count, model_total = model_bins(expected)
         assert (count == model_count).all() and (total == model_total).all(), "CTU {}".format(ctu.index)
-        assert len(groups) == 3 * ctu.height * 64 // 4 // 2
+        assert len(groups) == (64 * ctu.height + 2 * 32 * ctu.height // 2) // 4
         for n in range(3 * 48):
             bin_words.append(int(count[n]) << 32 | (int(total[n]) & 0xFFFFFFFF))
 
