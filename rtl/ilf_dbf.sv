@@ -30,8 +30,10 @@ module ilf_dbf (
 
   // side records and ctu contexts
   input  logic [5:0]   side_blocks,
-  output logic [8:0]   record_select,
-  input  logic [59:0]  record,
+  output logic [8:0]   luma_record_select,
+  input  logic [59:0]  luma_record,
+  output logic [8:0]   chroma_record_select,
+  input  logic [59:0]  chroma_record,
   input  logic [59:0]  contexts,
 
   // window stream
@@ -66,7 +68,7 @@ module ilf_dbf (
   localparam logic [1:0] CHROMA_CORNER = 2'd2;
   localparam logic [1:0] CHROMA_LEFT = 2'd3;
 
-  // issue order within a pass; each segment reads its lines 0 and 3 before they are rewritten
+  // lines go 1, 2, 0, 3 in each segment, so lines 0 and 3 are read before their write-back lands
   localparam logic [23:0] LINE_ORDER = {3'd7, 3'd4, 3'd6, 3'd5, 3'd3, 3'd0, 3'd2, 3'd1};
 
   // slot fields
@@ -124,7 +126,7 @@ module ilf_dbf (
     return {slot[8:6], quadrant[1]};
   endfunction
 
-  // quarters in or out of the picture and of earlier ctus, bit 2*row half + column half
+  // quarters holding samples of the picture and of this or earlier ctus
   function automatic logic [3:0] quarters(input logic chroma, input logic [3:0] column, input logic [3:0] row,
                                           input logic [29:0] ctu);
     logic       left_edge;
@@ -162,7 +164,7 @@ module ilf_dbf (
     end
   endfunction
 
-  // segments filtered, luma {H1, H0, V1, V0}; edges of the picture and tile and segments outside it are off
+  // filtered luma segments {H1, H0, V1, V0}
   function automatic logic [3:0] luma_segments(input logic [3:0] column, input logic [3:0] row,
                                                input logic [29:0] ctu);
     logic       left_off;
@@ -179,7 +181,7 @@ module ilf_dbf (
     luma_segments[3] = !top_off && !bottom_off && column < 4'd8;
   endfunction
 
-  // chroma {H3..H0, V3..V0}, each the luma segment of the same lines
+  // filtered chroma segments {H3..H0, V3..V0}
   function automatic logic [7:0] chroma_segments(input logic [3:0] column, input logic [3:0] row,
                                                  input logic [29:0] ctu);
     logic       left_off;
@@ -225,7 +227,7 @@ module ilf_dbf (
     return -1;
   endfunction
 
-  // slot queue, read in order by the luma pipe, the chroma pipe and the output register
+  // slot queue
   logic [18:0] slots [4];
   logic [1:0]  slot_write;
   logic [2:0]  slot_count;
@@ -252,7 +254,7 @@ module ilf_dbf (
       slots[slot_write] <= slot_data;
   end
 
-  // luma staging, one quadrant per luma window of a slot
+  // luma staging
   logic [639:0] stage_luma [4];
 
   for (genvar q = 0; q < 4; q++) begin : g_luma_stage
@@ -302,53 +304,113 @@ module ilf_dbf (
     end
   end
 
-  // chroma staging; the chroma filter works on these registers in place
+  // chroma staging, filtered in place
   logic [639:0] stage_chroma [2];
   logic         chroma_out_valid;
   logic [39:0]  chroma_out_line;
   logic [4:0]   chroma_out_tag;
 
+  // groups end at columns 1 and 2 and at rows 1 and 2, which the filter rewrites
   for (genvar c = 0; c < 2; c++) begin : g_chroma_stage
-    logic [639:0] value;
-    logic         pass_h;
-    logic [2:0]   index;
-    logic         writeback;
+    logic pass_h;
+    logic [2:0] index;
+    logic writeback;
 
     assign pass_h = chroma_out_tag[3];
     assign index = chroma_out_tag[2:0];
     assign writeback = chroma_out_valid && chroma_out_tag[4] == 1'(c);
 
-    always_ff @(posedge clk) begin
-      for (int r = 0; r < 8; r++) begin
-        for (int k = 0; k < 8; k++) begin
-          if (r < 2 && above_chroma_write && above_chroma_target == 1'(c))
-            value[10*(8*r+k) +: 10] <= above_chroma_data[160*c+10*(8*r+k) +: 10];
-          if (r < 2 && k < 2 && column_write && column_kind == CHROMA_CORNER && column_components[c]
-              && column_row == 4'(r))
-            value[10*(8*r+k) +: 10] <= column_data[20*c+10*k +: 10];
-          if (r >= 2 && k < 2 && column_write && column_kind == CHROMA_LEFT && column_components[c]
-              && column_row == 4'(r - 2))
-            value[10*(8*r+k) +: 10] <= column_data[20*c+10*k +: 10];
-          if (r >= 2 && k >= 2 && beat_write && beat_index == 6'(32 + 8*c + r - 2))
-            value[10*(8*r+k) +: 10] <= beat_data[10*(k-2) +: 10];
-          if (writeback && !pass_h && index == 3'(r) && (k == 1 || k == 2))
-            value[10*(8*r+k) +: 10] <= chroma_out_line[10*k +: 10];
-          if (writeback && pass_h && index == 3'(k) && (r == 1 || r == 2))
-            value[10*(8*r+k) +: 10] <= chroma_out_line[10*r +: 10];
+    for (genvar r = 0; r < 8; r++) begin : g_row
+      for (genvar g = 0; g < 4; g++) begin : g_group
+        localparam int FIRST = g;
+        localparam int WIDTH = g == 3 ? 5 : 1;
+        localparam bit ABOVE = r < 2;
+        localparam bit CORNER = r < 2 && g < 2;
+        localparam bit LEFT = r >= 2 && g < 2;
+        localparam bit BEAT = r >= 2 && g >= 2;
+        localparam bit VERTICAL = g == 1 || g == 2;
+        localparam bit HORIZONTAL = r == 1 || r == 2;
+        logic                  write;
+        logic [10*WIDTH-1:0]   data;
+        logic [10*WIDTH-1:0]   value;
+        logic [10*WIDTH-1:0]   fill_data;
+        logic [10*WIDTH-1:0]   vertical_data;
+        logic [10*WIDTH-1:0]   horizontal_data;
+        logic                  group_clock;
+
+        if (ABOVE && !CORNER) begin : g_above
+          assign fill_data = above_chroma_data[160*c+10*(8*r+FIRST) +: 10*WIDTH];
+        end else if (ABOVE) begin : g_above_corner
+          assign fill_data = column_kind == CHROMA_CORNER ? column_data[20*c+10*FIRST +: 10*WIDTH]
+                                                          : above_chroma_data[160*c+10*(8*r+FIRST) +: 10*WIDTH];
+        end else if (LEFT) begin : g_left
+          assign fill_data = column_data[20*c+10*FIRST +: 10*WIDTH];
+        end else begin : g_beat
+          assign fill_data = beat_data[10*(FIRST-2) +: 10*WIDTH];
         end
+
+        if (VERTICAL) begin : g_vertical
+          assign vertical_data = chroma_out_line[10*FIRST +: 10*WIDTH];
+        end else begin : g_no_vertical
+          assign vertical_data = '0;
+        end
+
+        if (HORIZONTAL) begin : g_horizontal
+          always_comb begin
+            horizontal_data = value;
+            for (int k = 0; k < WIDTH; k++) begin
+              if (3'(FIRST + k) == index)
+                horizontal_data[10*k +: 10] = chroma_out_line[10*r +: 10];
+            end
+          end
+        end else begin : g_no_horizontal
+          assign horizontal_data = '0;
+        end
+
+        always_comb begin
+          write = 1'b0;
+          data = fill_data;
+          if (ABOVE && above_chroma_write && above_chroma_target == 1'(c))
+            write = 1'b1;
+          if (CORNER && column_write && column_kind == CHROMA_CORNER && column_components[c] && column_row == 4'(r))
+            write = 1'b1;
+          if (LEFT && column_write && column_kind == CHROMA_LEFT && column_components[c] && column_row == 4'(r - 2))
+            write = 1'b1;
+          if (BEAT && beat_write && beat_index == 6'(32 + 8*c + r - 2))
+            write = 1'b1;
+          if (VERTICAL && writeback && !pass_h && index == 3'(r)) begin
+            write = 1'b1;
+            data = vertical_data;
+          end
+          if (HORIZONTAL && writeback && pass_h && (g < 3 ? index == 3'(FIRST) : index >= 3'd3)) begin
+            write = 1'b1;
+            data = horizontal_data;
+          end
+        end
+
+        ilf_clock_gate u_clock_gate (
+          .clk       (clk),
+          .enable    (write),
+          .scan_en   (scan_en),
+          .gated_clk (group_clock)
+        );
+
+        always_ff @(posedge group_clock)
+          value <= data;
+
+        assign stage_chroma[c][10*(8*r+FIRST) +: 10*WIDTH] = value;
       end
     end
-
-    assign stage_chroma[c] = value;
   end
 
-  // output register state, needed by both pipes
+  // output register handshake
   logic        output_valid;
   logic        output_release;
   logic        output_free;
   logic        output_take_luma;
   logic        output_take_chroma;
   logic        output_take;
+  logic        output_pending;
 
   // luma pipe
   logic [2:0]   luma_next;
@@ -377,7 +439,6 @@ module ilf_dbf (
   logic [59:0]  luma_records;
   logic         luma_record_fetch;
   logic [1:0]   luma_record_state_next;
-  logic [8:0]   luma_record_select;
 
   logic [1:0]   luma_bs [2];
   logic [8:0]   luma_beta [2];
@@ -388,6 +449,8 @@ module ilf_dbf (
   logic [6:0]   tc_value;
   logic         luma_params_first;
   logic         luma_params_second;
+  logic         luma_bs_next;
+  logic         luma_bs_ready;
 
   logic [639:0] luma_window;
   logic [639:0] luma_merged;
@@ -402,7 +465,10 @@ module ilf_dbf (
   logic [79:0]  luma_line3;
   logic         luma_out_valid;
   logic [79:0]  luma_out_line;
-  logic [3:0]   luma_out_tag;
+  logic [4:0]   luma_out_tag;
+  logic         luma_parity;
+  logic         luma_out_current;
+  logic         luma_out_handed;
 
   localparam logic [1:0] RECORDS_EMPTY = 2'd0;
   localparam logic [1:0] RECORDS_SECOND = 2'd1;
@@ -441,7 +507,7 @@ module ilf_dbf (
     endcase
   end
 
-  // records: the current window's second pass first, then the next window's first pass
+  // the current window's second pass is fetched before the next window's first
   always_comb begin
     luma_record_fetch = 1'b0;
     luma_record_state_next = luma_record_state;
@@ -458,24 +524,30 @@ module ilf_dbf (
     end
   end
 
+  // a two-pass window may leave once its last line is read, and its last columns then land in the output register
   assign luma_done = luma_active && (luma_passes == 2'b00
-                                     || (luma_passes != 2'b11 && luma_cycle >= 5'd9)
-                                     || luma_cycle >= 5'd18);
+                                     || (luma_passes != 2'b11 && luma_cycle >= 5'd10)
+                                     || luma_cycle >= 5'd17);
 
   assign luma_load = luma_found && staged[{1'b0, luma_quadrant_next}] && luma_side_ready
-                     && (luma_passes_next == 2'b00 || luma_record_state == RECORDS_NEXT)
+                     && (luma_passes_next == 2'b00 || luma_bs_ready)
                      && (!luma_active || output_take_luma);
 
-  // one bS evaluation a cycle: segment 0 at the load or at cycle 8, segment 1 a cycle later
+  // bS takes a whole cycle, so each record waits in a register of its own: the next window's segment 0 as
+  // soon as it is fetched, and the current window's other segments one cycle before they are evaluated
   assign luma_params_first = (luma_load && luma_passes_next != 2'b00)
                              || (luma_active && luma_passes == 2'b11 && luma_cycle == 5'd8);
-  assign luma_params_second = (luma_active && luma_passes != 2'b00 && luma_cycle == 5'd0)
+  assign luma_params_second = (luma_active && luma_passes != 2'b00 && luma_cycle == 5'd1)
                               || (luma_active && luma_passes == 2'b11 && luma_cycle == 5'd9);
+  assign luma_bs_next = luma_record_state == RECORDS_NEXT && !luma_bs_ready
+                        && !(luma_active && (luma_cycle == 5'd0 || luma_cycle == 5'd7 || luma_cycle == 5'd8));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       luma_slot <= 2'd0;
       luma_next <= 3'd0;
+      luma_parity <= 1'b0;
+      luma_bs_ready <= 1'b0;
       luma_active <= 1'b0;
       luma_cycle <= 5'd0;
       luma_record_state <= RECORDS_EMPTY;
@@ -492,6 +564,14 @@ module ilf_dbf (
         luma_active <= 1'b1;
       else if (output_take_luma)
         luma_active <= 1'b0;
+
+      if (output_take_luma)
+        luma_parity <= ~luma_parity;
+
+      if (luma_load)
+        luma_bs_ready <= 1'b0;
+      else if (luma_bs_next)
+        luma_bs_ready <= 1'b1;
 
       if (luma_load)
         luma_cycle <= 5'd0;
@@ -519,7 +599,7 @@ module ilf_dbf (
       luma_table <= slot_table(luma_entry);
     end
     if (luma_record_fetch)
-      luma_records <= record;
+      luma_records <= luma_record;
     if (luma_params_first) begin
       luma_bs[0] <= bs_value;
       luma_beta[0] <= beta_value;
@@ -532,7 +612,12 @@ module ilf_dbf (
     end
   end
 
-  assign luma_bs_record = luma_params_second ? luma_records[59:30] : luma_records[29:0];
+  always_ff @(posedge clk) begin
+    if (luma_bs_next || (luma_active && luma_passes == 2'b11 && luma_cycle == 5'd7))
+      luma_bs_record <= luma_records[29:0];
+    else if (luma_active && ((luma_passes != 2'b00 && luma_cycle == 5'd0) || (luma_passes == 2'b11 && luma_cycle == 5'd8)))
+      luma_bs_record <= luma_records[59:30];
+  end
 
   logic [6:0] luma_unused_cb;
   logic [6:0] luma_unused_cr;
@@ -554,7 +639,8 @@ module ilf_dbf (
     .tc_cr            (luma_unused_cr)
   );
 
-  // pass schedule: first pass issued in cycles 0-7, second in 9-16 reading the merged window
+  // lines are read in cycles 0-7 and 10-17 and written back three cycles later; the second pass reads the
+  // window merged with the write-back of its cycle
   logic [2:0] luma_step;
 
   always_comb begin
@@ -564,19 +650,22 @@ module ilf_dbf (
     if (luma_active && luma_passes != 2'b00 && luma_cycle < 5'd8) begin
       luma_issue = 1'b1;
       luma_issue_h = !luma_passes[0];
-    end else if (luma_active && luma_passes == 2'b11 && luma_cycle >= 5'd9 && luma_cycle < 5'd17) begin
+    end else if (luma_active && luma_passes == 2'b11 && luma_cycle >= 5'd10 && luma_cycle < 5'd18) begin
       luma_issue = 1'b1;
       luma_issue_h = 1'b1;
-      luma_step = luma_cycle[2:0] - 3'd1;
+      luma_step = luma_cycle[2:0] - 3'd2;
     end
     luma_index = LINE_ORDER[3*luma_step +: 3];
   end
 
   assign luma_segment = luma_index[2];
 
+  assign luma_out_current = luma_out_valid && luma_out_tag[4] == luma_parity;
+  assign luma_out_handed = luma_out_valid && luma_out_tag[4] != luma_parity;
+
   always_comb begin
     luma_merged = luma_window;
-    if (luma_out_valid) begin
+    if (luma_out_current) begin
       for (int r = 0; r < 8; r++) begin
         for (int c = 0; c < 8; c++) begin
           if (luma_out_tag[3] ? luma_out_tag[2:0] == 3'(c) : luma_out_tag[2:0] == 3'(r))
@@ -600,19 +689,46 @@ module ilf_dbf (
     end
   end
 
+  // the filter's first stage takes most of a cycle, so its inputs come straight from flops
+  logic        luma_in_valid;
+  logic [79:0] luma_in_line;
+  logic [79:0] luma_in_line0;
+  logic [79:0] luma_in_line3;
+  logic [1:0]  luma_in_bs;
+  logic [8:0]  luma_in_beta;
+  logic [6:0]  luma_in_tc;
+  logic [4:0]  luma_in_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      luma_in_valid <= 1'b0;
+    else
+      luma_in_valid <= luma_issue;
+  end
+
+  always_ff @(posedge clk) begin
+    luma_in_line <= luma_line;
+    luma_in_line0 <= luma_line0;
+    luma_in_line3 <= luma_line3;
+    luma_in_bs <= luma_enables[{luma_issue_h, luma_segment}] ? luma_bs[luma_segment] : 2'd0;
+    luma_in_beta <= luma_beta[luma_segment];
+    luma_in_tc <= luma_tc[luma_segment];
+    luma_in_tag <= {luma_parity, luma_issue_h, luma_index};
+  end
+
   ilf_luma_filter #(
-    .TAG_BITS (4)
+    .TAG_BITS (5)
   ) u_luma_filter (
     .clk       (clk),
     .reset     (reset),
-    .in_valid  (luma_issue),
-    .in_line   (luma_line),
-    .in_line0  (luma_line0),
-    .in_line3  (luma_line3),
-    .in_bs     (luma_enables[{luma_issue_h, luma_segment}] ? luma_bs[luma_segment] : 2'd0),
-    .in_beta   (luma_beta[luma_segment]),
-    .in_tc     (luma_tc[luma_segment]),
-    .in_tag    ({luma_issue_h, luma_index}),
+    .in_valid  (luma_in_valid),
+    .in_line   (luma_in_line),
+    .in_line0  (luma_in_line0),
+    .in_line3  (luma_in_line3),
+    .in_bs     (luma_in_bs),
+    .in_beta   (luma_in_beta),
+    .in_tc     (luma_in_tc),
+    .in_tag    (luma_in_tag),
     .out_valid (luma_out_valid),
     .out_line  (luma_out_line),
     .out_tag   (luma_out_tag)
@@ -620,7 +736,7 @@ module ilf_dbf (
 
   ilf_clock_gate u_luma_window_clock_gate (
     .clk       (clk),
-    .enable    (luma_load | luma_out_valid),
+    .enable    (luma_load | luma_out_current),
     .scan_en   (scan_en),
     .gated_clk (luma_window_clock)
   );
@@ -633,7 +749,7 @@ module ilf_dbf (
       luma_window <= luma_merged;
   end
 
-  // chroma pipe: two prep steps fetch the records, four evaluate them, then the passes run in place
+  // chroma pipe
   logic [1:0]   chroma_next;
   logic         chroma_slot_valid;
   logic [18:0]  chroma_entry;
@@ -658,8 +774,6 @@ module ilf_dbf (
   logic [119:0] chroma_records;
   logic [6:0]   chroma_tc [2][4];
   logic         chroma_fetch;
-  logic         chroma_stall;
-  logic [8:0]   chroma_record_select;
   logic         chroma_fetch_second;
   logic         chroma_fetch_pass;
   logic         chroma_evaluate;
@@ -671,7 +785,7 @@ module ilf_dbf (
   logic [6:0]   chroma_tc_luma;
   logic [6:0]   chroma_tc_cb;
   logic [6:0]   chroma_tc_cr;
-  logic [29:0]  chroma_context;
+  logic [4:0]   chroma_offset;
 
   logic         chroma_issue;
   logic         chroma_issue_h;
@@ -704,8 +818,8 @@ module ilf_dbf (
 
   assign chroma_first_h = !chroma_passes[0];
   assign chroma_finish = chroma_active && (chroma_passes == 2'b00
-                                           || (chroma_passes != 2'b11 && chroma_step == 5'd14)
-                                           || chroma_step == 5'd22);
+                                           || (chroma_passes != 2'b11 && chroma_step == 5'd15)
+                                           || chroma_step == 5'd23);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -729,7 +843,7 @@ module ilf_dbf (
 
       if (chroma_start)
         chroma_step <= 5'd0;
-      else if (chroma_active && !chroma_stall)
+      else if (chroma_active)
         chroma_step <= chroma_step + 5'd1;
 
       for (int c = 0; c < 2; c++) begin
@@ -750,11 +864,11 @@ module ilf_dbf (
       chroma_table <= slot_table(chroma_entry);
       chroma_a <= slot_a(chroma_entry);
       chroma_b <= slot_b(chroma_entry);
-      chroma_context <= chroma_entry_context;
+      chroma_offset <= chroma_component_next ? chroma_entry_context[29:25] : chroma_entry_context[24:20];
     end
   end
 
-  // steps 0 and 1 fetch the first pass, 5 and 6 the second; evaluation follows one step behind
+  // record fetch in steps 0 and 1, and 5 and 6
   always_comb begin
     chroma_fetch = 1'b0;
     chroma_fetch_second = 1'b0;
@@ -772,6 +886,7 @@ module ilf_dbf (
     end
   end
 
+  // a record is selected into a register in steps 1-4 (6-9) and evaluated a step later
   always_comb begin
     chroma_evaluate = 1'b0;
     chroma_evaluate_pass = chroma_first_h;
@@ -783,6 +898,23 @@ module ilf_dbf (
       chroma_evaluate_pass = 1'b1;
       chroma_evaluate_index = 2'(chroma_step - 5'd6);
     end
+  end
+
+  logic       chroma_evaluated;
+  logic       chroma_evaluated_pass;
+  logic [1:0] chroma_evaluated_index;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      chroma_evaluated <= 1'b0;
+    else
+      chroma_evaluated <= chroma_evaluate;
+  end
+
+  always_ff @(posedge clk) begin
+    chroma_evaluated_pass <= chroma_evaluate_pass;
+    chroma_evaluated_index <= chroma_evaluate_index;
+    chroma_bs_record <= chroma_records[30*chroma_evaluate_index +: 30];
   end
 
   // pair A is the upper or left luma window of the area, pair B the lower or right one
@@ -797,11 +929,6 @@ module ilf_dbf (
     endcase
   end
 
-  // the luma pipe has the record port first; a chroma fetch waits and holds its step
-  assign chroma_stall = chroma_fetch && luma_record_fetch;
-  assign record_select = luma_record_fetch ? luma_record_select : chroma_record_select;
-
-  assign chroma_bs_record = chroma_records[30*chroma_evaluate_index +: 30];
 
   ilf_bs u_chroma_bs (
     .segment          (chroma_bs_record[7:0]),
@@ -811,8 +938,8 @@ module ilf_dbf (
     .intra_q          (chroma_bs_record[21]),
     .beta_offset_div2 (chroma_bs_record[25:22]),
     .tc_offset_div2   (chroma_bs_record[29:26]),
-    .cb_qp_offset     (chroma_context[24:20]),
-    .cr_qp_offset     (chroma_context[29:25]),
+    .cb_qp_offset     (chroma_offset),
+    .cr_qp_offset     (chroma_offset),
     .bs               (chroma_bs_value),
     .beta             (chroma_beta_value),
     .tc               (chroma_tc_luma),
@@ -821,10 +948,10 @@ module ilf_dbf (
   );
 
   always_ff @(posedge clk) begin
-    if (chroma_fetch && !chroma_stall)
-      chroma_records[60*chroma_fetch_second +: 60] <= record;
-    if (chroma_evaluate)
-      chroma_tc[chroma_evaluate_pass][chroma_evaluate_index] <= chroma_component ? chroma_tc_cr : chroma_tc_cb;
+    if (chroma_fetch)
+      chroma_records[60*chroma_fetch_second +: 60] <= chroma_record;
+    if (chroma_evaluated)
+      chroma_tc[chroma_evaluated_pass][chroma_evaluated_index] <= chroma_tc_cb;
   end
 
   always_comb begin
@@ -832,9 +959,9 @@ module ilf_dbf (
     chroma_issue_h = chroma_first_h;
     chroma_index = 3'(chroma_step - 5'd5);
     if (chroma_active && chroma_passes != 2'b00 && chroma_step >= 5'd5 && chroma_step <= 5'd12) begin
-      chroma_issue = !chroma_stall;
+      chroma_issue = 1'b1;
     end else if (chroma_active && chroma_passes == 2'b11 && chroma_step >= 5'd13 && chroma_step <= 5'd20) begin
-      chroma_issue = !chroma_stall;
+      chroma_issue = 1'b1;
       chroma_issue_h = 1'b1;
       chroma_index = 3'(chroma_step - 5'd13);
     end
@@ -852,21 +979,39 @@ module ilf_dbf (
   assign chroma_line_tc = chroma_enables[{chroma_issue_h, chroma_index[2:1]}]
                           ? chroma_tc[chroma_issue_h][chroma_index[2:1]] : 7'd0;
 
+  logic        chroma_in_valid;
+  logic [39:0] chroma_in_line;
+  logic [6:0]  chroma_in_tc;
+  logic [4:0]  chroma_in_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      chroma_in_valid <= 1'b0;
+    else
+      chroma_in_valid <= chroma_issue;
+  end
+
+  always_ff @(posedge clk) begin
+    chroma_in_line <= chroma_line;
+    chroma_in_tc <= chroma_line_tc;
+    chroma_in_tag <= {chroma_component, chroma_issue_h, chroma_index};
+  end
+
   ilf_chroma_filter #(
     .TAG_BITS (5)
   ) u_chroma_filter (
     .clk       (clk),
     .reset     (reset),
-    .in_valid  (chroma_issue),
-    .in_line   (chroma_line),
-    .in_tc     (chroma_line_tc),
-    .in_tag    ({chroma_component, chroma_issue_h, chroma_index}),
+    .in_valid  (chroma_in_valid),
+    .in_line   (chroma_in_line),
+    .in_tc     (chroma_in_tc),
+    .in_tag    (chroma_in_tag),
     .out_valid (chroma_out_valid),
     .out_line  (chroma_out_line),
     .out_tag   (chroma_out_tag)
   );
 
-  // output register: windows leave in slot order, luma quadrants first, then Cb and Cr
+  // output register
   logic [18:0]  output_entry;
   logic [29:0]  output_entry_context;
   logic [2:0]   output_quadrant_next;
@@ -906,14 +1051,14 @@ module ilf_dbf (
     end
   end
 
-  assign output_release = output_valid && (!output_win || win_ready)
+  assign output_release = output_valid && !output_pending && (!output_win || win_ready)
                           && (output_rows == 4'd0 || (output_rows == 4'd1 && row_ready));
   assign output_free = !output_valid || output_release;
   assign output_take_luma = output_free && output_expect_luma && luma_done;
   assign output_take_chroma = output_free && output_expect_chroma && chroma_done[output_component_next];
   assign output_take = output_take_luma || output_take_chroma;
 
-  // the slot is done with its last window: no later quadrant and no chroma, or the last chroma present
+  // last window of the slot
   always_comb begin
     output_slot_final = 1'b0;
     if (output_take_luma)
@@ -975,6 +1120,37 @@ module ilf_dbf (
     end
   end
 
+  // output columns, also written by the late columns of a window handed over early
+  logic [639:0] output_load_data;
+
+  assign output_load_data = output_take_luma ? luma_merged
+                            : masked(stage_chroma[output_component_next], 1'b1,
+                                     quarters(1'b1, output_column_next, output_row_next, output_entry_context));
+
+  for (genvar c = 0; c < 8; c++) begin : g_output_column
+    logic       write;
+    logic       column_clock;
+    logic [9:0] value [8];
+
+    assign write = output_take || (luma_out_handed && luma_out_tag[3] && luma_out_tag[2:0] == 3'(c));
+
+    ilf_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (write),
+      .scan_en   (scan_en),
+      .gated_clk (column_clock)
+    );
+
+    always_ff @(posedge column_clock) begin
+      for (int r = 0; r < 8; r++)
+        value[r] <= output_take ? output_load_data[10*(8*r+c) +: 10] : luma_out_line[10*r +: 10];
+    end
+
+    for (genvar r = 0; r < 8; r++) begin : g_row
+      assign output_data[10*(8*r+c) +: 10] = value[r];
+    end
+  end
+
   ilf_clock_gate u_output_clock_gate (
     .clk       (clk),
     .enable    (output_take),
@@ -983,11 +1159,6 @@ module ilf_dbf (
   );
 
   always_ff @(posedge output_clock) begin
-    if (output_take_luma)
-      output_data <= luma_merged;
-    else
-      output_data <= masked(stage_chroma[output_component_next], 1'b1,
-                            quarters(1'b1, output_column_next, output_row_next, output_entry_context));
     output_last <= slot_last(output_entry) && output_slot_final;
     win_component <= output_take_luma ? 2'd0 : {output_component_next, !output_component_next};
     win_column <= output_column_next;
@@ -995,9 +1166,19 @@ module ilf_dbf (
     win_ctu <= {12'd0, output_entry_context[19:1], 1'b1};
   end
 
-  assign win_valid = output_valid && output_win;
+  // whole once column 7 is written back
+  always_ff @(posedge clk) begin
+    if (reset)
+      output_pending <= 1'b0;
+    else if (output_take_luma && luma_passes == 2'b11 && luma_cycle < 5'd20)
+      output_pending <= 1'b1;
+    else if (luma_out_handed && luma_out_tag[3:0] == 4'b1111)
+      output_pending <= 1'b0;
+  end
+
+  assign win_valid = output_valid && output_win && !output_pending;
   assign win_data = output_data;
-  assign row_valid = output_valid && output_rows != 4'd0;
+  assign row_valid = output_valid && output_rows != 4'd0 && !output_pending;
   assign row_data = output_data[80*int'(3'(4'd8 - output_rows)) +: 80];
   assign row_last = output_last && output_rows == 4'd1;
 

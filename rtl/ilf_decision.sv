@@ -280,6 +280,7 @@ module ilf_decision #(
   logic [LANES-1:0]       retire;
   logic [LANES-1:0]       result_valid;
   logic signed [COST-1:0] result_cost [LANES];
+  logic signed [COST-1:0] result_lead [LANES];
   logic [4:0]             result_magnitude [LANES];
   logic                   result_negative [LANES];
   logic [2:0]             result_kind [LANES];
@@ -300,6 +301,15 @@ module ilf_decision #(
   logic [1:0]             retired_component;
   logic                   retired_first;
   logic                   retired_last;
+  logic                   retired_band;
+  logic                   retired_unit;
+  logic                   retired_cb;
+  logic [2:0]             retired_slot;
+  logic                   retired_edge;
+  logic                   retired_merge_left;
+  logic                   retired_merge_up;
+  logic                   retired_rerun;
+  logic                   retired_end;
   logic                   edge_retire;
   logic                   all_quiet;
 
@@ -332,9 +342,7 @@ module ilf_decision #(
   logic                   window_final;
   logic                   window_unit;
   logic [4:0]             window_band;
-  logic [1:0]             band_slot;
-  logic [1:0]             final_slot;
-  logic [1:0]             final_head;
+  logic [2:0]             final_step;
   logic [1:0]             window_pick;
   logic signed [COST-1:0] window_operand;
   logic signed [COST-1:0] window_slot [2][3];
@@ -731,7 +739,6 @@ module ilf_decision #(
     logic signed [COST-1:0] distortion;
     logic [20:0]            lambda_product;
     logic [4:0]             quotient;
-    logic                   saturate;
     logic                   init_negative;
     logic                   init_chroma;
     logic [2:0]             init_kind;
@@ -741,16 +748,16 @@ module ilf_decision #(
     logic [25:0]            doubled_sum;
     logic signed [25:0]     remainder;
     logic signed [30:0]     remainder_less;
-    logic signed [30:0]     remainder_clip;
     logic                   take;
     logic signed [30:0]     remainder_next;
-    logic signed [COST-1:0] step_sum;
-    logic signed [COST-1:0] step_carry;
-    logic signed [COST-1:0] distortion_next;
+    logic signed [COST-1:0] distortion_carry;
+    logic [COST-1:0]        layer_sum [3];
+    logic [COST-1:0]        layer_carry [3];
     logic                   band_rate;
-    logic signed [COST-1:0] rate_offset;
-    logic signed [COST-1:0] first_sum;
-    logic signed [COST-1:0] first_carry;
+    logic                   last_step;
+    logic                   top;
+    logic [20:0]            lambda_base;
+    logic [20:0]            lambda_plus;
 
     logic                   eval_active;
     logic                   eval_clock;
@@ -764,7 +771,6 @@ module ilf_decision #(
     logic signed [30:0]     cost_step;
     logic [4:0]             magnitude;
     logic [2:0]             steps_left;
-    logic signed [COST-1:0] best_cost;
     logic [4:0]             best_magnitude;
     logic [15:0]            eval_lambda;
     logic signed [19:0]     step_increase;
@@ -779,22 +785,35 @@ module ilf_decision #(
     assign doubled_sum = {shifted_remainder[24:0], 1'b0};
     assign remainder = signed'(26'(count)) + signed'(doubled_sum ^ {26{init_negative}}) + signed'(26'(init_negative));
 
-    // step j holds rem << j, N << 2j and N << j; a quotient of 32 or more is clipped to 31
+    // step j holds rem << j, N << 2j and N << j. A mean of 32 or more needs no clip: every step then takes,
+    // which leaves q = 31 and T = 2A + N - 62N as the clip would.
     assign remainder_less = shifted_remainder - signed'({9'd0, square_count, 1'b0});
-    assign remainder_clip = shifted_remainder - signed'({8'd0, square_count, 2'b0});
-    assign take = init_multiply ? quotient[4] : saturate | ~remainder_less[30];
+    assign take = init_multiply ? quotient[4] : ~remainder_less[30];
     assign remainder_next = take ? remainder_less : shifted_remainder;
 
-    // D(m + 2^j) = D(m) + (N << 2j) + (N << j) - (rem << j)
-    assign step_sum = distortion ^ COST'(scaled_count) ^ COST'(square_count);
-    assign step_carry = ((distortion & COST'(scaled_count)) | (distortion & COST'(square_count)) |
-                         (COST'(scaled_count) & COST'(square_count))) <<< 1;
-    assign distortion_next = add_three(step_sum, step_carry, ~COST'(shifted_remainder), 1'b1);
+    // D(m + 2^j) = D(m) + (N << 2j) + (N << j) - (rem << j), kept as sum and carry words until the finish
+    always_comb begin
+      logic [COST-1:0] operand [5];
+      operand[0] = distortion;
+      operand[1] = distortion_carry;
+      operand[2] = COST'(scaled_count);
+      operand[3] = COST'(square_count);
+      operand[4] = ~COST'(shifted_remainder);
+      layer_sum[0] = operand[0] ^ operand[1] ^ operand[2];
+      layer_carry[0] = ((operand[0] & operand[1]) | (operand[0] & operand[2]) | (operand[1] & operand[2])) << 1;
+      layer_sum[1] = layer_sum[0] ^ layer_carry[0] ^ operand[3];
+      layer_carry[1] = ((layer_sum[0] & layer_carry[0]) | (layer_sum[0] & operand[3]) | (layer_carry[0] & operand[3])) << 1;
+      layer_sum[2] = layer_sum[1] ^ layer_carry[1] ^ operand[4];
+      layer_carry[2] = ((layer_sum[1] & layer_carry[1]) | (layer_sum[1] & operand[4]) | (layer_carry[1] & operand[4])) << 1 | COST'(1);
+    end
 
-    // finish: J(q) - L = 16 D + L q + L (band - [q = 31]), and the first step 16 T - L [q != 31]
+    // L q, with the last step adding the sign bit of a band offset and leaving out the bit that q = 31 saves,
+    // so that 16 D + lambda_product is J(q) - L
     assign band_rate = init_kind == KIND_LUMA_BAND || init_kind == KIND_CB_BAND || init_kind == KIND_CR_BAND;
-    assign rate_offset = quotient == 5'd31 ? (band_rate ? COST'(0) : -COST'(init_lambda)) :
-                                             (band_rate ? COST'(init_lambda) : COST'(0));
+    assign last_step = step == 3'd0;
+    assign top = quotient[3:0] == 4'b1111;
+    assign lambda_base = {lambda_product[19:0], 1'b0} + (last_step && band_rate ? 21'(init_lambda) : 21'd0);
+    assign lambda_plus = {lambda_product[19:0], 1'b0} + (last_step && band_rate ? 21'({init_lambda, 1'b0}) : 21'(init_lambda));
 
     always_ff @(posedge clk) begin
       if (reset)
@@ -821,9 +840,9 @@ module ilf_decision #(
         square_count <= 21'(job_count) << 8;
         scaled_count <= 17'(job_count) << 4;
         distortion <= '0;
+        distortion_carry <= '0;
         lambda_product <= '0;
         quotient <= job_multiply ? job_magnitude : 5'd0;
-        saturate <= 1'b0;
         step <= 3'd4;
         preparing <= 1'b1;
         finishing <= 1'b0;
@@ -838,15 +857,15 @@ module ilf_decision #(
       end else if (finishing) begin
         finishing <= 1'b0;
         init_done <= 1'b1;
-        distortion <= add_three(distortion <<< 4, COST'(lambda_product), rate_offset, 1'b0);
+        distortion <= add_three(distortion <<< 4, distortion_carry <<< 4, COST'(lambda_product), 1'b0);
         shifted_remainder <= (shifted_remainder <<< 4) - (quotient == 5'd31 ? 31'd0 : 31'(init_lambda));
       end else begin
-        if (step == 3'd4 && !init_multiply)
-          saturate <= ~remainder_clip[30];
         quotient <= {quotient[3:0], take};
-        lambda_product <= {lambda_product[19:0], 1'b0} + (take ? 21'(init_lambda) : 21'd0);
-        if (take)
-          distortion <= distortion_next;
+        lambda_product <= take && !(last_step && top) ? lambda_plus : lambda_base;
+        if (take) begin
+          distortion <= layer_sum[2];
+          distortion_carry <= layer_carry[2];
+        end
         if (step == 3'd0) begin
           shifted_remainder <= remainder_next;
           finishing <= !init_multiply;
@@ -863,7 +882,8 @@ module ilf_decision #(
     assign handoff[k] = init_active && init_done && (!eval_active || retire[k]);
     assign init_free[k] = !init_active || handoff[k];
 
-    // stepper: cost is J(m) - L, lead is cost minus the best so far; J(m-1) = J(m) + 16 T(m) - L [m != 31]
+    // stepper: cost is J(m) - L and lead is cost minus the best so far, so the best is cost - lead at the end;
+    // J(m-1) = J(m) + 16 T(m) - L [m != 31]
     assign eval_lambda = eval_chroma ? chroma_lambda : luma_lambda;
     assign step_increase = signed'({2'd0, eval_count, 5'd0}) - signed'(magnitude == 5'd31 ? {4'd0, eval_lambda} : 20'd0);
     assign next_cost = cost + COST'(cost_step);
@@ -894,20 +914,21 @@ module ilf_decision #(
         eval_kind <= init_kind;
         eval_index <= init_index;
         eval_count <= scaled_count[12:0];
-        cost <= distortion;
-        lead <= distortion[COST-1] ? COST'(0) : distortion;
         cost_step <= shifted_remainder;
         magnitude <= quotient;
         if (init_multiply) begin
-          best_cost <= distortion;
+          cost <= distortion + distortion_carry;
+          lead <= '0;
           best_magnitude <= '0;
           steps_left <= '0;
         end else if (quotient == 5'd0) begin
-          best_cost <= '0;
+          cost <= '0;
+          lead <= '0;
           best_magnitude <= '0;
           steps_left <= '0;
         end else begin
-          best_cost <= distortion[COST-1] ? distortion : COST'(0);
+          cost <= distortion;
+          lead <= distortion[COST-1] ? COST'(0) : distortion;
           best_magnitude <= distortion[COST-1] ? quotient : 5'd0;
           steps_left <= quotient[4:3] != 2'd0 ? 3'd7 : 3'(quotient - 5'd1);
         end
@@ -918,7 +939,6 @@ module ilf_decision #(
         steps_left <= steps_left - 3'd1;
         if (next_lead[COST-1]) begin
           lead <= '0;
-          best_cost <= next_cost;
           best_magnitude <= magnitude - 5'd1;
         end else begin
           lead <= next_lead;
@@ -928,7 +948,8 @@ module ilf_decision #(
 
     assign result_valid[k] = eval_active && steps_left == 3'd0;
     assign retire[k] = result_valid[k] && retire_pointer[k] && retire_ready;
-    assign result_cost[k] = best_cost;
+    assign result_cost[k] = cost;
+    assign result_lead[k] = lead;
     assign result_magnitude[k] = best_magnitude;
     assign result_negative[k] = eval_negative;
     assign result_kind[k] = eval_kind;
@@ -947,29 +968,48 @@ module ilf_decision #(
       retired_valid <= retiring;
   end
 
+  // the consumer's selects are decoded here, one cycle ahead
   always_ff @(posedge clk) begin
     if (retiring) begin
-      retired_cost <= '0;
+      logic [2:0]             kind;
+      logic [5:0]             index;
+      logic signed [COST-1:0] cost;
+      logic signed [COST-1:0] lead;
+      kind = '0;
+      index = '0;
+      cost = '0;
+      lead = '0;
       retired_magnitude <= '0;
       retired_negative <= 1'b0;
-      retired_kind <= '0;
-      retired_index <= '0;
       for (int k = 0; k < LANES; k++)
         if (retire_pointer[k]) begin
-          retired_cost <= result_cost[k];
+          kind = kind | result_kind[k];
+          index = index | result_index[k];
+          cost = cost | result_cost[k];
+          lead = lead | result_lead[k];
           retired_magnitude <= result_magnitude[k];
           retired_negative <= result_negative[k];
-          retired_kind <= result_kind[k];
-          retired_index <= result_index[k];
         end
+      retired_cost <= cost - lead;
+      retired_kind <= kind;
+      retired_index <= index;
+      retired_band <= kind == KIND_LUMA_BAND || kind == KIND_CB_BAND || kind == KIND_CR_BAND;
+      retired_unit <= kind == KIND_CR_BAND;
+      retired_cb <= kind == KIND_CB_BAND;
+      retired_slot <= index[4:0] % 5'd3 == 5'd0 ? 3'b001 : index[4:0] % 5'd3 == 5'd1 ? 3'b010 : 3'b100;
+      retired_edge <= kind == KIND_EDGE;
+      retired_merge_left <= kind == KIND_MERGE_LEFT;
+      retired_merge_up <= kind == KIND_MERGE_UP;
+      retired_rerun <= kind == KIND_RERUN;
+      retired_first <= index[1:0] == 2'd0 && index[5:4] != 2'd2;
+      retired_last <= index[1:0] == 2'd3 && index[5:4] != 2'd1;
+      retired_end <= index[4:0] == 5'd31 && (kind == KIND_LUMA_BAND || kind == KIND_CR_BAND);
     end
   end
 
   assign retired_offset = retired_negative ? -{1'b0, retired_magnitude} : {1'b0, retired_magnitude};
   assign retired_component = retired_index[5:4];
-  assign retired_first = retired_index[1:0] == 2'd0 && retired_component != 2'd2;
-  assign retired_last = retired_index[1:0] == 2'd3 && retired_component != 2'd1;
-  assign edge_retire = consume && retired_kind == KIND_EDGE;
+  assign edge_retire = consume && retired_edge;
   assign all_quiet = engines_idle && item_mask == 6'd0 && !retired_valid && !pending_valid;
 
   // bin costs are relative to L, so a band type adds 4 L for its bins and an edge class 4 L per component
@@ -992,10 +1032,10 @@ module ilf_decision #(
     case (micro)
       M_RETIRE: begin
         add_b = retired_cost;
-        if (retired_kind == KIND_MERGE_LEFT) begin
+        if (retired_merge_left) begin
           add_a = left_distortion;
           add_b = retired_cost <<< 4;
-        end else if (retired_kind == KIND_MERGE_UP) begin
+        end else if (retired_merge_up) begin
           add_a = up_distortion;
           add_b = retired_cost <<< 4;
         end else if (retired_first) begin
@@ -1034,8 +1074,7 @@ module ilf_decision #(
     end else begin
       case (micro)
         M_RETIRE: begin
-          if (consume && retired_index[4:0] == 5'd31 &&
-              (retired_kind == KIND_LUMA_BAND || retired_kind == KIND_CR_BAND))
+          if (consume && retired_end)
             micro <= M_FINAL_29;
           else if (edge_retire && retired_last)
             micro <= M_EDGE_PICK;
@@ -1064,7 +1103,7 @@ module ilf_decision #(
 
   always_ff @(posedge clk) begin
     if (consume) begin
-      final_chroma <= retired_kind == KIND_CR_BAND;
+      final_chroma <= retired_unit;
       final_unit <= 1'b0;
       pick_chroma <= retired_component != 2'd0;
       pick_class <= retired_index[3:2];
@@ -1120,7 +1159,7 @@ module ilf_decision #(
 
   ilf_clock_gate u_left_distortion_clock_gate (
     .clk       (clk),
-    .enable    (start || consume && retired_kind == KIND_MERGE_LEFT),
+    .enable    (start || consume && retired_merge_left),
     .scan_en   (scan_en),
     .gated_clk (left_distortion_clock)
   );
@@ -1131,7 +1170,7 @@ module ilf_decision #(
 
   ilf_clock_gate u_up_distortion_clock_gate (
     .clk       (clk),
-    .enable    (start || consume && retired_kind == KIND_MERGE_UP),
+    .enable    (start || consume && retired_merge_up),
     .scan_en   (scan_en),
     .gated_clk (up_distortion_clock)
   );
@@ -1155,42 +1194,29 @@ module ilf_decision #(
   // band windows: slot p mod 3 holds window p, and windows 29 to 31 take their first bands from the heads.
   // unit 0 serves luma and then cb, unit 1 cr; the units never update in the same cycle, so they share one datapath.
   assign window_band = retired_index[4:0];
-  assign window_update = consume && (retired_kind == KIND_LUMA_BAND || retired_kind == KIND_CB_BAND ||
-                                     retired_kind == KIND_CR_BAND);
-  assign window_final = micro == M_FINAL_29 || micro == M_FINAL_30 || micro == M_FINAL_31;
-  assign window_unit = window_update ? retired_kind == KIND_CR_BAND : final_unit;
+  assign window_update = consume && retired_band;
+  assign window_final = |final_step;
+  assign window_unit = window_final ? final_unit : retired_unit;
 
-  always_comb begin
-    case (window_band)
-      5'd0, 5'd3, 5'd6, 5'd9, 5'd12, 5'd15, 5'd18, 5'd21, 5'd24, 5'd27, 5'd30: band_slot = 2'd0;
-      5'd1, 5'd4, 5'd7, 5'd10, 5'd13, 5'd16, 5'd19, 5'd22, 5'd25, 5'd28, 5'd31: band_slot = 2'd1;
-      default: band_slot = 2'd2;
-    endcase
-    case (micro)
-      M_FINAL_29: begin
-        final_slot = 2'd2;
-        final_head = 2'd0;
-      end
-      M_FINAL_30: begin
-        final_slot = 2'd0;
-        final_head = 2'd1;
-      end
-      default: begin
-        final_slot = 2'd1;
-        final_head = 2'd2;
-      end
-    endcase
-  end
-
-  assign window_pick = window_final ? final_slot : band_slot;
-  assign window_operand = window_final ? window_head[window_unit][final_head] : retired_cost;
+  // finals 29, 30 and 31 work on slots 2, 0 and 1; the heads shift down a place after each
+  assign window_pick = window_final ? {final_step[0], final_step[2]} : {retired_slot[2], retired_slot[1]};
+  assign window_operand = window_final ? window_head[window_unit][0] : retired_cost;
 
   for (genvar i = 0; i < 3; i++) begin : g_slot
     assign slot_sum[i] = window_slot[window_unit][i] + window_operand;
   end
 
+  always_ff @(posedge clk) begin
+    if (reset || start)
+      final_step <= '0;
+    else
+      final_step <= {micro == M_FINAL_30, micro == M_FINAL_29, consume && retired_end ||
+                     micro == M_FINAL_SETTLE && final_chroma && !final_unit};
+  end
+
   for (genvar u = 0; u < 2; u++) begin : g_window
     logic                   update_clock;
+    logic                   head_clock;
     logic                   best_clock;
     logic signed [COST-1:0] slot [3];
     logic signed [COST-1:0] head [3];
@@ -1207,18 +1233,32 @@ module ilf_decision #(
 
     always_ff @(posedge update_clock) begin
       for (int i = 0; i < 3; i++)
-        slot[i] <= 2'(i) == band_slot ? retired_cost : slot_sum[i];
-      if (window_band == 5'd0)
-        head[0] <= retired_cost;
-      if (window_band == 5'd1)
-        head[1] <= slot_sum[0];
-      if (window_band == 5'd2)
-        head[2] <= slot_sum[0];
+        slot[i] <= retired_slot[i] ? retired_cost : slot_sum[i];
       if (window_band <= 5'd2)
         head_offset[window_band[1:0]] <= retired_offset;
       recent[0] <= retired_offset;
       recent[1] <= recent[0];
       recent[2] <= recent[1];
+    end
+
+    ilf_clock_gate u_head_clock_gate (
+      .clk       (clk),
+      .enable    (window_update && window_unit == 1'(u) && window_band <= 5'd2 || window_final && final_unit == 1'(u)),
+      .scan_en   (scan_en),
+      .gated_clk (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      if (window_final) begin
+        head[0] <= head[1];
+        head[1] <= head[2];
+      end else if (window_band == 5'd0) begin
+        head[0] <= retired_cost;
+      end else if (window_band == 5'd1) begin
+        head[1] <= slot_sum[0];
+      end else begin
+        head[2] <= slot_sum[0];
+      end
     end
 
     ilf_clock_gate u_best_clock_gate (
@@ -1247,10 +1287,10 @@ module ilf_decision #(
     if (window_update) begin
       window_position = window_band - 5'd3;
       window_offsets = {retired_offset, recent[0], recent[1], recent[2]};
-    end else if (micro == M_FINAL_29) begin
+    end else if (final_step[0]) begin
       window_position = 5'd29;
       window_offsets = {head[0], recent[0], recent[1], recent[2]};
-    end else if (micro == M_FINAL_30) begin
+    end else if (final_step[1]) begin
       window_position = 5'd30;
       window_offsets = {head[1], head[0], recent[0], recent[1]};
     end else begin
@@ -1271,7 +1311,7 @@ module ilf_decision #(
     if (window_update && window_band >= 5'd3 || window_final) begin
       pending_force <= window_update && window_band == 5'd3;
       pending_unit <= window_unit;
-      pending_cb <= window_update ? retired_kind == KIND_CB_BAND : final_chroma;
+      pending_cb <= window_final ? final_chroma : retired_cb;
       pending_cost <= slot_sum[window_pick];
       pending_position <= window_position;
       pending_offsets <= window_offsets;
@@ -1308,7 +1348,7 @@ module ilf_decision #(
           fresh.luma_class <= pick_class;
         end
       end
-      if (consume && retired_kind == KIND_RERUN)
+      if (consume && retired_rerun)
         case (retired_component)
           2'd0:    fresh.luma_offset[6*retired_index[1:0] +: 6] <= retired_offset;
           2'd1:    fresh.cb_offset[6*retired_index[1:0] +: 6] <= retired_offset;

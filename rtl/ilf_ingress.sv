@@ -39,8 +39,10 @@ module ilf_ingress (
 
   // side records and ctu contexts
   output logic [5:0]   side_blocks,
-  input  logic [8:0]   record_select,
-  output logic [59:0]  record,
+  input  logic [8:0]   luma_record_select,
+  output logic [59:0]  luma_record,
+  input  logic [8:0]   chroma_record_select,
+  output logic [59:0]  chroma_record,
   output logic [59:0]  contexts
 );
 
@@ -90,7 +92,7 @@ module ilf_ingress (
       rec_entry[rec_write] <= rec_data;
   end
 
-  // side beats, one entry; three beats a block leave time for half rate
+  // side beats at half rate, enough for three beats a block
   logic        side_full;
   logic [63:0] side_beat;
   logic        side_ready_flop;
@@ -115,14 +117,14 @@ module ilf_ingress (
       side_beat <= side_data;
   end
 
-  // ctu contexts: header bits 44:26 of the first block with ctu_first forced, and the chroma qp offsets
+  // ctu contexts, header bits 44:26 with ctu_first forced and the chroma qp offsets
   logic [29:0] context_value [2];
   logic [1:0]  context_valid;
   logic [1:0]  tail_busy;
 
   assign contexts = {context_value[1], context_value[0]};
 
-  // side information: block position within the ctu and the table of its area
+  // side information
   logic [1:0]  side_phase;
   logic [5:0]  side_block;
   logic        side_context;
@@ -231,8 +233,8 @@ module ilf_ingress (
     end
   end
 
-  // records: segment 7:0, qp_p 13:8, intra_p 14, qp_q 20:15, intra_q 21, beta 25:22, tc 29:26;
-  // entry 4w+s of a table is window w of the area, segment V0, V1, H0, H1
+  // record fields: segment 7:0, qp_p 13:8, intra_p 14, qp_q 20:15, intra_q 21, beta 25:22, tc 29:26
+  // entry 4w+s of a table holds segment s (V0, V1, H0, H1) of the area's window w
   for (genvar t = 0; t < 2; t++) begin : g_table
     for (genvar e = 0; e < 16; e++) begin : g_entry
       logic        write;
@@ -316,7 +318,7 @@ module ilf_ingress (
     end
   end
 
-  // vertical segments below the area row, horizontal ones right of the area, and the ctu's right column
+  // records carried to later areas
   for (genvar n = 0; n < 18; n++) begin : g_carried
     logic        write;
     logic [29:0] value;
@@ -324,9 +326,9 @@ module ilf_ingress (
 
     always_comb begin
       if (n < 8)
-        write = side_k[1] && side_k[0] == n[0] && side_a == 2'(n / 2);
+        write = side_k[1] && side_k[0] == 1'(n % 2) && side_a == 2'(n / 2);
       else if (n < 10)
-        write = side_k[0] && side_k[1] == n[0];
+        write = side_k[0] && side_k[1] == 1'(n % 2);
       else
         write = side_a == 2'd3 && side_k[0] && {side_b, side_k[1]} == 3'(n - 10);
       write = write && side_pop && side_phase == 2'd1;
@@ -353,17 +355,20 @@ module ilf_ingress (
 
   assign side_blocks = {block_count[1], block_count[0]};
 
-  // record pair: {segment 1, segment 0} of a window pass, or one above or right record
-  always_comb begin
-    case (record_select[1:0])
-      2'd0:    record = {side_table_record[record_select[2]][{record_select[4:3], record_select[5], 1'b1}],
-                         side_table_record[record_select[2]][{record_select[4:3], record_select[5], 1'b0}]};
-      2'd1:    record = {30'd0, above_record[record_select[8:6]]};
-      default: record = {30'd0, right_record[record_select[8:6]]};
+  // record pairs
+  function automatic logic [59:0] record_pair(input logic [8:0] select);
+    case (select[1:0])
+      2'd0:    return {side_table_record[select[2]][{select[4:3], select[5], 1'b1}],
+                       side_table_record[select[2]][{select[4:3], select[5], 1'b0}]};
+      2'd1:    return {30'd0, above_record[select[8:6]]};
+      default: return {30'd0, right_record[select[8:6]]};
     endcase
-  end
+  endfunction
 
-  // slot fill: memory reads, beats and line-store writes of one slot at a time
+  assign luma_record = record_pair(luma_record_select);
+  assign chroma_record = record_pair(chroma_record_select);
+
+  // slot fill
   logic        fill_active;
   logic [2:0]  fill_type;
   logic        fill_flush;
@@ -435,8 +440,7 @@ module ilf_ingress (
   logic       left_available;
   logic [2:0] luma_operations;
   logic [2:0] chroma_operations;
-  logic [7:0] read_word;
-  logic [7:0] write_word;
+  logic [7:0] word;
   logic [3:0] runs;
   logic [6:0] run_base [4];
   logic [3:0] run_first [4];
@@ -459,10 +463,14 @@ module ilf_ingress (
     chroma_operations[2] = area || fill_flush;
   end
 
-  assign read_word = {fill_column, 2'b00} + ((right_virtual || right_luma || right_chroma) ? 8'd4 : {5'd0, fill_a});
-  assign write_word = {fill_column, 2'b00} + (fill_flush ? 8'd4 : {5'd0, fill_a});
+  // a slot reads and writes one row-buffer word, so its address is a register set at the start
+  always_ff @(posedge clk) begin
+    if (fill_start)
+      word <= {fill_column, 2'b00} + ((right_virtual || right_luma || right_chroma || fill_flush) ? 8'd4
+                                                                                             : {5'd0, fill_a});
+  end
 
-  // left-column reads: luma corner rows, luma left rows, chroma corner rows, chroma left rows
+  // left-column runs
   always_comb begin
     runs[0] = (right_virtual || right_luma || corner_virtual) && fill_b != 3'd0;
     runs[1] = (area && left_available) || ((right_virtual || right_luma) && fill_b < fill_rows) || fill_flush;
@@ -613,7 +621,7 @@ module ilf_ingress (
     end
   end
 
-  // readiness of each staging register for the deblocking unit
+  // staging registers complete
   logic [5:0] complete;
 
   always_comb begin
@@ -653,7 +661,7 @@ module ilf_ingress (
 
   assign slot_push = fill_start && !fill_flush;
 
-  // next slot: areas with their virtual windows, then the bottom and right windows of a tail
+  // next slot
   logic [2:0] next_type;
   logic       next_flush;
   logic [2:0] next_a;
@@ -842,7 +850,7 @@ module ilf_ingress (
       .scan_en    (scan_en),
       .enable     (luma_issue),
       .write      (luma_operation == 2'd2),
-      .address    (luma_operation == 2'd2 ? write_word : read_word),
+      .address    (word),
       .write_data (line_luma[128*m +: 128]),
       .read_data  (luma_read_data[128*m +: 128])
     );
@@ -859,7 +867,7 @@ module ilf_ingress (
       .scan_en    (scan_en),
       .enable     (chroma_issue),
       .write      (chroma_operation == 2'd2),
-      .address    (chroma_operation == 2'd2 ? write_word : read_word),
+      .address    (word),
       .write_data (line_chroma[128*m +: BITS]),
       .read_data  (chroma_read_data[128*m +: BITS])
     );
@@ -877,7 +885,7 @@ module ilf_ingress (
     .write_mask    (column_write_mask)
   );
 
-  // right columns of each area go to the left-column buffer for the next area or ctu
+  // right columns of the area
   always_comb begin
     column_write_enable = rec_pop && (beat[5:3] == 3'd1 || beat[5:3] == 3'd3 || beat[5]);
     if (beat[5]) begin
@@ -896,7 +904,7 @@ module ilf_ingress (
       column_write_mask[39:20] = {20{1'b1}};
   end
 
-  // line-store word of the area: left columns, then the area's bottom rows
+  // line-store word
   for (genvar r = 0; r < 4; r++) begin : g_line_luma
     logic left_clock;
     logic middle_clock;

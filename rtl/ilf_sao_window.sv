@@ -52,6 +52,8 @@ module ilf_sao_window (
 
   // decode of the held window, registered with it
   logic        bottom;
+  logic        window_luma;
+  logic        window_chroma;
   logic [6:0]  hold_select;
   logic [15:0] line_select;
   logic [3:0]  bypass_select;
@@ -178,8 +180,12 @@ module ilf_sao_window (
   assign incoming_last = incoming_block == (incoming_luma ? 3'd7 : 3'd3);
   assign start_row = win_row == 4'd0 ? (incoming_luma ? 3'd5 : 3'd3) : 3'd0;
 
+  // the luma and chroma views of the window register each get a select flop of their own,
+  // which halves the fanout of either
   always_ff @(posedge window_clock) begin
     bottom <= incoming_bottom;
+    window_luma <= incoming_luma;
+    window_chroma <= ~incoming_luma;
 
     hold_select[LUMA_EVEN] <= incoming_luma & ~incoming_bottom & ~win_row[0];
     hold_select[LUMA_ODD] <= incoming_luma & ~incoming_bottom & win_row[0];
@@ -342,7 +348,8 @@ module ilf_sao_window (
     end
   end
 
-  // tile of the block: columns 8m-1 to 8m+8, rows from two above the block to one below
+  // tile of the block, columns 8m-1 to 8m+8 and rows from two above the block to one below
+  // (the modulo indices equal the plain ones wherever reached and keep the rest in range)
   always_comb begin
     logic [9:0] held;
     logic [9:0] line;
@@ -356,8 +363,7 @@ module ilf_sao_window (
           if (r < 4)
             held |= {10{hold_select[LUMA_BOTTOM]}} & luma_bottom[r%4][k];
         end else begin
-          held |= {10{hold_select[LUMA_EVEN] | hold_select[LUMA_ODD] | hold_select[LUMA_BOTTOM]}}
-                  & window[r][(k+5)%10];
+          held |= {10{window_luma}} & window[r][(k+5)%10];
         end
         if (k < 7) begin
           held |= {10{hold_select[CB]}} & chroma_hold[0][r][k%7];
@@ -367,8 +373,7 @@ module ilf_sao_window (
             held |= {10{hold_select[CR_BOTTOM]}} & chroma_bottom[1][r%2][k%7];
           end
         end else begin
-          held |= {10{~(hold_select[LUMA_EVEN] | hold_select[LUMA_ODD] | hold_select[LUMA_BOTTOM])}}
-                  & window[r][(k+3)%10];
+          held |= {10{window_chroma}} & window[r][(k+3)%10];
         end
         tile[r+2][k] = held;
       end

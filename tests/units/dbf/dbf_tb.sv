@@ -53,8 +53,10 @@ module dbf_tb;
   logic         slot_done;
   logic [18:0]  slot_done_data;
   logic [5:0]   side_blocks;
-  logic [8:0]   record_select;
-  logic [59:0]  record;
+  logic [8:0]   luma_record_select;
+  logic [59:0]  luma_record;
+  logic [8:0]   chroma_record_select;
+  logic [59:0]  chroma_record;
   logic [59:0]  contexts;
   logic         row_valid;
   logic         row_ready;
@@ -95,8 +97,10 @@ module dbf_tb;
     .slot_done           (slot_done),
     .slot_done_data      (slot_done_data),
     .side_blocks         (side_blocks),
-    .record_select       (record_select),
-    .record              (record),
+    .luma_record_select  (luma_record_select),
+    .luma_record         (luma_record),
+    .chroma_record_select(chroma_record_select),
+    .chroma_record       (chroma_record),
     .contexts            (contexts)
   );
 
@@ -126,8 +130,10 @@ module dbf_tb;
     .slot_done           (slot_done),
     .slot_done_data      (slot_done_data),
     .side_blocks         (side_blocks),
-    .record_select       (record_select),
-    .record              (record),
+    .luma_record_select  (luma_record_select),
+    .luma_record         (luma_record),
+    .chroma_record_select(chroma_record_select),
+    .chroma_record       (chroma_record),
     .contexts            (contexts),
     .win_valid           (win_valid),
     .win_ready           (win_ready),
@@ -180,6 +186,7 @@ module dbf_tb;
   int          reset_after = -1;
   int          side_lead = 0;
   bit          intervals = 1'b0;
+  int          pictures = 1;
 
   // progress
   longint      cycle = 0;
@@ -220,12 +227,17 @@ module dbf_tb;
     return index / 48 * 4 + (index % 48 < 32 ? (index % 48) / 8 : 3);
   endfunction
 
+  // indices run over all pictures of the run, so blocks are counted from the first picture
+  function automatic int picture_block(int index);
+    return index / rec_count * (side_count / 3) + sample_block(index % rec_count);
+  endfunction
+
   function automatic bit side_allowed();
-    return side_index / 3 <= sample_block(rec_index) + side_lead;
+    return side_index / 3 <= picture_block(rec_index) + side_lead;
   endfunction
 
   function automatic bit rec_allowed();
-    return !(rec_index % 48 < 32 && rec_index % 8 == 7 && side_index < 3 * (sample_block(rec_index) + 1));
+    return !(rec_index % 48 < 32 && rec_index % 8 == 7 && side_index < 3 * (picture_block(rec_index) + 1));
   endfunction
 
   always @(negedge clk) begin
@@ -235,8 +247,8 @@ module dbf_tb;
     end else begin
       if (!rec_valid || rec_taken) begin
         rec_taken = 1'b0;
-        if (rec_index < rec_count && rec_allowed() && $urandom_range(99) >= rec_gap) begin
-          rec_data <= rec[rec_index];
+        if (rec_index < pictures * rec_count && rec_allowed() && $urandom_range(99) >= rec_gap) begin
+          rec_data <= rec[rec_index % rec_count];
           rec_valid <= 1'b1;
         end else begin
           rec_valid <= 1'b0;
@@ -245,8 +257,8 @@ module dbf_tb;
       end
       if (!side_valid || side_taken) begin
         side_taken = 1'b0;
-        if (side_index < side_count && side_allowed() && $urandom_range(99) >= side_gap) begin
-          side_data <= side[side_index];
+        if (side_index < pictures * side_count && side_allowed() && $urandom_range(99) >= side_gap) begin
+          side_data <= side[side_index % side_count];
           side_valid <= 1'b1;
         end else begin
           side_valid <= 1'b0;
@@ -272,11 +284,11 @@ module dbf_tb;
         last_progress = cycle;
       end
       if (dbk_valid && dbk_ready) begin
-        if (dbk_index >= dbk_count)
+        if (dbk_index >= pictures * dbk_count)
           fail("dbk beat past the end of the case");
-        else if ({dbk_last, dbk_data} != dbk[dbk_index][80:0])
+        else if ({dbk_last, dbk_data} != dbk[dbk_index % dbk_count][80:0])
           fail($sformatf("dbk beat %0d: %021x, expected %021x", dbk_index, {dbk_last, dbk_data},
-                         dbk[dbk_index][80:0]));
+                         dbk[dbk_index % dbk_count][80:0]));
         if (dbk_last && ctus_done < 64)
           ctu_end[ctus_done++] = cycle;
         dbk_index++;
@@ -307,6 +319,7 @@ module dbf_tb;
     void'($value$plusargs("reset_after=%d", reset_after));
     void'($value$plusargs("side_lead=%d", side_lead));
     intervals = $test$plusargs("intervals");
+    void'($value$plusargs("pictures=%d", pictures));
     void'($urandom(seed));
 
     $readmemh({folder, "/meta.hex"}, meta);
@@ -335,19 +348,19 @@ module dbf_tb;
     end
 
     last_progress = cycle;
-    while (dbk_index < dbk_count && cycle - last_progress < 20000)
+    while (dbk_index < pictures * dbk_count && cycle - last_progress < 20000)
       @(posedge clk);
     repeat (200) @(posedge clk);
 
-    if (dbk_index != dbk_count)
+    if (dbk_index != pictures * dbk_count)
       fail($sformatf("stalled with %0d of %0d dbk beats, %0d of %0d rec beats, %0d of %0d side beats", dbk_index,
-                     dbk_count, rec_index, rec_count, side_index, side_count));
+                     pictures * dbk_count, rec_index, pictures * rec_count, side_index, pictures * side_count));
     if (dump != 0)
       $fclose(dump);
     if (intervals)
       for (int k = 1; k < ctus_done; k++)
         $display("ctu %0d: %0d cycles", k, ctu_end[k] - ctu_end[k-1]);
-    if (ctus_done == ctu_count && ctu_count > 2)
+    if (ctus_done == pictures * ctu_count && ctu_count > 2)
       $display("FIGURE dbf_ctu_interval_cycles %0d", (ctu_end[ctu_count-1] - ctu_end[0]) / (ctu_count - 1));
     if (errors == 0)
       $display("PASS %s: %0d dbk beats, %0d windows, %0d cycles", folder, dbk_index, windows, cycle);

@@ -20,7 +20,7 @@ foreach macro $macros {
   read_liberty -lib $lib_dir/$macro.lib
 }
 
-# the filters and bS tables belong to another unit, so they stay separate modules in the count
+# the deblocking unit's count includes the filter cores and the bS tables it instantiates
 set sources [list $root/rtl/$top.sv $root/rtl/ilf_clock_gate.sv]
 if {$top eq "ilf_dbf"} {
   lappend sources $root/rtl/ilf_bs.sv $root/rtl/ilf_luma_filter.sv $root/rtl/ilf_chroma_filter.sv
@@ -29,12 +29,9 @@ if {$top eq "ilf_ingress"} {
   lappend sources $root/rtl/ilf_sram_1rw.sv $root/rtl/ilf_regfile_1r1w.sv
 }
 read_slang --top $top {*}$sources
-hierarchy -top $top
-synth -top $top
-flatten ilf_clock_gate ilf_sram_1rw ilf_regfile_1r1w
-synth -top $top -run fine:
+synth -top $top -flatten
 
-# no fractional drive strengths, scan flops or clock gates in mapping; scan stitching swaps the flops later
+# no fractional drive strengths, scan flops or clock gates in mapping, since scan stitching swaps the flops later
 dfflibmap -liberty $sequential -dont_use SDF* -dont_use ICG*
 set constraints [open $out/$top.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"

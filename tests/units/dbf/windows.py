@@ -55,6 +55,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", help="case folder")
     parser.add_argument("windows", help="window dump of the bench")
+    parser.add_argument("--pictures", type=int, default=1, help="pictures the bench sent back to back")
     arguments = parser.parse_args()
 
     case = read_case(arguments.case)
@@ -67,6 +68,7 @@ def main():
     for ctu, (header, _) in zip(geometry.ctus, side):
         for component, i, j in stream_order(ctu):
             expected.append((ctu, header, component, i, j))
+    expected *= arguments.pictures
 
     lines = Path(arguments.windows).read_text().split("\n")
     lines = [line for line in lines if line.strip()]

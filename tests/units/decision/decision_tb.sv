@@ -164,7 +164,7 @@ module decision_tb;
       if (param_valid && !offered && start_cycle >= 0) begin
         if (cycle - start_cycle > longest)
           longest = cycle - start_cycle;
-        total_cycles += longint'(cycle - start_cycle);
+        total_cycles += longint'(cycle) - longint'(start_cycle);
         decisions++;
       end
     end

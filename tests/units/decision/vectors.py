@@ -124,6 +124,144 @@ def extreme_bins(rng, height):
     return bins
 
 
+def busy_bins(rng, height):
+    """Every bin full with a mean of 8 or more, so that every search walks all eight candidates."""
+    bins = Bins()
+    for component in range(3):
+        total = 64 * height if component == 0 else 16 * height
+        per_band = total // BANDS
+        per_category = total // 4
+        for band in range(BANDS):
+            bins.band_count[component][band] = per_band
+            bins.band_sum[component][band] = rng.choice([-1, 1]) * rng.randint(9, 25) * per_band
+        for edge_class in range(4):
+            for category in range(4):
+                sign = 1 if category < 2 else -1
+                bins.edge_count[component][edge_class][category] = per_category
+                bins.edge_sum[component][edge_class][category] = sign * rng.randint(9, 25) * per_category
+    return bins
+
+
+def tiny_bins(rng, previous):
+    """A few small bins, often repeated between band and edge bins and between neighbours, so that costs tie."""
+    if previous and rng.random() < 0.5:
+        return copy_bins(rng.choice(previous), rng, rng.choice([0, 0, 1]))
+    bins = Bins()
+    palette = [(rng.randint(1, 4), rng.randint(1, 12)) for _ in range(3)]
+    if rng.random() < 0.3:
+        palette.append((1, rng.randint(30, 40)))
+    for component in range(3):
+        for _ in range(rng.randint(0, 3)):
+            count, total = rng.choice(palette)
+            sign = rng.choice([-1, 1])
+            band = rng.randrange(BANDS)
+            bins.band_count[component][band] += count
+            bins.band_sum[component][band] += sign * total
+        for _ in range(rng.randint(0, 3)):
+            count, total = rng.choice(palette)
+            category = rng.randrange(4)
+            sign = 1 if category < 2 else -1
+            if rng.random() < 0.2:
+                sign = -sign
+            edge_class = rng.randrange(4)
+            bins.edge_count[component][edge_class][category] += count
+            bins.edge_sum[component][edge_class][category] += sign * total
+    return bins
+
+
+def sensitivities(costs, settings):
+    """Decisions of a CTU that turn on a tie or on one lambda of rate."""
+    found = set()
+    for name in ("luma", "chroma"):
+        table = costs.get(name)
+        if not table:
+            continue
+        edge = min(table["edge{}".format(d)] for d in range(4))
+        if table["band"] == edge < table["off"]:
+            found.add(name + " band-edge tie")
+        if min(table["band"], edge) == table["off"]:
+            found.add(name + " off tie")
+        if sum(table["edge{}".format(d)] == edge for d in range(4)) > 1 and edge < min(table["off"], table["band"]):
+            found.add(name + " edge-edge tie")
+    best = costs["new"]
+    if costs["merge_left"]:
+        if costs["left"] == best:
+            found.add("left tie")
+        best = min(best, costs["left"])
+    if costs["merge_up"]:
+        if costs["up"] == best:
+            found.add("up tie")
+        if costs["merge_left"] and costs["up"] - settings.lambda_luma < best <= costs["up"]:
+            found.add("up rate")
+    return found
+
+
+TIE_KINDS = 10
+
+
+def threshold_picture(rng):
+    """One CTU with a bin of N = 1 and S = 31. Its offset of 24 beats 0 only for 584 <= lambda < 608, which the
+    clip of the rate at 31 decides, and a strong bin beside it makes its class or band window win."""
+    bins = Bins()
+    for component in range(3):
+        if rng.random() < 0.5:
+            edge_class = rng.randrange(4)
+            bins.edge_count[component][edge_class][0] = 1
+            bins.edge_sum[component][edge_class][0] = 31
+            bins.edge_count[component][edge_class][1] = 100
+            bins.edge_sum[component][edge_class][1] = 1000
+        else:
+            band = rng.randrange(BANDS)
+            sign = rng.choice([-1, 1])
+            bins.band_count[component][band] = 1
+            bins.band_sum[component][band] = sign * 31
+            bins.band_count[component][(band + 1) % BANDS] = 100
+            bins.band_sum[component][(band + 1) % BANDS] = 1000
+    settings = Settings(rng.randint(584, 607), rng.randint(584, 607), 3)
+    word, costs = decide_ctu(bins, settings, 0, 0, 0, 0, 0, 0)
+    return dict(header=1 | 3 << 16, settings=settings, bins=bins, word=word, costs=costs, reset=1, drop=0)
+
+
+def tie_pictures(rng, wanted):
+    """Small pictures kept only when some CTU decides on a tie or on one lambda."""
+    records = []
+    seen = {}
+    for attempt in range(4000):
+        if len(seen) == TIE_KINDS and min(seen.values()) >= wanted:
+            break
+        settings = Settings(rng.choice([0, 1, 2, 16, rng.randint(450, 600)]),
+                            rng.choice([0, 1, 2, 16, rng.randint(450, 600)]), rng.choice([3, 3, 1, 2]))
+        left_word = 0
+        above_words = {}
+        previous = []
+        picture_records = []
+        found = set()
+        for row in range(2):
+            for col in range(2):
+                bins = tiny_bins(rng, previous)
+                previous.append(bins)
+                merge_left = int(rng.random() < 0.9)
+                merge_up = int(rng.random() < 0.9)
+                if col == 0:
+                    left_word = 0
+                word, costs = decide_ctu(bins, settings, col, row, merge_left, merge_up, left_word,
+                                         above_words.get(col, 0))
+                left_word = word
+                above_words[col] = word
+                found |= sensitivities(costs, settings)
+                header = (int(row == 0 and col == 0) | col << 1 | row << 7 | int(col == 1) << 14
+                          | int(row == 1) << 15 | 3 << 16 | merge_left << 18 | merge_up << 19)
+                picture_records.append(dict(header=header, settings=settings, bins=bins, word=word,
+                                            costs=costs, reset=0, drop=0))
+        fresh = [kind for kind in found if seen.get(kind, 0) < wanted]
+        if fresh:
+            for kind in found:
+                seen[kind] = seen.get(kind, 0) + 1
+            picture_records[0]["reset"] = 1
+            records += picture_records
+    return records, seen
+
+
 def lane_split(rng, count, total, lanes=4):
     counts = [0] * lanes
     for _ in range(count):
@@ -188,18 +326,20 @@ def copy_bins(bins, rng, jitter):
     return other
 
 
-def picture(rng, columns, rows, bottom, drop):
+def picture(rng, columns, rows, bottom, drop, busy=False):
     """CTU records of one picture in raster order; the last one is dropped by a reset when drop is set."""
     records = []
     left_word = 0
     above_words = {}
     previous = {}
-    settings = settings_of(rng)
+    settings = Settings(rng.randint(1, 64), rng.randint(1, 64), 3) if busy else settings_of(rng)
     for row in range(rows):
         for col in range(columns):
             height = bottom if row == rows - 1 else 64
             choice = rng.random()
-            if choice < 0.15 and (row, col - 1) in previous:
+            if busy:
+                bins = busy_bins(rng, height)
+            elif choice < 0.15 and (row, col - 1) in previous:
                 bins = copy_bins(previous[(row, col - 1)], rng, rng.choice([0, 2, 50]))
             elif choice < 0.3 and (row - 1, col) in previous:
                 bins = copy_bins(previous[(row - 1, col)], rng, rng.choice([0, 2, 50]))
@@ -208,10 +348,10 @@ def picture(rng, columns, rows, bottom, drop):
             else:
                 bins = sample_bins(rng, height)
             previous[(row, col)] = bins
-            if rng.random() < 0.3:
+            if rng.random() < 0.3 and not busy:
                 settings = settings_of(rng)
-            merge_left = int(rng.random() < 0.8)
-            merge_up = int(rng.random() < 0.8)
+            merge_left = int(busy or rng.random() < 0.8)
+            merge_up = int(busy or rng.random() < 0.8)
             if col == 0:
                 left_word = 0
             word, costs = decide_ctu(bins, settings, col, row, merge_left, merge_up, left_word,
@@ -261,10 +401,14 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--pictures", type=int, default=12)
+    parser.add_argument("--ties", type=int, default=4)
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
 
-    records = []
+    records = picture(rng, 3, 3, 64, drop=False, busy=True)
+    ties, seen = tie_pictures(rng, arguments.ties)
+    records += ties
+    records += [threshold_picture(rng) for _ in range(6)]
     for index in range(arguments.pictures):
         columns = rng.choice([1, 2, 3, 4])
         rows = rng.choice([2, 3])
@@ -285,6 +429,8 @@ def main():
     write(out / "meta.hex", [len(records)], 32)
     for key, value in sorted(describe(records).items()):
         print("{:16s} {}".format(key, value))
+    for key, value in sorted(seen.items()):
+        print("{:24s} {}".format(key, value))
     print("ctus {}".format(len(records)))
 
 
