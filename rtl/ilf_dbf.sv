@@ -948,8 +948,10 @@ module ilf_dbf (
   );
 
   always_ff @(posedge clk) begin
-    if (chroma_fetch)
-      chroma_records[60*chroma_fetch_second +: 60] <= chroma_record;
+    if (chroma_fetch && !chroma_fetch_second)
+      chroma_records[59:0] <= chroma_record;
+    if (chroma_fetch && chroma_fetch_second)
+      chroma_records[119:60] <= chroma_record;
     if (chroma_evaluated)
       chroma_tc[chroma_evaluated_pass][chroma_evaluated_index] <= chroma_tc_cb;
   end

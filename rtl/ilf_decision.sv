@@ -23,7 +23,7 @@ module ilf_decision #(
 
   localparam int LANES = DECISION_LANES;
 
-  // statistics of real samples keep every cost below 2^33 in magnitude
+  // costs of real statistics stay below 2^33 in magnitude, so 36 bits leave a margin
   localparam int COST = 36;
 
   localparam logic [1:0] TYPE_OFF = 2'd0;
@@ -121,7 +121,7 @@ module ilf_decision #(
     endcase
   endfunction
 
-  // which offset of a candidate applies to a bin, and whether the candidate uses the bin at all
+  // candidate lookup
   function automatic logic [1:0] candidate_slot(parameters_t p, logic [1:0] component, logic band_item,
                                                 logic [5:0] index);
     logic [4:0] distance;
@@ -154,7 +154,7 @@ module ilf_decision #(
     return t;
   endfunction
 
-  // four-operand sums as two carry-save rows and one carry-propagate add
+  // carry-save adders
   function automatic logic [12:0] add_four_count(logic [12:0] a, logic [12:0] b, logic [12:0] c, logic [12:0] d);
     logic [12:0] sum_one;
     logic [12:0] carry_one;
@@ -165,15 +165,6 @@ module ilf_decision #(
     sum_two = sum_one ^ carry_one ^ d;
     carry_two = ((sum_one & carry_one) | (sum_one & d) | (carry_one & d)) << 1;
     return sum_two + carry_two;
-  endfunction
-
-  function automatic logic signed [COST-1:0] add_three(logic signed [COST-1:0] a, logic signed [COST-1:0] b,
-                                                      logic signed [COST-1:0] c, logic carry);
-    logic signed [COST-1:0] sum;
-    logic signed [COST-1:0] carries;
-    sum = a ^ b ^ c;
-    carries = ((a & b) | (a & c) | (b & c)) <<< 1;
-    return sum + carries + COST'(carry);
   endfunction
 
   function automatic logic [23:0] add_four_sum(logic [23:0] a, logic [23:0] b, logic [23:0] c, logic [23:0] d);
@@ -188,11 +179,20 @@ module ilf_decision #(
     return sum_two + carry_two;
   endfunction
 
+  function automatic logic signed [COST-1:0] add_three(logic signed [COST-1:0] a, logic signed [COST-1:0] b,
+                                                      logic signed [COST-1:0] c);
+    logic signed [COST-1:0] sum;
+    logic signed [COST-1:0] carries;
+    sum = a ^ b ^ c;
+    carries = ((a & b) | (a & c) | (b & c)) <<< 1;
+    return sum + carries;
+  endfunction
+
   state_t state;
   micro_t micro;
   logic   start;
 
-  // settings and position of the ctu being decided
+  // settings and ctu position
   logic        settings_clock;
   logic [15:0] luma_lambda;
   logic [15:0] chroma_lambda;
@@ -287,7 +287,7 @@ module ilf_decision #(
   logic [5:0]             result_index [LANES];
   logic                   engines_idle;
 
-  // retired result, a search cost relative to J(0) = L or the distortion of a merge job
+  // retired result
   logic                   retire_ready;
   logic                   retiring;
   logic                   retired_valid;
@@ -365,7 +365,7 @@ module ilf_decision #(
 
   assign start = state == S_IDLE && snap_valid;
 
-  // settings and ctu position, loaded as the decision starts
+  // settings latch
   ilf_clock_gate u_settings_clock_gate (
     .clk       (clk),
     .enable    (start),
@@ -385,7 +385,8 @@ module ilf_decision #(
     merge_up_allowed <= snap_ctu[19] & (snap_ctu[13:7] != 7'd0);
   end
 
-  // above candidate: low word in flops, high word held on the macro output until the word is stored
+  // The high word of the above candidate stays on the macro output,
+  // so the macro is left alone until the store.
   ilf_sram_1rw #(
     .WORDS (128),
     .BITS  (64)
@@ -514,7 +515,7 @@ module ilf_decision #(
     end
   end
 
-  // word offered, kept as the next left candidate once taken
+  // offered word and left candidate
   assign chosen = choose_left ? left : choose_up ? above : fresh;
   assign sent = tidy(chosen, luma_on, chroma_on);
   assign param_data = {18'd0, sent, choose_up, choose_left, ctu_row, ctu_col};
@@ -535,7 +536,7 @@ module ilf_decision #(
     end
   end
 
-  // band reads; only one wanted read is in flight, so a returning word is always return_word
+  // band reads
   assign band_phase = state == S_LUMA_BAND || state == S_CHROMA_BAND;
   assign read_wanted = state == S_LUMA_BAND ? luma_on : chroma_on;
   assign read_flight = (band_read & band_wanted) | (|return_wanted);
@@ -562,7 +563,7 @@ module ilf_decision #(
     end
   end
 
-  // lane words: luma sum 23:0 and count 39:24, chroma halves sum 19:0 and count 31:20
+  // lane sums
   always_comb begin
     logic [12:0] count_lane [2][4];
     logic [23:0] sum_lane [2][4];
@@ -578,7 +579,7 @@ module ilf_decision #(
     end
   end
 
-  // edge items come straight from the snapshot
+  // edge items
   assign edge_phase = state == S_LUMA_EDGE || state == S_CHROMA_EDGE || state == S_RERUN_LUMA ||
                       state == S_RERUN_CHROMA;
 
@@ -593,7 +594,7 @@ module ilf_decision #(
 
   assign edge_load = edge_phase && item_free;
 
-  // an and-or select maps far smaller than the shift that an indexed part-select becomes
+  // An and-or select maps to far fewer cells than the shifter that an indexed part-select becomes.
   always_comb begin
     edge_count = '0;
     edge_sum = '0;
@@ -604,7 +605,7 @@ module ilf_decision #(
       end
   end
 
-  // jobs of a new item: bit 3r is the search of bin r, bits 3r+1 and 3r+2 its left and up merges
+  // Bit 3r of the mask is the search of bin r, and bits 3r+1 and 3r+2 are its left and up merges.
   assign load_kind = band_arrive ? (return_word[5] ? ITEM_CHROMA_WORD : ITEM_LUMA_WORD) :
                      state == S_RERUN_LUMA || state == S_RERUN_CHROMA ? ITEM_RERUN : ITEM_EDGE;
   assign load_index = band_arrive ? return_word : edge_index;
@@ -664,7 +665,7 @@ module ilf_decision #(
     item_sum[1] <= arrive_sum[1];
   end
 
-  // job of the lowest pending bit
+  // job select
   always_comb begin
     job_slot = 3'd0;
     for (int s = 5; s >= 0; s--)
@@ -686,7 +687,7 @@ module ilf_decision #(
   assign job_negative = job_multiply ? job_offset[5] : job_band ? job_sum[23] : item_index[1];
   assign job_magnitude = job_offset[5] ? 5'(-job_offset) : job_offset[4:0];
 
-  // a search whose mean is zero or of the wrong sign has no candidate but 0
+  // Empty bins and means of the wrong sign skip the divider, since their offset is 0.
   assign job_zero = !job_multiply && (job_count == 13'd0 || job_sum == 24'd0 || job_sum[23] != job_negative);
 
   always_comb begin
@@ -723,7 +724,7 @@ module ilf_decision #(
 
   assign engines_idle = !(|init_busy) && !(|eval_busy);
 
-  // engines: a divider that forms D(q) and L*q on the way, then a stepper over the later candidates
+  // Each engine divides for q while it forms D(q) and L q, then steps through the later candidates.
   for (genvar k = 0; k < LANES; k++) begin : g_engine
     logic                   init_active;
     logic                   init_clock;
@@ -780,18 +781,18 @@ module ilf_decision #(
     assign init_lambda = init_chroma ? chroma_lambda : luma_lambda;
     assign init_stepping = init_active && !init_done;
 
-    // prepare: the remainder starts at 2A + N, A being the sum taken toward the sign of the offset
+    // remainder 2A + N
     assign count = scaled_count[16:4];
     assign doubled_sum = {shifted_remainder[24:0], 1'b0};
     assign remainder = signed'(26'(count)) + signed'(doubled_sum ^ {26{init_negative}}) + signed'(26'(init_negative));
 
-    // step j holds rem << j, N << 2j and N << j. A mean of 32 or more needs no clip: every step then takes,
-    // which leaves q = 31 and T = 2A + N - 62N as the clip would.
+    // divider step j
     assign remainder_less = shifted_remainder - signed'({9'd0, square_count, 1'b0});
+    // A mean of 32 or more needs no clip, because every step then takes and leaves q = 31.
     assign take = init_multiply ? quotient[4] : ~remainder_less[30];
     assign remainder_next = take ? remainder_less : shifted_remainder;
 
-    // D(m + 2^j) = D(m) + (N << 2j) + (N << j) - (rem << j), kept as sum and carry words until the finish
+    // D(m + 2^j) = D(m) + (N << 2j) + (N << j) - (rem << j)
     always_comb begin
       logic [COST-1:0] operand [5];
       operand[0] = distortion;
@@ -802,18 +803,21 @@ module ilf_decision #(
       layer_sum[0] = operand[0] ^ operand[1] ^ operand[2];
       layer_carry[0] = ((operand[0] & operand[1]) | (operand[0] & operand[2]) | (operand[1] & operand[2])) << 1;
       layer_sum[1] = layer_sum[0] ^ layer_carry[0] ^ operand[3];
-      layer_carry[1] = ((layer_sum[0] & layer_carry[0]) | (layer_sum[0] & operand[3]) | (layer_carry[0] & operand[3])) << 1;
+      layer_carry[1] = ((layer_sum[0] & layer_carry[0]) | (layer_sum[0] & operand[3]) |
+                        (layer_carry[0] & operand[3])) << 1;
       layer_sum[2] = layer_sum[1] ^ layer_carry[1] ^ operand[4];
-      layer_carry[2] = ((layer_sum[1] & layer_carry[1]) | (layer_sum[1] & operand[4]) | (layer_carry[1] & operand[4])) << 1 | COST'(1);
+      layer_carry[2] = ((layer_sum[1] & layer_carry[1]) | (layer_sum[1] & operand[4]) |
+                        (layer_carry[1] & operand[4])) << 1 | COST'(1);
     end
 
-    // L q, with the last step adding the sign bit of a band offset and leaving out the bit that q = 31 saves,
-    // so that 16 D + lambda_product is J(q) - L
+    // The last step adds the sign bit of a band offset and drops the bit that q = 31 saves,
+    // so that 16 D + L q is J(q) - L.
     assign band_rate = init_kind == KIND_LUMA_BAND || init_kind == KIND_CB_BAND || init_kind == KIND_CR_BAND;
     assign last_step = step == 3'd0;
     assign top = quotient[3:0] == 4'b1111;
     assign lambda_base = {lambda_product[19:0], 1'b0} + (last_step && band_rate ? 21'(init_lambda) : 21'd0);
-    assign lambda_plus = {lambda_product[19:0], 1'b0} + (last_step && band_rate ? 21'({init_lambda, 1'b0}) : 21'(init_lambda));
+    assign lambda_plus = {lambda_product[19:0], 1'b0} +
+                         (last_step && band_rate ? 21'({init_lambda, 1'b0}) : 21'(init_lambda));
 
     always_ff @(posedge clk) begin
       if (reset)
@@ -857,7 +861,7 @@ module ilf_decision #(
       end else if (finishing) begin
         finishing <= 1'b0;
         init_done <= 1'b1;
-        distortion <= add_three(distortion <<< 4, distortion_carry <<< 4, COST'(lambda_product), 1'b0);
+        distortion <= add_three(distortion <<< 4, distortion_carry <<< 4, COST'(lambda_product));
         shifted_remainder <= (shifted_remainder <<< 4) - (quotient == 5'd31 ? 31'd0 : 31'(init_lambda));
       end else begin
         quotient <= {quotient[3:0], take};
@@ -882,10 +886,10 @@ module ilf_decision #(
     assign handoff[k] = init_active && init_done && (!eval_active || retire[k]);
     assign init_free[k] = !init_active || handoff[k];
 
-    // stepper: cost is J(m) - L and lead is cost minus the best so far, so the best is cost - lead at the end;
-    // J(m-1) = J(m) + 16 T(m) - L [m != 31]
+    // Lead is the cost less the best so far, so the best is cost - lead at the end.
     assign eval_lambda = eval_chroma ? chroma_lambda : luma_lambda;
-    assign step_increase = signed'({2'd0, eval_count, 5'd0}) - signed'(magnitude == 5'd31 ? {4'd0, eval_lambda} : 20'd0);
+    assign step_increase = signed'({2'd0, eval_count, 5'd0}) -
+                           signed'(magnitude == 5'd31 ? {4'd0, eval_lambda} : 20'd0);
     assign next_cost = cost + COST'(cost_step);
     assign next_lead = lead + COST'(cost_step);
 
@@ -956,7 +960,7 @@ module ilf_decision #(
     assign result_index[k] = eval_index;
   end
 
-  // results retire in dispatch order into one register, and the consumer works from there
+  // retire register
   assign consume = retired_valid && micro == M_RETIRE;
   assign retire_ready = !retired_valid || consume;
   assign retiring = |retire;
@@ -968,7 +972,7 @@ module ilf_decision #(
       retired_valid <= retiring;
   end
 
-  // the consumer's selects are decoded here, one cycle ahead
+  // decoded selects
   always_ff @(posedge clk) begin
     if (retiring) begin
       logic [2:0]             kind;
@@ -1012,7 +1016,8 @@ module ilf_decision #(
   assign edge_retire = consume && retired_edge;
   assign all_quiet = engines_idle && item_mask == 6'd0 && !retired_valid && !pending_valid;
 
-  // bin costs are relative to L, so a band type adds 4 L for its bins and an edge class 4 L per component
+  // Bin costs are relative to L, so a band type adds 4 L back for its bins
+  // and an edge class 4 L per component.
   always_comb begin
     case (micro)
       M_LUMA_EIGHT:     lambda_term = {2'd0, luma_lambda, 3'd0};
@@ -1062,7 +1067,7 @@ module ilf_decision #(
 
   assign add_sum = add_a + add_b;
 
-  // class_cost against a component cost; ties stay with the component cost unless compare_strict is 0
+  // type compare
   assign compare_j = (micro == M_EDGE_PICK ? pick_chroma : micro == M_CHROMA_PICK) ? chroma_cost : luma_cost;
   assign compare_strict = micro != M_CHROMA_PICK || fresh.chroma_type != TYPE_EDGE;
   assign compare_difference = (COST+1)'(class_cost) + ~(COST+1)'(compare_j) + (COST+1)'(compare_strict);
@@ -1084,7 +1089,8 @@ module ilf_decision #(
         M_FINAL_29:       micro <= M_FINAL_30;
         M_FINAL_30:       micro <= M_FINAL_31;
         M_FINAL_31:       micro <= M_FINAL_SETTLE;
-        M_FINAL_SETTLE:   micro <= final_chroma && !final_unit ? M_FINAL_29 : final_chroma ? M_CHROMA_PAIR : M_LUMA_EIGHT;
+        M_FINAL_SETTLE:   micro <= final_chroma && !final_unit ? M_FINAL_29 :
+                                   final_chroma ? M_CHROMA_PAIR : M_LUMA_EIGHT;
         M_LUMA_EIGHT:     micro <= M_LUMA_TWO;
         M_LUMA_TWO:       micro <= M_LUMA_ONE;
         M_LUMA_ONE:       micro <= M_LUMA_PICK;
@@ -1112,7 +1118,7 @@ module ilf_decision #(
     end
   end
 
-  // type costs; luma_cost ends up as the cost of the word
+  // type and merge costs
   ilf_clock_gate u_class_clock_gate (
     .clk       (clk),
     .enable    (edge_retire || micro == M_LUMA_EIGHT || micro == M_LUMA_TWO || micro == M_LUMA_ONE ||
@@ -1191,14 +1197,14 @@ module ilf_decision #(
     end
   end
 
-  // band windows: slot p mod 3 holds window p, and windows 29 to 31 take their first bands from the heads.
-  // unit 0 serves luma and then cb, unit 1 cr; the units never update in the same cycle, so they share one datapath.
+  // Slot p mod 3 holds window p, and windows 29 to 31 take their first bands from the heads. Unit 0 serves luma and
+  // then cb, unit 1 serves cr, and as they never update in the same cycle they share one datapath.
   assign window_band = retired_index[4:0];
   assign window_update = consume && retired_band;
   assign window_final = |final_step;
   assign window_unit = window_final ? final_unit : retired_unit;
 
-  // finals 29, 30 and 31 work on slots 2, 0 and 1; the heads shift down a place after each
+  // finals use slots 2, 0 and 1, heads shift down
   assign window_pick = window_final ? {final_step[0], final_step[2]} : {retired_slot[2], retired_slot[1]};
   assign window_operand = window_final ? window_head[window_unit][0] : retired_cost;
 
@@ -1299,7 +1305,7 @@ module ilf_decision #(
     end
   end
 
-  // a finished window is compared with the best one cycle later; window 0 always takes the place
+  // window compare, a cycle late
   always_ff @(posedge clk) begin
     if (reset || start)
       pending_valid <= 1'b0;
@@ -1321,7 +1327,7 @@ module ilf_decision #(
   assign pending_margin = (COST+1)'(pending_cost) - (COST+1)'(window_best[pending_unit]);
   assign window_win = pending_valid && (pending_force || pending_margin[COST]);
 
-  // parameters being built; band fields and offsets are scratch until the type is settled
+  // new parameters
   always_ff @(posedge clk) begin
     if (start) begin
       fresh.luma_type <= TYPE_OFF;

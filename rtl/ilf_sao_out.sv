@@ -15,7 +15,7 @@ module ilf_sao_out (
   logic take;
   logic data_clock;
 
-  // one word deep; sao_ready only reaches flops, never param_ready
+  // param_ready comes from the port register alone, so sao_ready only reaches flops
   assign param_ready = ~full;
   assign take = param_valid & ~full;
 

@@ -12,5 +12,6 @@ for lanes in ${LANES:-1 2 3 4}; do
     tests/units/decision/decision_tb.sv rtl/ilf_decision.sv rtl/ilf_sao_out.sv rtl/ilf_sram_1rw.sv \
     rtl/ilf_clock_gate.sv tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv \
     tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv > $out/build_$lanes.log
-  (cd $out && obj_$lanes/Vdecision_tb +seed=${SEED:-1} +ready=${READY:-70} +verilator+rand+reset+2 +verilator+seed+${SEED:-1})
+  (cd $out && obj_$lanes/Vdecision_tb +seed=${SEED:-1} +ready=${READY:-70} \
+    +verilator+rand+reset+2 +verilator+seed+${SEED:-1})
 done

@@ -315,14 +315,16 @@ def copy_bins(bins, rng, jitter):
         for band in range(BANDS):
             count = bins.band_count[component][band]
             other.band_count[component][band] = count
-            other.band_sum[component][band] = max(-1023 * count, min(1023 * count,
-                                                  bins.band_sum[component][band] + rng.randint(-jitter, jitter) * (count > 0)))
+            change = rng.randint(-jitter, jitter) if count else 0
+            total = bins.band_sum[component][band] + change
+            other.band_sum[component][band] = max(-1023 * count, min(1023 * count, total))
         for edge_class in range(4):
             for category in range(4):
                 count = bins.edge_count[component][edge_class][category]
                 other.edge_count[component][edge_class][category] = count
-                other.edge_sum[component][edge_class][category] = max(-1023 * count, min(1023 * count,
-                    bins.edge_sum[component][edge_class][category] + rng.randint(-jitter, jitter) * (count > 0)))
+                change = rng.randint(-jitter, jitter) if count else 0
+                total = bins.edge_sum[component][edge_class][category] + change
+                other.edge_sum[component][edge_class][category] = max(-1023 * count, min(1023 * count, total))
     return other
 
 
