@@ -1,5 +1,5 @@
 module ilf #(
-  parameter int DECISION_LANES = 2
+  parameter int DECISION_LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
