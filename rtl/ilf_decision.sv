@@ -213,6 +213,9 @@ module ilf_decision #(
   logic        left_clock;
   logic        above_clock;
   logic [48:0] above_low;
+  logic        above_capture;
+  logic        above_high_clock;
+  logic [45:0] above_high;
   logic [63:0] above_read_data;
   logic        choose_left;
   logic        choose_up;
@@ -385,8 +388,6 @@ module ilf_decision #(
     merge_up_allowed <= snap_ctu[19] & (snap_ctu[13:7] != 7'd0);
   end
 
-  // The high word of the above candidate stays on the macro output,
-  // so the macro is left alone until the store.
   ilf_sram_1rw #(
     .WORDS (128),
     .BITS  (64)
@@ -411,7 +412,26 @@ module ilf_decision #(
     above_low <= above_read_data[63:15];
   end
 
-  assign above = {above_read_data[45:0], above_low};
+  // high word one cycle after its read, before any band data returns
+  always_ff @(posedge clk) begin
+    if (reset)
+      above_capture <= 1'b0;
+    else
+      above_capture <= state == S_ABOVE_HIGH;
+  end
+
+  ilf_clock_gate u_above_high_clock_gate (
+    .clk       (clk),
+    .enable    (above_capture),
+    .scan_en   (scan_en),
+    .gated_clk (above_high_clock)
+  );
+
+  always_ff @(posedge above_high_clock) begin
+    above_high <= above_read_data[45:0];
+  end
+
+  assign above = {above_high, above_low};
 
   // main sequence
   assign merged = choose_left || merge_up_allowed && compare_less;

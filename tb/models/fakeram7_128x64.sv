@@ -8,14 +8,19 @@ module fakeram7_128x64 (
 );
 
   logic [63:0] memory [128];
+  logic idle;
 
-  // read before write, as the macro's Liberty arcs assume
+  // a read in a write cycle returns the old word. The kit's model drives
+  // unknown read data while the macro is idle; inverting it once instead lets a
+  // two-state simulator catch logic that relies on held read data.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         memory[addr_in] <= wd_in;
       rd_out <= memory[addr_in];
-    end
+    end else if (!idle)
+      rd_out <= ~rd_out;
+    idle <= !ce_in;
   end
 
 endmodule
