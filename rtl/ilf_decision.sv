@@ -1374,12 +1374,17 @@ module ilf_decision #(
           fresh.luma_class <= pick_class;
         end
       end
-      if (consume && retired_rerun)
-        case (retired_component)
-          2'd0:    fresh.luma_offset[6*retired_index[1:0] +: 6] <= retired_offset;
-          2'd1:    fresh.cb_offset[6*retired_index[1:0] +: 6] <= retired_offset;
-          default: fresh.cr_offset[6*retired_index[1:0] +: 6] <= retired_offset;
-        endcase
+      // constant selects only: Yosys's reading of a variable part-select
+      // inside a struct field differs from the simulators'
+      for (int k = 0; k < 4; k++) begin
+        if (consume && retired_rerun && retired_index[1:0] == 2'(k)) begin
+          case (retired_component)
+            2'd0:    fresh.luma_offset[6*k +: 6] <= retired_offset;
+            2'd1:    fresh.cb_offset[6*k +: 6] <= retired_offset;
+            default: fresh.cr_offset[6*k +: 6] <= retired_offset;
+          endcase
+        end
+      end
       if (micro == M_LUMA_PICK && compare_less)
         fresh.luma_type <= TYPE_BAND;
       if (micro == M_CHROMA_PICK && compare_less)
