@@ -68,12 +68,18 @@ Run (plusargs)                     Checks
                                    boundaries on the second CTU row
 ``+test=stalls +seed=1``, ``=2``   random gaps on every valid and ready, including
                                    ``org_req_ready``
-``+test=edges``                    tile edges and a bottom row of 64x32 CTUs
+``+test=edges``                    tile edges and a bottom row of 64x32 CTUs, then the
+                                   ``neighbors`` case after a core reset
 ``+test=reset``                    ``rst_n`` alone in mid-traffic at several phases, an
                                    access in the first cycle after release, then the whole
                                    picture again
-``+test=ringreset``                ``ring_rst_n`` alone in mid-traffic; SAO words match the
-                                   model under unchanged settings
+``+test=ringreset``                ``ring_rst_n`` alone in mid-traffic, after which SAO words
+                                   match the model under unchanged settings. Then
+                                   ``ring_rst_n`` is held low across a core reset until 400
+                                   cycles after the core's release. ``rec_ready`` and
+                                   ``side_ready`` must stay low until the ring is released,
+                                   and the picture must complete under set 0, written again
+                                   after the release.
 ``+test=settings``                 settings written back to back during traffic
 ``+test=wrongsign``                edge categories whose means have the wrong sign
 ``+test=merge``                    merge candidates decided on band statistics
@@ -81,8 +87,28 @@ Run (plusargs)                     Checks
 
 The stalls, reset and ringreset runs use the ``inter`` case, whose settings
 set 0 differs from the ring's reset values. The other runs use the case of
-their own name. ``ctu_interval_cycles`` is the offer time of the last SAO
-word less that of the second, over the number of words between them.
+their own name, and the edges run plays ``neighbors`` as its second picture.
+``ctu_interval_cycles`` is the offer time of the last SAO word less that of
+the second, over the number of words between them.
+
+The ``neighbors`` case is a 128x80 picture, so its bottom CTU row is 16 rows
+high. All three planes are flat at 560, which has bit 7 clear, and no segment
+is filtered. Samples are planted so that only a wrong neighbor puts them in an
+edge category, and their originals are far from their values, so the wrong
+neighbor changes the SAO word:
+
+* Luma column 2 of every row ``8j + 2`` holds 700. In every window row after
+  the first, the first row of each classification block but the leftmost
+  (row ``8j - 5``, column ``8m + 2``) has an original 12 above its value. The
+  SAO window must take each block's above row from that block's own part of
+  its line store.
+* The last row of the CTU row above holds 660 just left of the columns that
+  the right virtual windows of the first area row carry (luma columns
+  ``X + 44`` to ``X + 56``, chroma ``X/2 + 22`` to ``X/2 + 24``). The right
+  columns of the CTU's top row have originals far above their values (luma
+  ``X + 60`` to ``X + 63`` by 60, Cb and Cr ``X/2 + 30`` and ``X/2 + 31`` by
+  20). The right virtual windows must carry the row above from the row
+  buffers, not the rows of the window before them.
 
 A watchdog ends every run. All runs together take under 40 seconds.
 
@@ -99,3 +125,7 @@ Known limits of the bench
 * The settings run writes each later set while no decision can start, because
   the three registers of a set cross as separate transfers (see the
   specification's settings section).
+* A core that copied the held settings words without waiting for the
+  synchronized request is seen only after a core reset with the ring in
+  reset. In simulation the held words change at a single ring edge, so the
+  torn copy that such a core could take in silicon never shows.

@@ -368,6 +368,7 @@ class Plan:
     settings: list
     merge: list = None
     seed: int = 0
+    error: list = None
 
 
 def plan_workload(rng):
@@ -438,6 +439,44 @@ def plan_merge(rng):
     return Plan(geometry, structure, picture, [band] * 3, [Settings(0x0800, 0x0800, 3)], merge)
 
 
+def plan_neighbors(rng):
+    geometry = Geometry(128, 80)
+    structure = build_structure(rng, geometry, [Slice(0, 0)], [0] * 4, (0, 0), 0.5, (26, 36), 0.4)
+    # deblocking off, so the planted samples reach the statistics unchanged
+    for table in (structure.vertical, structure.horizontal):
+        for position in table:
+            table[position] &= ~FILTER
+
+    # flat planes at 560, which has bit 7 clear
+    luma = np.full((geometry.height, geometry.width), 560)
+    cb = np.full((geometry.height // 2, geometry.width // 2), 560)
+    cr = cb.copy()
+    luma_error = np.zeros_like(luma)
+    cb_error = np.zeros_like(cb)
+    cr_error = np.zeros_like(cr)
+    for ctu in geometry.ctus:
+        x, y, h = ctu.x, ctu.y, ctu.height
+
+        # luma column 2 of rows 8j+2 has bit 7 set. in every later window row, the first row of blocks 1 to 7
+        # has a large error at column 8m+2, which reaches an edge bin only through a wrong above neighbor.
+        luma[y + 2:y + h:8, x + 2] = 700
+        luma_error[y + 3:y + h - 4:8, x + 10:x + 64:8] = 12
+
+        # the row above differs left of the right virtual window from the columns it should carry, and the
+        # right columns of the top row have a large error, which reaches an edge bin only through a wrong
+        # above neighbor
+        if ctu.row > 0:
+            luma[y - 1, x + 44:x + 57] = 660
+            luma_error[y, x + 60:x + 64] = 60
+            for plane, error in ((cb, cb_error), (cr, cr_error)):
+                plane[y // 2 - 1, x // 2 + 22:x // 2 + 25] = 660
+                error[y // 2, x // 2 + 30:x // 2 + 32] = 20
+
+    picture = [plane.tolist() for plane in (luma, cb, cr)]
+    error = [luma_error, cb_error, cr_error]
+    return Plan(geometry, structure, picture, None, [Settings(0x0640, 0x0040, 3)], error=error)
+
+
 PLANS = {
     "workload": (plan_workload, 1),
     "inter": (plan_inter, 2),
@@ -445,6 +484,7 @@ PLANS = {
     "settings": (plan_settings, 4),
     "wrongsign": (plan_wrongsign, 5),
     "merge": (plan_merge, 6),
+    "neighbors": (plan_neighbors, 7),
 }
 
 
@@ -457,7 +497,11 @@ def build_case(name):
     rec = rec_beats(geometry, plan.reconstructed)
     side = side_beats(plan.structure, plan.merge)
     deblocked = deblock_windows(geometry, picture_from_rec(geometry, rec), split_side(geometry, side))
-    original = make_original(rng, geometry, deblocked.picture, plan.modes)
+    if plan.error is None:
+        original = make_original(rng, geometry, deblocked.picture, plan.modes)
+    else:
+        original = [np.clip(np.array(plane) + error, 0, 1023).tolist()
+                    for plane, error in zip(deblocked.picture, plan.error)]
     org = org_words(geometry, original)
     result = run(geometry, rec, side, org, plan.settings)
     case = Case(geometry, rec, side, org, plan.settings, result.deblocked.beats, result.words)

@@ -17,6 +17,8 @@ module ilf_tb;
   // the band clear after a core reset takes 128 cycles; a few are left for the cycles before the clear starts
   localparam int CLEAR_CYCLES = 120;
   localparam int SETTLE_CYCLES = 200;
+  // well past the band clear, so a core that does not wait for its settings raises rec_ready in this time
+  localparam int RING_HOLD_CYCLES = 400;
 
   localparam logic [7:0] LAMBDA_LUMA = 8'h00;
   localparam logic [7:0] LAMBDA_CHROMA = 8'h01;
@@ -213,6 +215,7 @@ module ilf_tb;
   bit valid_through_reset = 1'b1;
   bit hold_sao_ready = 1'b0;
   bit pass_cleared = 1'b0;
+  bit ring_hold = 1'b0;
   int passes = 0;
   int rec_index = 0;
   int side_index = 0;
@@ -400,6 +403,8 @@ module ilf_tb;
       pass_cleared = 1'b0;
       if (edge_count - core_release_edge < CLEAR_CYCLES && (rec_ready || side_ready))
         fail($sformatf("ready %0d cycles after core reset release, before the band clear can have ended", edge_count - core_release_edge));
+      if (ring_hold && (rec_ready || side_ready))
+        fail($sformatf("rec_ready %b side_ready %b after a core reset while the ring is held in reset", rec_ready, side_ready));
     end
 
     // offered outputs hold until taken
@@ -711,8 +716,9 @@ module ilf_tb;
     int rec_expected = 0;
     int side_expected = 0;
 
-    // stalls, reset and ringreset replay the inter picture unless a case of their own exists
-    if (!$value$plusargs("case=%s", case_name)) begin
+    // stalls, reset and ringreset replay the inter picture unless a case of their own exists. a later picture
+    // of a run names its case before loading it.
+    if (case_name == "" && !$value$plusargs("case=%s", case_name)) begin
       case_name = test_name;
       if (!case_exists(case_name))
         case_name = (test_name == "stalls" || test_name == "reset" || test_name == "ringreset") ? "inter" : "workload";
@@ -847,6 +853,65 @@ module ilf_tb;
     ring_flush();
     background_on = 1'b1;
 
+    // ring held in reset across a core reset
+    while (rec_index < ctu_first_rec(ctu_total - 1) + 200 && !pass_done())
+      wait_cycle();
+    if (pass_done())
+      fail("the picture ended before the second ring reset point");
+    background_on = 1'b0;
+    ring_flush();
+    @(negedge ring_clk);
+    #(1.1);
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    wait_cycle();
+    core_reset(0.3, 5, 0.6);
+    ring_hold = 1'b1;
+    repeat (RING_HOLD_CYCLES)
+      wait_cycle();
+    @(posedge ring_clk);
+    #(0.9);
+    ring_rst_n = 1'b1;
+    ring_hold = 1'b0;
+
+    // the core's fresh copy brings the defaults, and set 0 follows long before the first decision
+    repeat (6)
+      ring_read(LAMBDA_LUMA);
+    ring_flush();
+    write_set(0);
+    ring_flush();
+    background_on = 1'b1;
+
+    if (passes != 2)
+      fail($sformatf("%0d passes started, expected 2", passes));
+    wait_pass();
+  endtask
+
+  // the next case after a core reset, under its own set 0
+  task automatic next_picture(string name);
+    close_picture();
+    traffic_on = 1'b0;
+    case_name = name;
+    load_case();
+    set_floor = 0;
+    write_set(0);
+    ring_flush();
+
+    // the ring keeps the old CTU count until the core has sent its own after the band clear
+    count_range_check = 1'b0;
+    wait_cycle();
+    rst_n = 1'b0;
+    repeat (4)
+      @(negedge clk);
+    #(0.5 * period_ns);
+    rst_n = 1'b1;
+    wait (!core_in_reset);
+    wait_cycle();
+    poll_ctu_count(0);
+    count_floor = 0;
+    count_range_check = 1'b1;
+
+    traffic_on = 1'b1;
     wait_pass();
   endtask
 
@@ -876,11 +941,7 @@ module ilf_tb;
   endtask
 
   // closing checks
-  task automatic finish_run();
-    string sets = "";
-    int decision = 0;
-    real interval;
-
+  task automatic close_picture();
     for (int k = 0; k < ctu_total; k++)
       if (org_count[k] != ctu_org_words(k))
         fail($sformatf("CTU %0d requested %0d original words, expected %0d", k, org_count[k], ctu_org_words(k)));
@@ -890,6 +951,16 @@ module ilf_tb;
       wait_cycle();
 
     poll_ctu_count(ctu_total);
+    $display("case %s: %0d CTUs, %0d rec, %0d side, %0d dbk beats, %0d original words, %0d ring words, %0d passes, %0d cycles",
+             case_name, ctu_total, rec_total, side_total, dbk_total, ctu_first_rec(ctu_total), ring_done, passes, edge_count);
+  endtask
+
+  task automatic finish_run();
+    string sets = "";
+    int decision = 0;
+    real interval;
+
+    close_picture();
     ring_read(STATUS);
     read_settings();
     ring_flush();
@@ -899,8 +970,6 @@ module ilf_tb;
         sets = {sets, $sformatf(" %0d", sao_set[k])};
       $display("settings set per CTU:%s", sets);
     end
-    $display("case %s: %0d CTUs, %0d rec, %0d side, %0d dbk beats, %0d original words, %0d ring words, %0d passes, %0d cycles",
-             case_name, ctu_total, rec_total, side_total, dbk_total, ctu_first_rec(ctu_total), ring_done, passes, edge_count);
 
     if (test_name == "workload") begin
       for (int k = 0; k < ctu_total; k++)
@@ -948,9 +1017,14 @@ module ilf_tb;
     power_up();
 
     case (test_name)
-      "workload", "inter", "stalls", "edges", "wrongsign", "merge": begin
+      "workload", "inter", "stalls", "wrongsign", "merge": begin
         traffic_on = 1'b1;
         wait_pass();
+      end
+      "edges": begin
+        traffic_on = 1'b1;
+        wait_pass();
+        next_picture("neighbors");
       end
       "reset": reset_run();
       "ringreset": ring_reset_run();
