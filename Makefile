@@ -1,0 +1,98 @@
+SHELL := /bin/bash
+
+.PHONY: synth floorplan place ci-flow clean-flow
+
+# physical flow
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR ?= build/flow
+NUM_CORES ?= 4
+RTL ?= rtl/*.sv
+RTL_FILES = $(sort $(wildcard $(RTL)))
+RESULTS = $(FLOW_DIR)/results/asap7/ilf/base
+
+# The platform sets DONT_USE_CELLS after the design's config.mk, so DFFHQx4, which has no scan twin,
+# can only be added here.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	VERILOG_FILES='$(abspath $(RTL_FILES))'
+STAGE = python3 flow/stage.py --stamps $(FLOW_DIR)/stamps
+
+synth:
+	@$(STAGE) yosys --section synthesis --files $(RTL_FILES) $(wildcard $(FLOW_HOME)/scripts/*.tcl) \
+		--setting '$(DONT_USE) $(NUM_CORES)' --setting "$$(openroad -version; yosys -V)" \
+		--result $(RESULTS)/1_2_yosys.v -- $(ORFS) do-yosys-canonicalize do-yosys
+	@# ORFS copies the SDC only in its yosys step, so a changed constraint needs no new synthesis
+	@$(STAGE) synth --after yosys --files flow/ilf.sdc constraints/ilf_func.sdc /opt/signoff/sdc.tcl \
+		--result $(RESULTS)/1_synth.odb -- cp flow/ilf.sdc $(RESULTS)/1_2_yosys.sdc -- $(ORFS) do-1_synth
+
+floorplan: synth
+	@$(STAGE) floorplan --after synth --section floorplan \
+		--files flow/pre_floorplan.tcl flow/floorplan.py flow/scan_swap.tcl flow/pins.tcl \
+		--result $(RESULTS)/2_1_floorplan.odb -- $(ORFS) do-2_1_floorplan
+	@$(STAGE) macros --after floorplan --files flow/macro_place.tcl \
+		--result $(RESULTS)/2_2_floorplan_macro.odb -- $(ORFS) do-2_2_floorplan_macro
+	@$(STAGE) tapcell --after macros --result $(RESULTS)/2_3_floorplan_tapcell.odb -- $(ORFS) do-2_3_floorplan_tapcell
+	@$(STAGE) grid --after tapcell --files flow/pdn.tcl flow/bump_pads.tcl --result $(RESULTS)/2_floorplan.odb \
+		-- $(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+place: floorplan
+	@$(STAGE) place_skip_io --after grid --section placement --result $(RESULTS)/3_1_place_gp_skip_io.odb \
+		-- $(ORFS) do-3_1_place_gp_skip_io
+	@$(STAGE) place_pins --after place_skip_io --result $(RESULTS)/3_2_place_iop.odb -- $(ORFS) do-3_2_place_iop
+	@$(STAGE) global_place --after place_pins --files flow/post_global_place.tcl flow/scan_stitch.tcl --result $(RESULTS)/3_3_place_gp.odb \
+		-- $(ORFS) do-3_3_place_gp
+
+# every check runs, and any failure fails the target
+ci-flow: place
+	@status=0; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_func ILF_MODE=func || status=1; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift ILF_MODE=shift || status=1; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan || status=1; \
+	exit $$status
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# verification
+
+VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -j $(NUM_CORES)
+BENCH_RUNS = "+test=workload" "+test=inter" "+test=stalls +seed=1" "+test=stalls +seed=2" "+test=edges" \
+	"+test=reset" "+test=ringreset" "+test=settings" "+test=wrongsign" "+test=merge"
+
+.PHONY: test bench lanes cases model-check signoff-function signoff-early
+
+bench:
+	mkdir -p build/bench
+	verilator $(VERILATOR_FLAGS) --top-module ilf_tb -Mdir build/bench/obj -o bench tb/models/*.sv rtl/*.sv tb/ilf_tb.sv > build/bench/build.log
+	for run in $(BENCH_RUNS); do build/bench/obj/bench $$run +period_ns=0.83333 | tail -n 1 | grep -q "^BENCH PASS" || { echo "FAIL $$run"; exit 1; }; echo "pass $$run"; done
+
+# the bench cannot override parameters, so each lane count builds a copy of the top
+lanes:
+	for lanes in 1 4; do \
+		mkdir -p build/lanes/$$lanes; \
+		sed 's/parameter int DECISION_LANES = [0-9]/parameter int DECISION_LANES = '$$lanes'/' rtl/ilf.sv > build/lanes/$$lanes/ilf.sv; \
+		verilator $(VERILATOR_FLAGS) --top-module ilf_tb -Mdir build/lanes/$$lanes/obj -o bench tb/models/*.sv \
+			$$(ls rtl/*.sv | grep -v 'rtl/ilf.sv') build/lanes/$$lanes/ilf.sv tb/ilf_tb.sv > build/lanes/$$lanes/build.log || exit 1; \
+		for run in "+test=workload" "+test=edges"; do \
+			echo "lanes $$lanes $$run: $$(build/lanes/$$lanes/obj/bench $$run +period_ns=0.83333 | grep -E 'FIGURE|BENCH' | tr '\n' ' ')"; \
+		done; \
+	done
+
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 -m model.selftest
+	python3 model/gen_cases.py --check
+
+signoff-function:
+	signoff run signoff/ilf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
+
+signoff-early: place
+	signoff run signoff/ilf.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+test: model-check signoff-function ci-flow signoff-early
+	@echo "test: 4 passed, 0 failed"

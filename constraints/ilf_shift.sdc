@@ -1,0 +1,62 @@
+# units follow the ASAP7 Liberty: ps and fF
+source /opt/signoff/sdc.tcl
+
+# both clocks shift at 10 ns, in phase
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 150 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# shift mode holds scan_en high
+set_case_analysis 1 [get_ports scan_en]
+
+# both resets stay released while the chains shift
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
+# board drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the macros have a typical view only, so they carry twice the margin at both corners
+set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# scan chains
+set core_edge [at_mean_arrival clk]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -max 2000 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max 2000 [get_ports {scan_out[*]}]
+
+# core interfaces
+set core_inputs [get_ports {rec_valid rec_data[*] side_valid side_data[*] org_req_ready org_rsp_data[*] dbk_ready sao_ready}]
+set core_outputs [get_ports {rec_ready side_ready org_req_valid org_req_addr[*] dbk_valid dbk_data[*] dbk_last sao_valid sao_data[*]}]
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_input_delay {*}$core_edge -max 2000 $core_inputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+set_output_delay {*}$core_edge -max 2000 $core_outputs
+
+# register ring
+set ring_edge [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_edge -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_edge -max 2000 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_edge -max 2000 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# paths between the two clocks stay bounded as in functional mode; a chain that changes clock does so through a lockup latch
+set_max_delay 833.33 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 833.33 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# the synchronizers and the lockup latch absorb any hold miss between the two clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,51 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ilf
+export DESIGN_NICKNAME = ilf
+
+export ILF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export ILF_FLOW = $(ILF_ROOT)/flow
+
+# sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(ILF_ROOT)/rtl/*.sv))
+export SDC_FILE = $(ILF_FLOW)/ilf.sdc
+
+# macros
+MACROS = fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries and corners
+# LVT comes first, so flops and clock buffers are LVT. RVT also carries the board driver of the port constraints.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+# the flow's SDC only sources the committed one, so ORFS can't read the period from it
+export ABC_CLOCK_PERIOD_IN_PS = 833
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(ILF_FLOW)/pre_floorplan.tcl
+export IO_CONSTRAINTS = $(ILF_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(ILF_FLOW)/macro_place.tcl
+export PDN_TCL = $(ILF_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(ILF_FLOW)/bump_pads.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(ILF_FLOW)/post_global_place.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ILF_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
