@@ -362,10 +362,10 @@ Memories
 =========================  =================================================================
 Instance                   Contents
 =========================  =================================================================
-``u_rows_luma_0`` to _4    Pre-deblock luma rows ``Y+h-4`` to ``Y+h-1`` of the CTU row
+``g_rows_luma[0..4]``      Pre-deblock luma rows ``Y+h-4`` to ``Y+h-1`` of the CTU row
                            above, read together as one 640-bit word. Word ``a`` holds
                            columns ``16a - 4`` to ``16a + 11`` of the four rows.
-``u_rows_chroma_0`` to _2  Pre-deblock chroma rows (two of each of Cb and Cr), 320 bits a
+``g_rows_chroma[0..2]``    Pre-deblock chroma rows (two of each of Cb and Cr), 320 bits a
                            word. Word ``a`` holds chroma columns ``8a - 2`` to ``8a + 5``.
 ``u_left_cols``            Pre-deblock columns ``X-4`` to ``X-1`` of the CTU to the left.
                            Word ``r`` holds luma row ``r`` (four samples), word ``64 + r``
@@ -376,6 +376,11 @@ Instance                   Contents
 ``u_sao_above``            Words ``2c`` and ``2c+1`` hold bits 63:0 and 127:64 of the SAO
                            word last sent for CTU column ``c``.
 =========================  =================================================================
+
+The row buffers are the generate blocks ``g_rows_luma[k]`` and
+``g_rows_chroma[k]`` of ``u_ingress``, and the left-column buffer is
+``u_ingress.u_left_cols``. Each holds its macro as ``u_macro`` inside the
+wrapper. The floorplan finds them by these names.
 
 A luma band word has the sum in bits 23:0 (two's complement) and the count in
 bits 39:24. A chroma band half-word has the sum in bits 19:0 and the count in
@@ -630,3 +635,81 @@ copies when it starts a CTU, and ``settings_valid``, which rises when the
 first copy after a core reset has arrived. The ingress holds ``rec_ready``
 and ``side_ready`` low until ``settings_valid`` is 1 and the statistics unit
 reports ``clear_done``.
+
+Floorplan
+=========
+
+The outline is sized from the scan netlist at the floorplan: its
+standard-cell area (no taps, fill, tree or repair cells) over the core area
+less the macros and the keep-out is 52%, with a width 1.3 times the height.
+The core sits 2.16 um inside the die, the least step that keeps the edge
+rails inside the die and the macro pins on M4 tracks. At the trial netlist of
+107,500 instances (16,024 um2 of scan netlist) the core is 237.9 x 183.6 um
+and the die 242.2 x 187.9 um.
+
+==========================  ==================================================================
+Item                        Placement
+==========================  ==================================================================
+Row-buffer macros           One row along the north edge, flush north and west, in four facing
+                            pairs (MY west, R0 east, pins inward) around 8 um channels. Luma
+                            (``g_rows_luma``) to the west, chroma (``g_rows_chroma``, the
+                            256x64 last) to the east, above the ingress and the deblocking
+                            windows.
+Keep-out                    20 x 24 um at the die's north-east corner, east of the macro row:
+                            placement blockage and routing blockages on M1 to M7, rows cut.
+``u_sao_above``             Flush east, directly below the keep-out, beside the decision and
+                            the egress.
+``u_left_cols``             R0, 24 um in from the west edge and 8 um below the macro row, by
+                            the ingress.
+Band statistics regfiles    One row against the south edge as two facing pairs, centred at 60%
+                            of the core width, east of the SAO window and the edge-class bank,
+                            with each pair's read-modify-write logic between its pins.
+Pins                        ``clk``, ``rst_n``, ``rec_*``, ``side_*``, ``org_*`` on the west
+                            edge; ``dbk_*``, ``sao_*`` on the east; ``ring_*`` and ``scan_*``
+                            on the south, west of the band row. Pins on M4 and M5.
+Layers                      Signals on M1 to M7, supply on M8 and M9.
+==========================  ==================================================================
+
+Macros are placed R0 or MY only, flush with the core edge where they touch
+it, on the M4 track grid, by a script that finds them by name.
+
+Power grid
+==========
+
+VDD and VSS bumps alternate on a 50 um grid from (25, 25) um, which is VDD.
+A bump at ``(25 + 50i, 25 + 50j)`` is VDD where ``i + j`` is even. A bump
+counts only where its whole 16 x 16 um pad lies in the die, which gives 20
+pads (10 of each net) on the trial die. Each pad is M9 of its own net,
+centred on the bump, and is the net's block pin.
+
+========  ===================================================================================
+Layer     Shapes
+========  ===================================================================================
+M9        Vertical VDD and VSS pairs, 1.6 um wide and 1 um apart, at about a 10 um pitch, plus
+          a pair in every macro channel. A strap stops short of the other net's pads.
+M8        Horizontal straps 0.12 um wide between each pair of rails, which tie the pieces of
+          each net's M9 together under the pads.
+M3 to M7  No straps. Via stacks only, so these layers keep over 95% of their tracks for
+          signals.
+M1, M2    Row rails, reached from M9 through two-cut stacks.
+Macros    Stacks from their M4 pins up to M8.
+========  ===================================================================================
+
+The drop limit is 3% of 0.7 V at 1.25 times the power of the workload run,
+with each 256-word macro at 3.0 mW and each 128-word macro at 1.5 mW, so 2.4%
+at the workload's own power. The budget is 1.2% across M9 and M8 from the
+pad, 0.6% in stacks and rails, 0.3% into macros and 0.3% margin.
+
+Clock tree and timing budget
+============================
+
+``clk`` enters on the west edge and drives one tree through the integrated
+clock gates. The SRAM clock pins hang on the register tree rather than on a
+tree of their own. Insertion delay is at most 300 ps and skew at most 30 ps at
+SS. ``ring_clk`` has a small tree of its own near the south pins.
+
+At SS with 5% derates and 25 ps of setup uncertainty, a path has about 620 ps
+of logic after a flop. An SRAM read is about 240 ps and its setup 55 ps,
+which leaves about 480 ps after the macro. SRAM timing rests on the macros'
+typical views with a 10% derate, so every SRAM path figure is an estimate.
+The base Vt is LVT, and SLVT stays at or below 25% of instances.
