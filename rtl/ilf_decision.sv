@@ -38,6 +38,19 @@ module ilf_decision #(
   localparam logic [2:0] KIND_MERGE_UP = 3'd5;
   localparam logic [2:0] KIND_RERUN = 3'd6;
 
+  localparam int A_CLASS = 0;
+  localparam int A_LEFT = 1;
+  localparam int A_UP = 2;
+  localparam int A_RETIRED = 3;
+  localparam int A_BEST = 4;
+  localparam int A_LUMA = 5;
+
+  localparam int B_CLASS = 0;
+  localparam int B_CHROMA = 1;
+  localparam int B_BEST = 2;
+  localparam int B_TERM = 3;
+  localparam int B_SHIFTED = 4;
+
   localparam logic [1:0] ITEM_LUMA_WORD = 2'd0;
   localparam logic [1:0] ITEM_CHROMA_WORD = 2'd1;
   localparam logic [1:0] ITEM_EDGE = 2'd2;
@@ -154,20 +167,8 @@ module ilf_decision #(
     return t;
   endfunction
 
-  // carry-save adders
-  function automatic logic [12:0] add_four_count(logic [12:0] a, logic [12:0] b, logic [12:0] c, logic [12:0] d);
-    logic [12:0] sum_one;
-    logic [12:0] carry_one;
-    logic [12:0] sum_two;
-    logic [12:0] carry_two;
-    sum_one = a ^ b ^ c;
-    carry_one = ((a & b) | (a & c) | (b & c)) << 1;
-    sum_two = sum_one ^ carry_one ^ d;
-    carry_two = ((sum_one & carry_one) | (sum_one & d) | (carry_one & d)) << 1;
-    return sum_two + carry_two;
-  endfunction
-
-  function automatic logic [23:0] add_four_sum(logic [23:0] a, logic [23:0] b, logic [23:0] c, logic [23:0] d);
+  // carry-save compressor
+  function automatic logic [47:0] compress_four(logic [23:0] a, logic [23:0] b, logic [23:0] c, logic [23:0] d);
     logic [23:0] sum_one;
     logic [23:0] carry_one;
     logic [23:0] sum_two;
@@ -176,20 +177,12 @@ module ilf_decision #(
     carry_one = ((a & b) | (a & c) | (b & c)) << 1;
     sum_two = sum_one ^ carry_one ^ d;
     carry_two = ((sum_one & carry_one) | (sum_one & d) | (carry_one & d)) << 1;
-    return sum_two + carry_two;
-  endfunction
-
-  function automatic logic signed [COST-1:0] add_three(logic signed [COST-1:0] a, logic signed [COST-1:0] b,
-                                                      logic signed [COST-1:0] c);
-    logic signed [COST-1:0] sum;
-    logic signed [COST-1:0] carries;
-    sum = a ^ b ^ c;
-    carries = ((a & b) | (a & c) | (b & c)) <<< 1;
-    return sum + carries;
+    return {carry_two, sum_two};
   endfunction
 
   state_t state;
   micro_t micro;
+  micro_t micro_step;
   logic   start;
 
   // settings and ctu position
@@ -206,6 +199,13 @@ module ilf_decision #(
 
   // parameters
   parameters_t fresh;
+  logic [1:0]  fresh_luma_type;
+  logic [1:0]  fresh_luma_class;
+  logic [1:0]  fresh_chroma_type;
+  logic [1:0]  fresh_chroma_class;
+  logic [4:0]  fresh_band [3];
+  logic [5:0]  fresh_offset [3][4];
+  logic [2:0]  band_win;
   parameters_t left;
   parameters_t above;
   parameters_t chosen;
@@ -228,8 +228,10 @@ module ilf_decision #(
   logic [5:0]         item_mask_next;
   logic [1:0]         item_kind;
   logic [5:0]         item_index;
-  logic [12:0]        item_count [2];
-  logic signed [23:0] item_sum [2];
+  logic [5:0]         item_offset [2][2];
+  logic               edge_clock;
+  logic [12:0]        item_count;
+  logic signed [23:0] item_sum;
   logic               item_free;
 
   // band reads
@@ -241,6 +243,17 @@ module ilf_decision #(
   logic        read_wanted;
   logic        band_phase;
   logic        band_arrive;
+  logic        arrive_clock;
+  logic [23:0] lane_count [2];
+  logic [23:0] lane_count_carry [2];
+  logic [23:0] lane_sum [2];
+  logic [23:0] lane_sum_carry [2];
+  logic [6:0]  arrive_count_low [2];
+  logic [6:0]  arrive_count_high [2];
+  logic [6:0]  arrive_count_carry [2];
+  logic [8:0]  arrive_sum_low [2];
+  logic [15:0] arrive_sum_high [2];
+  logic [15:0] arrive_sum_carry [2];
   logic [12:0] arrive_count [2];
   logic [23:0] arrive_sum [2];
 
@@ -253,6 +266,7 @@ module ilf_decision #(
   logic [5:0]  load_index;
   logic [1:0]  load_kind;
   logic [5:0]  load_mask;
+  logic [5:0]  load_offset [2][2];
 
   // dispatch
   logic [2:0]         job_slot;
@@ -262,7 +276,6 @@ module ilf_decision #(
   logic               job_band;
   logic [12:0]        job_count;
   logic signed [23:0] job_sum;
-  parameters_t        job_candidate;
   logic [5:0]         job_offset;
   logic               job_multiply;
   logic               job_negative;
@@ -283,7 +296,6 @@ module ilf_decision #(
   logic [LANES-1:0]       retire;
   logic [LANES-1:0]       result_valid;
   logic signed [COST-1:0] result_cost [LANES];
-  logic signed [COST-1:0] result_lead [LANES];
   logic [4:0]             result_magnitude [LANES];
   logic                   result_negative [LANES];
   logic [2:0]             result_kind [LANES];
@@ -293,12 +305,17 @@ module ilf_decision #(
   // retired result
   logic                   retire_ready;
   logic                   retiring;
+  logic                   retire_clock;
+  logic [2:0]             retire_kind;
+  logic [5:0]             retire_index;
+  logic signed [COST-1:0] retire_cost;
+  logic [4:0]             retire_magnitude;
+  logic                   retire_negative;
   logic                   retired_valid;
   logic                   consume;
   logic signed [COST-1:0] retired_cost;
   logic [4:0]             retired_magnitude;
   logic                   retired_negative;
-  logic [2:0]             retired_kind;
   logic [5:0]             retired_index;
   logic [5:0]             retired_offset;
   logic [1:0]             retired_component;
@@ -307,7 +324,6 @@ module ilf_decision #(
   logic                   retired_band;
   logic                   retired_unit;
   logic                   retired_cb;
-  logic [2:0]             retired_slot;
   logic                   retired_edge;
   logic                   retired_merge_left;
   logic                   retired_merge_up;
@@ -331,7 +347,15 @@ module ilf_decision #(
   logic signed [COST-1:0] add_b;
   logic signed [COST-1:0] add_sum;
   logic [20:0]            lambda_term;
+  logic [5:0]             operand_a;
+  logic [4:0]             operand_b;
+  logic                   merge_left_next;
+  logic                   merge_up_next;
+  logic                   first_next;
+  logic                   first_luma_next;
+  logic                   pick_chroma_next;
   logic signed [COST-1:0] compare_j;
+  logic                   compare_chroma;
   logic                   compare_strict;
   logic signed [COST:0]   compare_difference;
   logic                   compare_less;
@@ -344,19 +368,36 @@ module ilf_decision #(
   logic                   window_update;
   logic                   window_final;
   logic                   window_unit;
+  logic                   final_first;
+  logic                   final_next;
+  logic                   final_unit_next;
+  logic                   retired_unit_next;
   logic [4:0]             window_band;
-  logic [2:0]             final_step;
-  logic [1:0]             window_pick;
+  logic [1:0]             final_step;
   logic signed [COST-1:0] window_operand;
-  logic signed [COST-1:0] window_slot [2][3];
-  logic signed [COST-1:0] window_head [2][3];
+  logic                   window_unit_next;
+  logic                   window_swap;
+  logic                   work_clock;
+  logic                   park_clock;
+  logic signed [COST-1:0] work_slot [3];
+  logic signed [COST-1:0] work_head [3];
+  logic [5:0]             work_recent [3];
+  logic [5:0]             work_head_offset [3];
+  logic signed [COST-1:0] park_slot [3];
+  logic signed [COST-1:0] park_head [3];
+  logic [5:0]             park_recent [3];
+  logic [5:0]             park_head_offset [3];
+  logic signed [COST-1:0] step_slot [3];
+  logic signed [COST-1:0] step_head [3];
+  logic [5:0]             step_recent [3];
+  logic [5:0]             step_head_offset [3];
   logic signed [COST-1:0] window_best [2];
-  logic [5:0]             window_recent [2][3];
-  logic [5:0]             window_head_offset [2][3];
-  logic signed [COST-1:0] slot_sum [3];
+  logic signed [COST-1:0] slot_sum [2];
+  logic signed [COST-1:0] window_close;
   logic [4:0]             window_position;
   logic [23:0]            window_offsets;
   logic                   pending_valid;
+  logic                   pending_clock;
   logic                   pending_force;
   logic                   pending_unit;
   logic                   pending_cb;
@@ -594,9 +635,37 @@ module ilf_decision #(
       sum_lane[1][k] = {{4{band_data[64*k+51]}}, band_data[64*k+32 +: 20]};
     end
     for (int r = 0; r < 2; r++) begin
-      arrive_count[r] = add_four_count(count_lane[r][0], count_lane[r][1], count_lane[r][2], count_lane[r][3]);
-      arrive_sum[r] = add_four_sum(sum_lane[r][0], sum_lane[r][1], sum_lane[r][2], sum_lane[r][3]);
+      {lane_count_carry[r], lane_count[r]} = compress_four(24'(count_lane[r][0]), 24'(count_lane[r][1]),
+                                                          24'(count_lane[r][2]), 24'(count_lane[r][3]));
+      {lane_sum_carry[r], lane_sum[r]} = compress_four(sum_lane[r][0], sum_lane[r][1], sum_lane[r][2], sum_lane[r][3]);
     end
+  end
+
+  // band_data comes late, so only the low bits are added on the way in and the rest on the way to the engines. the
+  // item reads its bins from here until they are dispatched.
+  ilf_clock_gate u_arrive_clock_gate (
+    .clk       (clk),
+    .enable    (band_arrive),
+    .scan_en   (scan_en),
+    .gated_clk (arrive_clock)
+  );
+
+  always_ff @(posedge arrive_clock) begin
+    for (int r = 0; r < 2; r++) begin
+      arrive_count_low[r] <= lane_count[r][5:0] + lane_count_carry[r][5:0];
+      arrive_count_high[r] <= lane_count[r][12:6];
+      arrive_count_carry[r] <= lane_count_carry[r][12:6];
+      arrive_sum_low[r] <= lane_sum[r][7:0] + lane_sum_carry[r][7:0];
+      arrive_sum_high[r] <= lane_sum[r][23:8];
+      arrive_sum_carry[r] <= lane_sum_carry[r][23:8];
+    end
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_arrive
+    assign arrive_count[r] = {arrive_count_high[r] + arrive_count_carry[r] + 7'(arrive_count_low[r][6]),
+                              arrive_count_low[r][5:0]};
+    assign arrive_sum[r] = {arrive_sum_high[r] + arrive_sum_carry[r] + 16'(arrive_sum_low[r][8]),
+                            arrive_sum_low[r][7:0]};
   end
 
   // edge items
@@ -614,7 +683,7 @@ module ilf_decision #(
 
   assign edge_load = edge_phase && item_free;
 
-  // An and-or select maps to far fewer cells than the shifter that an indexed part-select becomes.
+  // an and-or select maps to far fewer cells than the shifter that an indexed part-select becomes.
   always_comb begin
     edge_count = '0;
     edge_sum = '0;
@@ -625,11 +694,13 @@ module ilf_decision #(
       end
   end
 
-  // Bit 3r of the mask is the search of bin r, and bits 3r+1 and 3r+2 are its left and up merges.
-  assign load_kind = band_arrive ? (return_word[5] ? ITEM_CHROMA_WORD : ITEM_LUMA_WORD) :
+  // band words arrive only while a band phase waits for them, so the phase picks the kind and the late band_arrive
+  // only enables the load.
+  assign load_kind = band_phase ? (return_word[5] ? ITEM_CHROMA_WORD : ITEM_LUMA_WORD) :
                      state == S_RERUN_LUMA || state == S_RERUN_CHROMA ? ITEM_RERUN : ITEM_EDGE;
-  assign load_index = band_arrive ? return_word : edge_index;
+  assign load_index = band_phase ? return_word : edge_index;
 
+  // bit 3r of the mask is the search of bin r, and bits 3r+1 and 3r+2 are its left and up merges.
   always_comb begin
     logic       band_item;
     logic [1:0] component;
@@ -643,15 +714,17 @@ module ilf_decision #(
         default:          component = load_index[5:4];
       endcase
       enabled = component == 2'd0 ? luma_on : chroma_on;
+      load_offset[r][0] = offset_of(left, component, candidate_slot(left, component, band_item, load_index));
+      load_offset[r][1] = offset_of(above, component, candidate_slot(above, component, band_item, load_index));
       if (r == 0 || load_kind == ITEM_CHROMA_WORD) begin
         if (load_kind == ITEM_RERUN) begin
           load_mask[3*r] = 1'b1;
         end else if (enabled) begin
           load_mask[3*r] = 1'b1;
           load_mask[3*r+1] = merge_left_allowed && candidate_covers(left, component, band_item, load_index) &&
-            offset_of(left, component, candidate_slot(left, component, band_item, load_index)) != 6'd0;
+                             load_offset[r][0] != 6'd0;
           load_mask[3*r+2] = merge_up_allowed && candidate_covers(above, component, band_item, load_index) &&
-            offset_of(above, component, candidate_slot(above, component, band_item, load_index)) != 6'd0;
+                             load_offset[r][1] != 6'd0;
         end
       end
     end
@@ -679,10 +752,19 @@ module ilf_decision #(
   always_ff @(posedge item_clock) begin
     item_kind <= load_kind;
     item_index <= load_index;
-    item_count[0] <= band_arrive ? arrive_count[0] : edge_count;
-    item_sum[0] <= band_arrive ? arrive_sum[0] : edge_sum;
-    item_count[1] <= arrive_count[1];
-    item_sum[1] <= arrive_sum[1];
+    item_offset <= load_offset;
+  end
+
+  ilf_clock_gate u_edge_clock_gate (
+    .clk       (clk),
+    .enable    (edge_load),
+    .scan_en   (scan_en),
+    .gated_clk (edge_clock)
+  );
+
+  always_ff @(posedge edge_clock) begin
+    item_count <= edge_count;
+    item_sum <= edge_sum;
   end
 
   // job select
@@ -698,16 +780,14 @@ module ilf_decision #(
   assign job_band = item_kind == ITEM_LUMA_WORD || item_kind == ITEM_CHROMA_WORD;
   assign job_component = item_kind == ITEM_LUMA_WORD ? 2'd0 :
                          item_kind == ITEM_CHROMA_WORD ? (job_second ? 2'd2 : 2'd1) : item_index[5:4];
-  assign job_count = item_count[job_second];
-  assign job_sum = item_sum[job_second];
-  assign job_candidate = job_role == 2'd1 ? left : above;
-  assign job_offset = offset_of(job_candidate, job_component,
-                                candidate_slot(job_candidate, job_component, job_band, item_index));
+  assign job_count = !job_band ? item_count : arrive_count[job_second];
+  assign job_sum = !job_band ? item_sum : arrive_sum[job_second];
+  assign job_offset = item_offset[job_second][job_role[1]];
   assign job_multiply = job_role != 2'd0;
   assign job_negative = job_multiply ? job_offset[5] : job_band ? job_sum[23] : item_index[1];
   assign job_magnitude = job_offset[5] ? 5'(-job_offset) : job_offset[4:0];
 
-  // Empty bins and means of the wrong sign skip the divider, since their offset is 0.
+  // empty bins and means of the wrong sign skip the divider, since their offset is 0.
   assign job_zero = !job_multiply && (job_count == 13'd0 || job_sum == 24'd0 || job_sum[23] != job_negative);
 
   always_comb begin
@@ -744,13 +824,15 @@ module ilf_decision #(
 
   assign engines_idle = !(|init_busy) && !(|eval_busy);
 
-  // Each engine divides for q while it forms D(q) and L q, then steps through the later candidates.
+  // each engine divides for q while it forms D(q) and L q, then steps through the later candidates.
   for (genvar k = 0; k < LANES; k++) begin : g_engine
     logic                   init_active;
     logic                   init_clock;
+    logic                   distortion_clock;
     logic                   init_stepping;
     logic                   preparing;
     logic                   finishing;
+    logic signed [COST-1:0] resolved;
     logic                   init_done;
     logic                   init_multiply;
     logic [2:0]             step;
@@ -759,58 +841,91 @@ module ilf_decision #(
     logic [16:0]            scaled_count;
     logic signed [COST-1:0] distortion;
     logic [20:0]            lambda_product;
+    logic [20:0]            lambda_carry;
     logic [4:0]             quotient;
     logic                   init_negative;
-    logic                   init_chroma;
     logic [2:0]             init_kind;
     logic [5:0]             init_index;
     logic [15:0]            init_lambda;
     logic [12:0]            count;
     logic [25:0]            doubled_sum;
+    logic [26:0]            remainder_wide;
     logic signed [25:0]     remainder;
     logic signed [30:0]     remainder_less;
     logic                   take;
-    logic signed [30:0]     remainder_next;
+    logic                   stepping;
+    logic signed [30:0]     remainder_taken;
+    logic signed [30:0]     remainder_kept;
+    logic signed [30:0]     remainder_step;
+    logic signed [30:0]     remainder_other;
     logic signed [COST-1:0] distortion_carry;
     logic [COST-1:0]        layer_sum [3];
     logic [COST-1:0]        layer_carry [3];
+    logic [COST-1:0]        finish_sum;
+    logic [COST-1:0]        finish_carry;
     logic                   band_rate;
     logic                   last_step;
     logic                   top;
-    logic [20:0]            lambda_base;
-    logic [20:0]            lambda_plus;
+    logic                   lambda_take;
+    logic [20:0]            lambda_next;
+    logic [20:0]            lambda_next_carry;
 
     logic                   eval_active;
     logic                   eval_clock;
-    logic                   eval_chroma;
     logic                   eval_negative;
     logic [2:0]             eval_kind;
     logic [5:0]             eval_index;
     logic [12:0]            eval_count;
     logic signed [COST-1:0] cost;
     logic signed [COST-1:0] lead;
+    logic signed [COST-1:0] best;
     logic signed [30:0]     cost_step;
     logic [4:0]             magnitude;
     logic [2:0]             steps_left;
     logic [4:0]             best_magnitude;
-    logic [15:0]            eval_lambda;
     logic signed [19:0]     step_increase;
+    logic signed [19:0]     first_increase;
     logic signed [COST-1:0] next_cost;
     logic signed [COST-1:0] next_lead;
 
-    assign init_lambda = init_chroma ? chroma_lambda : luma_lambda;
     assign init_stepping = init_active && !init_done;
 
     // remainder 2A + N
     assign count = scaled_count[16:4];
     assign doubled_sum = {shifted_remainder[24:0], 1'b0};
-    assign remainder = signed'(26'(count)) + signed'(doubled_sum ^ {26{init_negative}}) + signed'(26'(init_negative));
+    // the sign enters as the carry into an extra low bit, because Yosys maps a third operand to a slow macc.
+    assign remainder_wide = {13'd0, count, 1'b1} + {doubled_sum ^ {26{init_negative}}, init_negative};
+    assign remainder = remainder_wide[26:1];
 
     // divider step j
     assign remainder_less = shifted_remainder - signed'({9'd0, square_count, 1'b0});
-    // A mean of 32 or more needs no clip, because every step then takes and leaves q = 31.
+    // a mean of 32 or more needs no clip, because every step then takes and leaves q = 31.
     assign take = init_multiply ? quotient[4] : ~remainder_less[30];
-    assign remainder_next = take ? remainder_less : shifted_remainder;
+    // steps come first in the select, so take passes through one level only.
+    assign stepping = !load[k] && !preparing && !finishing;
+    assign remainder_taken = last_step ? remainder_less : remainder_less >>> 1;
+    assign remainder_kept = last_step ? shifted_remainder : shifted_remainder >>> 1;
+    assign remainder_step = (remainder_taken & {31{take}}) | (remainder_kept & {31{!take}});
+
+    always_comb begin
+      if (load[k])
+        remainder_other = 31'(job_sum);
+      else if (preparing)
+        remainder_other = 31'(remainder) <<< 4;
+      else
+        remainder_other = (shifted_remainder <<< 4) - (quotient == 5'd31 ? 31'd0 : 31'(init_lambda));
+    end
+
+    always_ff @(posedge init_clock) begin
+      shifted_remainder <= stepping ? remainder_step : remainder_other;
+      if (stepping) begin
+        lambda_product <= lambda_next;
+        lambda_carry <= lambda_next_carry;
+      end else if (load[k]) begin
+        lambda_product <= '0;
+        lambda_carry <= '0;
+      end
+    end
 
     // D(m + 2^j) = D(m) + (N << 2j) + (N << j) - (rem << j)
     always_comb begin
@@ -830,14 +945,42 @@ module ilf_decision #(
                         (layer_carry[1] & operand[4])) << 1 | COST'(1);
     end
 
-    // The last step adds the sign bit of a band offset and drops the bit that q = 31 saves,
+    // finish compressor, 16 D + L q
+    always_comb begin
+      logic [COST-1:0] operand [4];
+      logic [COST-1:0] sum_one;
+      logic [COST-1:0] carry_one;
+      operand[0] = distortion <<< 4;
+      operand[1] = distortion_carry <<< 4;
+      operand[2] = COST'(lambda_product);
+      operand[3] = COST'(lambda_carry);
+      sum_one = operand[0] ^ operand[1] ^ operand[2];
+      carry_one = ((operand[0] & operand[1]) | (operand[0] & operand[2]) | (operand[1] & operand[2])) << 1;
+      finish_sum = sum_one ^ carry_one ^ operand[3];
+      finish_carry = ((sum_one & carry_one) | (sum_one & operand[3]) | (carry_one & operand[3])) << 1;
+    end
+
+    // the last step adds the sign bit of a band offset and drops the bit that q = 31 saves,
     // so that 16 D + L q is J(q) - L.
     assign band_rate = init_kind == KIND_LUMA_BAND || init_kind == KIND_CB_BAND || init_kind == KIND_CR_BAND;
-    assign last_step = step == 3'd0;
     assign top = quotient[3:0] == 4'b1111;
-    assign lambda_base = {lambda_product[19:0], 1'b0} + (last_step && band_rate ? 21'(init_lambda) : 21'd0);
-    assign lambda_plus = {lambda_product[19:0], 1'b0} +
-                         (last_step && band_rate ? 21'({init_lambda, 1'b0}) : 21'(init_lambda));
+    assign lambda_take = take && !(last_step && top);
+
+    // L q stays in carry-save form, so take meets only the last compressor. both vectors stay below 2^20 before
+    // they are doubled, because L q stays below 2^21.
+    always_comb begin
+      logic [20:0] operand [4];
+      logic [20:0] sum_one;
+      logic [20:0] carry_one;
+      operand[0] = {lambda_product[19:0], 1'b0};
+      operand[1] = {lambda_carry[19:0], 1'b0};
+      operand[2] = last_step && band_rate ? 21'(init_lambda) : 21'd0;
+      operand[3] = lambda_take ? 21'(init_lambda) : 21'd0;
+      sum_one = operand[0] ^ operand[1] ^ operand[2];
+      carry_one = ((operand[0] & operand[1]) | (operand[0] & operand[2]) | (operand[1] & operand[2])) << 1;
+      lambda_next = sum_one ^ carry_one ^ operand[3];
+      lambda_next_carry = ((sum_one & carry_one) | (sum_one & operand[3]) | (carry_one & operand[3])) << 1;
+    end
 
     always_ff @(posedge clk) begin
       if (reset)
@@ -860,58 +1003,72 @@ module ilf_decision #(
     always_ff @(posedge init_clock) begin
       if (load[k]) begin
         init_multiply <= job_multiply;
-        shifted_remainder <= 31'(job_sum);
         square_count <= 21'(job_count) << 8;
         scaled_count <= 17'(job_count) << 4;
-        distortion <= '0;
-        distortion_carry <= '0;
-        lambda_product <= '0;
         quotient <= job_multiply ? job_magnitude : 5'd0;
         step <= 3'd4;
+        last_step <= 1'b0;
         preparing <= 1'b1;
         finishing <= 1'b0;
         init_done <= job_zero;
         init_negative <= job_negative;
-        init_chroma <= job_component != 2'd0;
+        init_lambda <= job_component != 2'd0 ? chroma_lambda : luma_lambda;
         init_kind <= job_kind;
         init_index <= job_index;
       end else if (preparing) begin
         preparing <= 1'b0;
-        shifted_remainder <= 31'(remainder) <<< 4;
       end else if (finishing) begin
         finishing <= 1'b0;
         init_done <= 1'b1;
-        distortion <= add_three(distortion <<< 4, distortion_carry <<< 4, COST'(lambda_product));
-        shifted_remainder <= (shifted_remainder <<< 4) - (quotient == 5'd31 ? 31'd0 : 31'(init_lambda));
       end else begin
         quotient <= {quotient[3:0], take};
-        lambda_product <= take && !(last_step && top) ? lambda_plus : lambda_base;
-        if (take) begin
-          distortion <= layer_sum[2];
-          distortion_carry <= layer_carry[2];
-        end
         if (step == 3'd0) begin
-          shifted_remainder <= remainder_next;
           finishing <= !init_multiply;
           init_done <= init_multiply;
         end else begin
-          shifted_remainder <= remainder_next >>> 1;
           square_count <= square_count >> 2;
           scaled_count <= scaled_count >> 1;
           step <= step - 3'd1;
+          last_step <= step == 3'd1;
         end
+      end
+    end
+
+    // distortion on its own gate
+    ilf_clock_gate u_distortion_clock_gate (
+      .clk       (clk),
+      .enable    (load[k] || init_stepping && (finishing || !preparing && take)),
+      .scan_en   (scan_en),
+      .gated_clk (distortion_clock)
+    );
+
+    always_ff @(posedge distortion_clock) begin
+      if (load[k]) begin
+        distortion <= '0;
+        distortion_carry <= '0;
+      end else if (finishing) begin
+        distortion <= finish_sum;
+        distortion_carry <= finish_carry;
+      end else begin
+        distortion <= layer_sum[2];
+        distortion_carry <= layer_carry[2];
       end
     end
 
     assign handoff[k] = init_active && init_done && (!eval_active || retire[k]);
     assign init_free[k] = !init_active || handoff[k];
 
-    // Lead is the cost less the best so far, so the best is cost - lead at the end.
-    assign eval_lambda = eval_chroma ? chroma_lambda : luma_lambda;
-    assign step_increase = signed'({2'd0, eval_count, 5'd0}) -
-                           signed'(magnitude == 5'd31 ? {4'd0, eval_lambda} : 20'd0);
+    // the handoff adds the carry-save distortion alongside a step, so it needs no cycle of its own.
+    assign resolved = distortion + distortion_carry;
+
+    // lead is the cost of the candidate under test less the best before it, and a negative lead makes that candidate
+    // the best. its sign is read from the register a step later, so the result checks the last candidate itself.
     assign next_cost = cost + COST'(cost_step);
-    assign next_lead = lead + COST'(cost_step);
+    assign next_lead = (lead & ~{COST{lead[COST-1]}}) + COST'(cost_step);
+
+    // only the first step can start from 31, so later steps add 32 N alone.
+    assign first_increase = signed'({2'd0, scaled_count[12:0], 5'd0}) -
+                            signed'(quotient == 5'd31 ? {4'd0, init_lambda} : 20'd0);
 
     always_ff @(posedge clk) begin
       if (reset)
@@ -933,48 +1090,50 @@ module ilf_decision #(
 
     always_ff @(posedge eval_clock) begin
       if (handoff[k]) begin
-        eval_chroma <= init_chroma;
         eval_negative <= init_negative;
         eval_kind <= init_kind;
         eval_index <= init_index;
         eval_count <= scaled_count[12:0];
         cost_step <= shifted_remainder;
+        step_increase <= first_increase;
         magnitude <= quotient;
         if (init_multiply) begin
-          cost <= distortion + distortion_carry;
+          cost <= resolved;
+          best <= resolved;
           lead <= '0;
           best_magnitude <= '0;
           steps_left <= '0;
         end else if (quotient == 5'd0) begin
           cost <= '0;
+          best <= '0;
           lead <= '0;
           best_magnitude <= '0;
           steps_left <= '0;
         end else begin
-          cost <= distortion;
-          lead <= distortion[COST-1] ? COST'(0) : distortion;
-          best_magnitude <= distortion[COST-1] ? quotient : 5'd0;
+          cost <= resolved;
+          best <= '0;
+          lead <= resolved;
+          best_magnitude <= '0;
           steps_left <= quotient[4:3] != 2'd0 ? 3'd7 : 3'(quotient - 5'd1);
         end
       end else begin
         cost <= next_cost;
         cost_step <= cost_step + 31'(step_increase);
+        step_increase <= signed'({2'd0, eval_count, 5'd0});
         magnitude <= magnitude - 5'd1;
         steps_left <= steps_left - 3'd1;
-        if (next_lead[COST-1]) begin
-          lead <= '0;
-          best_magnitude <= magnitude - 5'd1;
-        end else begin
-          lead <= next_lead;
+        lead <= next_lead;
+        if (lead[COST-1]) begin
+          best <= cost;
+          best_magnitude <= magnitude;
         end
       end
     end
 
     assign result_valid[k] = eval_active && steps_left == 3'd0;
     assign retire[k] = result_valid[k] && retire_pointer[k] && retire_ready;
-    assign result_cost[k] = cost;
-    assign result_lead[k] = lead;
-    assign result_magnitude[k] = best_magnitude;
+    assign result_cost[k] = lead[COST-1] ? cost : best;
+    assign result_magnitude[k] = lead[COST-1] ? magnitude : best_magnitude;
     assign result_negative[k] = eval_negative;
     assign result_kind[k] = eval_kind;
     assign result_index[k] = eval_index;
@@ -992,43 +1151,46 @@ module ilf_decision #(
       retired_valid <= retiring;
   end
 
+  // lane select
+  always_comb begin
+    retire_kind = '0;
+    retire_index = '0;
+    retire_cost = '0;
+    retire_magnitude = '0;
+    retire_negative = 1'b0;
+    for (int k = 0; k < LANES; k++)
+      if (retire_pointer[k]) begin
+        retire_kind = retire_kind | result_kind[k];
+        retire_index = retire_index | result_index[k];
+        retire_cost = retire_cost | result_cost[k];
+        retire_magnitude = retire_magnitude | result_magnitude[k];
+        retire_negative = retire_negative | result_negative[k];
+      end
+  end
+
   // decoded selects
-  always_ff @(posedge clk) begin
-    if (retiring) begin
-      logic [2:0]             kind;
-      logic [5:0]             index;
-      logic signed [COST-1:0] cost;
-      logic signed [COST-1:0] lead;
-      kind = '0;
-      index = '0;
-      cost = '0;
-      lead = '0;
-      retired_magnitude <= '0;
-      retired_negative <= 1'b0;
-      for (int k = 0; k < LANES; k++)
-        if (retire_pointer[k]) begin
-          kind = kind | result_kind[k];
-          index = index | result_index[k];
-          cost = cost | result_cost[k];
-          lead = lead | result_lead[k];
-          retired_magnitude <= result_magnitude[k];
-          retired_negative <= result_negative[k];
-        end
-      retired_cost <= cost - lead;
-      retired_kind <= kind;
-      retired_index <= index;
-      retired_band <= kind == KIND_LUMA_BAND || kind == KIND_CB_BAND || kind == KIND_CR_BAND;
-      retired_unit <= kind == KIND_CR_BAND;
-      retired_cb <= kind == KIND_CB_BAND;
-      retired_slot <= index[4:0] % 5'd3 == 5'd0 ? 3'b001 : index[4:0] % 5'd3 == 5'd1 ? 3'b010 : 3'b100;
-      retired_edge <= kind == KIND_EDGE;
-      retired_merge_left <= kind == KIND_MERGE_LEFT;
-      retired_merge_up <= kind == KIND_MERGE_UP;
-      retired_rerun <= kind == KIND_RERUN;
-      retired_first <= index[1:0] == 2'd0 && index[5:4] != 2'd2;
-      retired_last <= index[1:0] == 2'd3 && index[5:4] != 2'd1;
-      retired_end <= index[4:0] == 5'd31 && (kind == KIND_LUMA_BAND || kind == KIND_CR_BAND);
-    end
+  ilf_clock_gate u_retire_clock_gate (
+    .clk       (clk),
+    .enable    (retiring),
+    .scan_en   (scan_en),
+    .gated_clk (retire_clock)
+  );
+
+  always_ff @(posedge retire_clock) begin
+    retired_cost <= retire_cost;
+    retired_magnitude <= retire_magnitude;
+    retired_negative <= retire_negative;
+    retired_index <= retire_index;
+    retired_band <= retire_kind == KIND_LUMA_BAND || retire_kind == KIND_CB_BAND || retire_kind == KIND_CR_BAND;
+    retired_unit <= retire_kind == KIND_CR_BAND;
+    retired_cb <= retire_kind == KIND_CB_BAND;
+    retired_edge <= retire_kind == KIND_EDGE;
+    retired_merge_left <= retire_kind == KIND_MERGE_LEFT;
+    retired_merge_up <= retire_kind == KIND_MERGE_UP;
+    retired_rerun <= retire_kind == KIND_RERUN;
+    retired_first <= retire_index[1:0] == 2'd0 && retire_index[5:4] != 2'd2;
+    retired_last <= retire_index[1:0] == 2'd3 && retire_index[5:4] != 2'd1;
+    retired_end <= retire_index[4:0] == 5'd31 && (retire_kind == KIND_LUMA_BAND || retire_kind == KIND_CR_BAND);
   end
 
   assign retired_offset = retired_negative ? -{1'b0, retired_magnitude} : {1'b0, retired_magnitude};
@@ -1036,96 +1198,150 @@ module ilf_decision #(
   assign edge_retire = consume && retired_edge;
   assign all_quiet = engines_idle && item_mask == 6'd0 && !retired_valid && !pending_valid;
 
-  // Bin costs are relative to L, so a band type adds 4 L back for its bins
-  // and an edge class 4 L per component.
+  // micro sequence
   always_comb begin
+    micro_step = micro;
     case (micro)
-      M_LUMA_EIGHT:     lambda_term = {2'd0, luma_lambda, 3'd0};
-      M_LUMA_TWO:       lambda_term = {4'd0, luma_lambda, 1'd0};
-      M_CHROMA_SIXTEEN: lambda_term = {1'd0, chroma_lambda, 4'd0};
-      M_CHROMA_FOUR:    lambda_term = {3'd0, chroma_lambda, 2'd0};
-      M_NEW_RATE:       lambda_term = merge_left_allowed && merge_up_allowed ? {4'd0, luma_lambda, 1'd0} :
-                                      merge_left_allowed || merge_up_allowed ? {5'd0, luma_lambda} : 21'd0;
-      M_UP_COST:        lambda_term = merge_left_allowed ? {4'd0, luma_lambda, 1'd0} : {5'd0, luma_lambda};
-      default:          lambda_term = {5'd0, luma_lambda};
+      M_RETIRE: begin
+        if (consume && retired_end)
+          micro_step = M_FINAL_29;
+        else if (edge_retire && retired_last)
+          micro_step = M_EDGE_PICK;
+        else if (state == S_DRAIN && all_quiet)
+          micro_step = M_NEW_SUM;
+      end
+      M_FINAL_29:       micro_step = M_FINAL_30;
+      M_FINAL_30:       micro_step = M_FINAL_31;
+      M_FINAL_31:       micro_step = M_FINAL_SETTLE;
+      M_FINAL_SETTLE:   micro_step = final_chroma && !final_unit ? M_FINAL_29 :
+                                     final_chroma ? M_CHROMA_PAIR : M_LUMA_EIGHT;
+      M_LUMA_EIGHT:     micro_step = M_LUMA_TWO;
+      M_LUMA_TWO:       micro_step = M_LUMA_ONE;
+      M_LUMA_ONE:       micro_step = M_LUMA_PICK;
+      M_CHROMA_PAIR:    micro_step = M_CHROMA_SIXTEEN;
+      M_CHROMA_SIXTEEN: micro_step = M_CHROMA_FOUR;
+      M_CHROMA_FOUR:    micro_step = M_CHROMA_PICK;
+      M_NEW_SUM:        micro_step = M_NEW_RATE;
+      M_NEW_RATE:       micro_step = M_LEFT_COST;
+      M_LEFT_COST:      micro_step = M_LEFT_PICK;
+      M_LEFT_PICK:      micro_step = M_UP_COST;
+      M_UP_COST:        micro_step = M_UP_PICK;
+      default:          micro_step = M_RETIRE;
     endcase
   end
 
-  always_comb begin
-    add_a = class_cost;
-    add_b = COST'(lambda_term);
-    case (micro)
+  always_ff @(posedge clk) begin
+    if (reset || start)
+      micro <= M_RETIRE;
+    else
+      micro <= micro_step;
+  end
+
+  // operand selects and the lambda term are registered from the next step, so the adder starts from flops. in
+  // M_RETIRE they follow the result that will sit in the retire register. they leave out reset and start, which
+  // arrive late from the reset tree, because the first step after either consumes nothing.
+  assign merge_left_next = retiring ? retire_kind == KIND_MERGE_LEFT : retired_merge_left;
+  assign merge_up_next = retiring ? retire_kind == KIND_MERGE_UP : retired_merge_up;
+  assign first_next = retiring ? retire_index[1:0] == 2'd0 && retire_index[5:4] != 2'd2 : retired_first;
+  assign first_luma_next = retiring ? retire_index[5:4] == 2'd0 : retired_component == 2'd0;
+  assign pick_chroma_next = consume ? retired_component != 2'd0 : pick_chroma;
+
+  // bin costs are relative to L, so a band type adds 4 L back for its bins and an edge class 4 L per component.
+  always_ff @(posedge clk) begin
+    operand_a <= '0;
+    operand_b <= '0;
+    lambda_term <= {5'd0, luma_lambda};
+    case (micro_step)
       M_RETIRE: begin
-        add_b = retired_cost;
-        if (retired_merge_left) begin
-          add_a = left_distortion;
-          add_b = retired_cost <<< 4;
-        end else if (retired_merge_up) begin
-          add_a = up_distortion;
-          add_b = retired_cost <<< 4;
-        end else if (retired_first) begin
-          add_a = retired_component == 2'd0 ? COST'({luma_lambda, 3'd0}) : COST'(chroma_twelve);
+        if (merge_left_next) begin
+          operand_a[A_LEFT] <= 1'b1;
+          operand_b[B_SHIFTED] <= 1'b1;
+        end else if (merge_up_next) begin
+          operand_a[A_UP] <= 1'b1;
+          operand_b[B_SHIFTED] <= 1'b1;
+        end else begin
+          operand_a[A_RETIRED] <= 1'b1;
+          if (first_next)
+            operand_b[B_TERM] <= 1'b1;
+          else
+            operand_b[B_CLASS] <= 1'b1;
         end
+        lambda_term <= first_luma_next ? {2'd0, luma_lambda, 3'd0} : 21'(chroma_twelve);
       end
-      M_LUMA_EIGHT:
-        add_a = window_best[0];
+      M_LUMA_EIGHT: begin
+        operand_a[A_BEST] <= 1'b1;
+        operand_b[B_TERM] <= 1'b1;
+        lambda_term <= {2'd0, luma_lambda, 3'd0};
+      end
+      M_LUMA_TWO: begin
+        operand_a[A_CLASS] <= 1'b1;
+        operand_b[B_TERM] <= 1'b1;
+        lambda_term <= {4'd0, luma_lambda, 1'd0};
+      end
       M_CHROMA_PAIR: begin
-        add_a = window_best[0];
-        add_b = window_best[1];
+        operand_a[A_BEST] <= 1'b1;
+        operand_b[B_BEST] <= 1'b1;
+      end
+      M_CHROMA_SIXTEEN: begin
+        operand_a[A_CLASS] <= 1'b1;
+        operand_b[B_TERM] <= 1'b1;
+        lambda_term <= {1'd0, chroma_lambda, 4'd0};
+      end
+      M_CHROMA_FOUR: begin
+        operand_a[A_CLASS] <= 1'b1;
+        operand_b[B_TERM] <= 1'b1;
+        lambda_term <= {3'd0, chroma_lambda, 2'd0};
       end
       M_NEW_SUM: begin
-        add_a = luma_cost;
-        add_b = chroma_cost;
+        operand_a[A_LUMA] <= 1'b1;
+        operand_b[B_CHROMA] <= 1'b1;
       end
-      M_LEFT_COST:
-        add_a = left_distortion;
-      M_UP_COST:
-        add_a = up_distortion;
-      default: ;
+      M_NEW_RATE: begin
+        operand_a[A_CLASS] <= 1'b1;
+        operand_b[B_TERM] <= 1'b1;
+        lambda_term <= merge_left_allowed && merge_up_allowed ? {4'd0, luma_lambda, 1'd0} :
+                       merge_left_allowed || merge_up_allowed ? {5'd0, luma_lambda} : 21'd0;
+      end
+      M_LEFT_COST: begin
+        operand_a[A_LEFT] <= 1'b1;
+        operand_b[B_TERM] <= 1'b1;
+      end
+      M_UP_COST: begin
+        operand_a[A_UP] <= 1'b1;
+        operand_b[B_TERM] <= 1'b1;
+        lambda_term <= merge_left_allowed ? {4'd0, luma_lambda, 1'd0} : {5'd0, luma_lambda};
+      end
+      default: begin
+        operand_a[A_CLASS] <= 1'b1;
+        operand_b[B_TERM] <= 1'b1;
+      end
     endcase
+    compare_chroma <= micro_step == M_EDGE_PICK ? pick_chroma_next : micro_step == M_CHROMA_PICK;
+    compare_strict <= micro_step != M_CHROMA_PICK || fresh.chroma_type != TYPE_EDGE;
+  end
+
+  always_comb begin
+    add_a = '0;
+    add_b = '0;
+    for (int n = 0; n < COST; n++) begin
+      add_a[n] = operand_a[A_CLASS] & class_cost[n] | operand_a[A_LEFT] & left_distortion[n] |
+                 operand_a[A_UP] & up_distortion[n] | operand_a[A_RETIRED] & retired_cost[n] |
+                 operand_a[A_BEST] & window_best[0][n] | operand_a[A_LUMA] & luma_cost[n];
+      add_b[n] = operand_b[B_CLASS] & class_cost[n] | operand_b[B_CHROMA] & chroma_cost[n] |
+                 operand_b[B_BEST] & window_best[1][n];
+    end
+    for (int n = 0; n < 21; n++)
+      add_b[n] = add_b[n] | operand_b[B_TERM] & lambda_term[n];
+    for (int n = 4; n < COST; n++)
+      add_b[n] = add_b[n] | operand_b[B_SHIFTED] & retired_cost[n-4];
   end
 
   assign add_sum = add_a + add_b;
 
   // type compare
-  assign compare_j = (micro == M_EDGE_PICK ? pick_chroma : micro == M_CHROMA_PICK) ? chroma_cost : luma_cost;
-  assign compare_strict = micro != M_CHROMA_PICK || fresh.chroma_type != TYPE_EDGE;
+  assign compare_j = compare_chroma ? chroma_cost : luma_cost;
   assign compare_difference = (COST+1)'(class_cost) + ~(COST+1)'(compare_j) + (COST+1)'(compare_strict);
   assign compare_less = compare_difference[COST];
-
-  always_ff @(posedge clk) begin
-    if (reset || start) begin
-      micro <= M_RETIRE;
-    end else begin
-      case (micro)
-        M_RETIRE: begin
-          if (consume && retired_end)
-            micro <= M_FINAL_29;
-          else if (edge_retire && retired_last)
-            micro <= M_EDGE_PICK;
-          else if (state == S_DRAIN && all_quiet)
-            micro <= M_NEW_SUM;
-        end
-        M_FINAL_29:       micro <= M_FINAL_30;
-        M_FINAL_30:       micro <= M_FINAL_31;
-        M_FINAL_31:       micro <= M_FINAL_SETTLE;
-        M_FINAL_SETTLE:   micro <= final_chroma && !final_unit ? M_FINAL_29 :
-                                   final_chroma ? M_CHROMA_PAIR : M_LUMA_EIGHT;
-        M_LUMA_EIGHT:     micro <= M_LUMA_TWO;
-        M_LUMA_TWO:       micro <= M_LUMA_ONE;
-        M_LUMA_ONE:       micro <= M_LUMA_PICK;
-        M_CHROMA_PAIR:    micro <= M_CHROMA_SIXTEEN;
-        M_CHROMA_SIXTEEN: micro <= M_CHROMA_FOUR;
-        M_CHROMA_FOUR:    micro <= M_CHROMA_PICK;
-        M_NEW_SUM:        micro <= M_NEW_RATE;
-        M_NEW_RATE:       micro <= M_LEFT_COST;
-        M_LEFT_COST:      micro <= M_LEFT_PICK;
-        M_LEFT_PICK:      micro <= M_UP_COST;
-        M_UP_COST:        micro <= M_UP_PICK;
-        default:          micro <= M_RETIRE;
-      endcase
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (consume) begin
@@ -1217,75 +1433,107 @@ module ilf_decision #(
     end
   end
 
-  // Slot p mod 3 holds window p, and windows 29 to 31 take their first bands from the heads. Unit 0 serves luma and
-  // then cb, unit 1 serves cr, and as they never update in the same cycle they share one datapath.
+  // slot i holds the window that started i bands ago, so slot 2 plus the new band closes a window. windows 29 to 31
+  // take their first bands from the heads. unit 0 serves luma and then cb, unit 1 serves cr. the unit in use sits in
+  // the working registers and the other one is parked, and the two swap at the edge before the unit changes, so the
+  // adders never wait for a unit select.
   assign window_band = retired_index[4:0];
   assign window_update = consume && retired_band;
-  assign window_final = |final_step;
-  assign window_unit = window_final ? final_unit : retired_unit;
+  assign window_swap = window_unit_next != window_unit;
 
-  // finals use slots 2, 0 and 1, heads shift down
-  assign window_pick = window_final ? {final_step[0], final_step[2]} : {retired_slot[2], retired_slot[1]};
-  assign window_operand = window_final ? window_head[window_unit][0] : retired_cost;
+  // the unit of the next cycle's window step
+  assign final_first = consume && retired_end || micro == M_FINAL_SETTLE && final_chroma && !final_unit;
+  assign final_next = final_first || micro == M_FINAL_29 || micro == M_FINAL_30;
+  assign final_unit_next = consume ? 1'b0 : micro == M_FINAL_SETTLE ? 1'b1 : final_unit;
+  assign retired_unit_next = retiring ? retire_kind == KIND_CR_BAND : retired_unit;
+  assign window_unit_next = final_next ? final_unit_next : retired_unit_next;
 
-  for (genvar i = 0; i < 3; i++) begin : g_slot
-    assign slot_sum[i] = window_slot[window_unit][i] + window_operand;
-  end
+  // finals close slot 2 with head 0 while both shift
+  assign window_operand = window_final ? work_head[0] : retired_cost;
+  assign slot_sum[0] = work_slot[0] + retired_cost;
+  assign slot_sum[1] = work_slot[1] + retired_cost;
+  assign window_close = work_slot[2] + window_operand;
 
   always_ff @(posedge clk) begin
-    if (reset || start)
+    if (reset || start) begin
       final_step <= '0;
-    else
-      final_step <= {micro == M_FINAL_30, micro == M_FINAL_29, consume && retired_end ||
-                     micro == M_FINAL_SETTLE && final_chroma && !final_unit};
+      window_final <= 1'b0;
+    end else begin
+      final_step <= {micro == M_FINAL_29, final_first};
+      window_final <= final_next;
+    end
+    window_unit <= window_unit_next;
   end
 
-  for (genvar u = 0; u < 2; u++) begin : g_window
-    logic                   update_clock;
-    logic                   head_clock;
-    logic                   best_clock;
-    logic signed [COST-1:0] slot [3];
-    logic signed [COST-1:0] head [3];
-    logic signed [COST-1:0] best;
-    logic [5:0]             recent [3];
-    logic [5:0]             head_offset [3];
-
-    ilf_clock_gate u_update_clock_gate (
-      .clk       (clk),
-      .enable    (window_update && window_unit == 1'(u)),
-      .scan_en   (scan_en),
-      .gated_clk (update_clock)
-    );
-
-    always_ff @(posedge update_clock) begin
+  // working unit after this cycle's window step
+  always_comb begin
+    step_slot = work_slot;
+    step_head = work_head;
+    step_recent = work_recent;
+    step_head_offset = work_head_offset;
+    if (window_final) begin
+      step_slot[1] = work_slot[0];
+      step_slot[2] = work_slot[1];
+      step_head[0] = work_head[1];
+      step_head[1] = work_head[2];
+    end else if (window_update) begin
+      step_slot[0] = retired_cost;
+      step_slot[1] = slot_sum[0];
+      step_slot[2] = slot_sum[1];
+      if (window_band == 5'd0)
+        step_head[0] = retired_cost;
+      if (window_band == 5'd1)
+        step_head[1] = slot_sum[0];
+      if (window_band == 5'd2)
+        step_head[2] = slot_sum[1];
       for (int i = 0; i < 3; i++)
-        slot[i] <= retired_slot[i] ? retired_cost : slot_sum[i];
-      if (window_band <= 5'd2)
-        head_offset[window_band[1:0]] <= retired_offset;
-      recent[0] <= retired_offset;
-      recent[1] <= recent[0];
-      recent[2] <= recent[1];
+        if (window_band == 5'(i))
+          step_head_offset[i] = retired_offset;
+      step_recent[0] = retired_offset;
+      step_recent[1] = work_recent[0];
+      step_recent[2] = work_recent[1];
     end
+  end
 
-    ilf_clock_gate u_head_clock_gate (
-      .clk       (clk),
-      .enable    (window_update && window_unit == 1'(u) && window_band <= 5'd2 || window_final && final_unit == 1'(u)),
-      .scan_en   (scan_en),
-      .gated_clk (head_clock)
-    );
+  ilf_clock_gate u_work_clock_gate (
+    .clk       (clk),
+    .enable    (window_update || window_final || window_swap),
+    .scan_en   (scan_en),
+    .gated_clk (work_clock)
+  );
 
-    always_ff @(posedge head_clock) begin
-      if (window_final) begin
-        head[0] <= head[1];
-        head[1] <= head[2];
-      end else if (window_band == 5'd0) begin
-        head[0] <= retired_cost;
-      end else if (window_band == 5'd1) begin
-        head[1] <= slot_sum[0];
-      end else begin
-        head[2] <= slot_sum[0];
-      end
+  always_ff @(posedge work_clock) begin
+    if (window_swap) begin
+      work_slot <= park_slot;
+      work_head <= park_head;
+      work_recent <= park_recent;
+      work_head_offset <= park_head_offset;
+    end else begin
+      work_slot <= step_slot;
+      work_head <= step_head;
+      work_recent <= step_recent;
+      work_head_offset <= step_head_offset;
     end
+  end
+
+  ilf_clock_gate u_park_clock_gate (
+    .clk       (clk),
+    .enable    (window_swap),
+    .scan_en   (scan_en),
+    .gated_clk (park_clock)
+  );
+
+  always_ff @(posedge park_clock) begin
+    park_slot <= step_slot;
+    park_head <= step_head;
+    park_recent <= step_recent;
+    park_head_offset <= step_head_offset;
+  end
+
+  // best window per unit
+  for (genvar u = 0; u < 2; u++) begin : g_window
+    logic                   best_clock;
+    logic signed [COST-1:0] best;
 
     ilf_clock_gate u_best_clock_gate (
       .clk       (clk),
@@ -1298,30 +1546,22 @@ module ilf_decision #(
       best <= pending_cost;
     end
 
-    assign window_slot[u] = slot;
-    assign window_head[u] = head;
     assign window_best[u] = best;
-    assign window_recent[u] = recent;
-    assign window_head_offset[u] = head_offset;
   end
 
   always_comb begin
-    logic [5:0] recent [3];
-    logic [5:0] head [3];
-    recent = window_recent[window_unit];
-    head = window_head_offset[window_unit];
     if (window_update) begin
       window_position = window_band - 5'd3;
-      window_offsets = {retired_offset, recent[0], recent[1], recent[2]};
+      window_offsets = {retired_offset, work_recent[0], work_recent[1], work_recent[2]};
     end else if (final_step[0]) begin
       window_position = 5'd29;
-      window_offsets = {head[0], recent[0], recent[1], recent[2]};
+      window_offsets = {work_head_offset[0], work_recent[0], work_recent[1], work_recent[2]};
     end else if (final_step[1]) begin
       window_position = 5'd30;
-      window_offsets = {head[1], head[0], recent[0], recent[1]};
+      window_offsets = {work_head_offset[1], work_head_offset[0], work_recent[0], work_recent[1]};
     end else begin
       window_position = 5'd31;
-      window_offsets = {head[2], head[1], head[0], recent[0]};
+      window_offsets = {work_head_offset[2], work_head_offset[1], work_head_offset[0], work_recent[0]};
     end
   end
 
@@ -1333,15 +1573,20 @@ module ilf_decision #(
       pending_valid <= window_update && window_band >= 5'd3 || window_final;
   end
 
-  always_ff @(posedge clk) begin
-    if (window_update && window_band >= 5'd3 || window_final) begin
-      pending_force <= window_update && window_band == 5'd3;
-      pending_unit <= window_unit;
-      pending_cb <= window_final ? final_chroma : retired_cb;
-      pending_cost <= slot_sum[window_pick];
-      pending_position <= window_position;
-      pending_offsets <= window_offsets;
-    end
+  ilf_clock_gate u_pending_clock_gate (
+    .clk       (clk),
+    .enable    (window_update && window_band >= 5'd3 || window_final),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    pending_force <= window_update && window_band == 5'd3;
+    pending_unit <= window_unit;
+    pending_cb <= window_final ? final_chroma : retired_cb;
+    pending_cost <= window_close;
+    pending_position <= window_position;
+    pending_offsets <= window_offsets;
   end
 
   assign pending_margin = (COST+1)'(pending_cost) - (COST+1)'(window_best[pending_unit]);
@@ -1350,45 +1595,82 @@ module ilf_decision #(
   // new parameters
   always_ff @(posedge clk) begin
     if (start) begin
-      fresh.luma_type <= TYPE_OFF;
-      fresh.chroma_type <= TYPE_OFF;
+      fresh_luma_type <= TYPE_OFF;
+      fresh_chroma_type <= TYPE_OFF;
     end else begin
-      if (window_win) begin
-        if (pending_unit) begin
-          fresh.cr_band <= pending_position;
-          fresh.cr_offset <= pending_offsets;
-        end else if (pending_cb) begin
-          fresh.cb_band <= pending_position;
-          fresh.cb_offset <= pending_offsets;
-        end else begin
-          fresh.luma_band <= pending_position;
-          fresh.luma_offset <= pending_offsets;
-        end
-      end
       if (micro == M_EDGE_PICK && compare_less) begin
         if (pick_chroma) begin
-          fresh.chroma_type <= TYPE_EDGE;
-          fresh.chroma_class <= pick_class;
+          fresh_chroma_type <= TYPE_EDGE;
+          fresh_chroma_class <= pick_class;
         end else begin
-          fresh.luma_type <= TYPE_EDGE;
-          fresh.luma_class <= pick_class;
-        end
-      end
-      // constant selects only: Yosys's reading of a variable part-select
-      // inside a struct field differs from the simulators'
-      for (int k = 0; k < 4; k++) begin
-        if (consume && retired_rerun && retired_index[1:0] == 2'(k)) begin
-          case (retired_component)
-            2'd0:    fresh.luma_offset[6*k +: 6] <= retired_offset;
-            2'd1:    fresh.cb_offset[6*k +: 6] <= retired_offset;
-            default: fresh.cr_offset[6*k +: 6] <= retired_offset;
-          endcase
+          fresh_luma_type <= TYPE_EDGE;
+          fresh_luma_class <= pick_class;
         end
       end
       if (micro == M_LUMA_PICK && compare_less)
-        fresh.luma_type <= TYPE_BAND;
+        fresh_luma_type <= TYPE_BAND;
       if (micro == M_CHROMA_PICK && compare_less)
-        fresh.chroma_type <= TYPE_BAND;
+        fresh_chroma_type <= TYPE_BAND;
+    end
+  end
+
+  // a winning band window writes its component's position and offsets, and a rerun writes one edge offset. each
+  // field has its own gate, so the late window_win drives a few gates rather than wide enables.
+  assign band_win[0] = window_win && !pending_unit && !pending_cb;
+  assign band_win[1] = window_win && !pending_unit && pending_cb;
+  assign band_win[2] = window_win && pending_unit;
+
+  for (genvar c = 0; c < 3; c++) begin : g_fresh
+    logic       band_clock;
+    logic [4:0] band;
+
+    ilf_clock_gate u_band_clock_gate (
+      .clk       (clk),
+      .enable    (band_win[c]),
+      .scan_en   (scan_en),
+      .gated_clk (band_clock)
+    );
+
+    always_ff @(posedge band_clock) begin
+      band <= pending_position;
+    end
+
+    assign fresh_band[c] = band;
+
+    for (genvar k = 0; k < 4; k++) begin : g_offset
+      logic       offset_clock;
+      logic [5:0] offset;
+
+      ilf_clock_gate u_offset_clock_gate (
+        .clk       (clk),
+        .enable    (band_win[c] ||
+                    consume && retired_rerun && retired_component == 2'(c) && retired_index[1:0] == 2'(k)),
+        .scan_en   (scan_en),
+        .gated_clk (offset_clock)
+      );
+
+      // rerun results reach the retire register only after every window has closed
+      always_ff @(posedge offset_clock) begin
+        offset <= retired_rerun ? retired_offset : pending_offsets[6*k +: 6];
+      end
+
+      assign fresh_offset[c][k] = offset;
+    end
+  end
+
+  always_comb begin
+    fresh = '0;
+    fresh.luma_type = fresh_luma_type;
+    fresh.luma_class = fresh_luma_class;
+    fresh.luma_band = fresh_band[0];
+    fresh.chroma_type = fresh_chroma_type;
+    fresh.chroma_class = fresh_chroma_class;
+    fresh.cb_band = fresh_band[1];
+    fresh.cr_band = fresh_band[2];
+    for (int k = 0; k < 4; k++) begin
+      fresh.luma_offset[6*k +: 6] = fresh_offset[0][k];
+      fresh.cb_offset[6*k +: 6] = fresh_offset[1][k];
+      fresh.cr_offset[6*k +: 6] = fresh_offset[2][k];
     end
   end
 
