@@ -229,29 +229,30 @@ module ilf_dbf (
 
   // slot queue
   logic [18:0] slots [4];
-  logic [1:0]  slot_write;
+  logic [2:0]  slot_write;
   logic [2:0]  slot_count;
-  logic [1:0]  luma_slot;
-  logic [1:0]  chroma_slot;
-  logic [1:0]  output_slot;
+  logic [2:0]  luma_slot;
+  logic [2:0]  chroma_slot;
+  logic [2:0]  output_slot;
   logic        output_pop;
 
   assign slot_space = slot_count != 3'd4;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_write <= 2'd0;
+      slot_write <= 3'd0;
       slot_count <= 3'd0;
     end else begin
       if (slot_push)
-        slot_write <= slot_write + 2'd1;
+        slot_write <= slot_write + 3'd1;
       slot_count <= slot_count + {2'b00, slot_push} - {2'b00, output_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_push)
-      slots[slot_write] <= slot_data;
+    for (int k = 0; k < 4; k++)
+      if (slot_push && slot_write[1:0] == 2'(k))
+        slots[k] <= slot_data;
   end
 
   // luma staging
@@ -413,11 +414,19 @@ module ilf_dbf (
   logic        output_pending;
 
   // luma pipe
-  logic [2:0]   luma_next;
   logic         luma_slot_valid;
+  logic [18:0]  luma_queued;
+  logic [29:0]  luma_queued_context;
+  logic         luma_entry_valid;
   logic [18:0]  luma_entry;
   logic [29:0]  luma_entry_context;
+  logic [3:0]   luma_masks [4];
+  logic [5:0]   luma_presence;
+  logic [3:0]   luma_claimed;
+  logic [3:0]   luma_remaining;
+  logic [3:0]   luma_choice;
   logic         luma_found;
+  logic         luma_last_claim;
   logic [1:0]   luma_quadrant_next;
   logic [3:0]   luma_column_next;
   logic [3:0]   luma_row_next;
@@ -450,7 +459,11 @@ module ilf_dbf (
   logic         luma_params_first;
   logic         luma_params_second;
   logic         luma_bs_next;
+  logic         luma_bs_pending;
   logic         luma_bs_ready;
+  logic [1:0]   luma_bs_staged;
+  logic [8:0]   luma_beta_staged;
+  logic [6:0]   luma_tc_staged;
 
   logic [639:0] luma_window;
   logic [639:0] luma_merged;
@@ -474,23 +487,33 @@ module ilf_dbf (
   localparam logic [1:0] RECORDS_SECOND = 2'd1;
   localparam logic [1:0] RECORDS_NEXT = 2'd2;
 
-  logic [1:0]   luma_distance;
-
-  assign luma_distance = luma_slot - output_slot;
-  assign luma_slot_valid = {1'b0, luma_distance} < slot_count;
-  assign luma_entry = slots[luma_slot];
+  // the slot pointers carry a wrap bit, so a pointer that has gone round a full queue is told from one that
+  // waits at its head
+  assign luma_slot_valid = luma_slot != slot_write;
+  assign luma_queued = slots[luma_slot[1:0]];
+  assign luma_queued_context = contexts[30*slot_context(luma_queued) +: 30];
   assign luma_entry_context = contexts[30*slot_context(luma_entry) +: 30];
 
-  always_comb begin
-    luma_found = 1'b0;
-    luma_quadrant_next = 2'd0;
-    for (int q = 3; q >= 0; q--) begin
-      if (slot_presence(luma_entry)[q] && 3'(q) >= luma_next) begin
-        luma_found = luma_slot_valid;
-        luma_quadrant_next = 2'(q);
-      end
+  // the slot is copied into an entry register before its windows are searched, so the window load decodes
+  // flops and not the queue, and the quarters of its four windows are worked out on the way in
+  always_ff @(posedge clk) begin
+    if (!luma_entry_valid) begin
+      luma_entry <= luma_queued;
+      for (int q = 0; q < 4; q++)
+        luma_masks[q] <= quarters(1'b0, luma_column(luma_queued, 2'(q)), luma_row(luma_queued, 2'(q)),
+                                  luma_queued_context);
     end
   end
+
+  assign luma_presence = slot_presence(luma_entry);
+  assign luma_remaining = luma_presence[3:0] & ~luma_claimed;
+  assign luma_found = luma_entry_valid && luma_remaining != 4'd0;
+  assign luma_choice[0] = luma_remaining[0];
+  assign luma_choice[1] = luma_remaining[1] && !luma_remaining[0];
+  assign luma_choice[2] = luma_remaining[2] && luma_remaining[1:0] == 2'd0;
+  assign luma_choice[3] = luma_remaining[3] && luma_remaining[2:0] == 3'd0;
+  assign luma_quadrant_next = {luma_choice[3] || luma_choice[2], luma_choice[3] || luma_choice[1]};
+  assign luma_last_claim = (luma_remaining & ~luma_choice) == 4'd0;
 
   assign luma_column_next = luma_column(luma_entry, luma_quadrant_next);
   assign luma_row_next = luma_row(luma_entry, luma_quadrant_next);
@@ -526,39 +549,48 @@ module ilf_dbf (
 
   // a two-pass window may leave once its last line is read, and its last columns then land in the output register
   assign luma_done = luma_active && (luma_passes == 2'b00
-                                     || (luma_passes != 2'b11 && luma_cycle >= 5'd10)
-                                     || luma_cycle >= 5'd17);
+                                     || (luma_passes != 2'b11 && luma_cycle >= 5'd11)
+                                     || luma_cycle >= 5'd18);
 
-  assign luma_load = luma_found && staged[{1'b0, luma_quadrant_next}] && luma_side_ready
+  assign luma_load = luma_found && (luma_choice & staged[3:0]) != 4'd0 && luma_side_ready
                      && (luma_passes_next == 2'b00 || luma_bs_ready)
                      && (!luma_active || output_take_luma);
 
-  // bS takes a whole cycle, so each record waits in a register of its own: the next window's segment 0 as
-  // soon as it is fetched, and the current window's other segments one cycle before they are evaluated
+  // bS takes a whole cycle and is staged in flops before it is kept, so each record waits in a register of its
+  // own: the next window's segment 0 as soon as it is fetched, and the current window's other segments two
+  // cycles before they are kept
   assign luma_params_first = (luma_load && luma_passes_next != 2'b00)
-                             || (luma_active && luma_passes == 2'b11 && luma_cycle == 5'd8);
-  assign luma_params_second = (luma_active && luma_passes != 2'b00 && luma_cycle == 5'd1)
-                              || (luma_active && luma_passes == 2'b11 && luma_cycle == 5'd9);
-  assign luma_bs_next = luma_record_state == RECORDS_NEXT && !luma_bs_ready
+                             || (luma_active && luma_passes == 2'b11 && luma_cycle == 5'd9);
+  assign luma_params_second = (luma_active && luma_passes != 2'b00 && luma_cycle == 5'd2)
+                              || (luma_active && luma_passes == 2'b11 && luma_cycle == 5'd10);
+  assign luma_bs_next = luma_record_state == RECORDS_NEXT && !luma_bs_ready && !luma_bs_pending
                         && !(luma_active && (luma_cycle == 5'd0 || luma_cycle == 5'd7 || luma_cycle == 5'd8));
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      luma_slot <= 2'd0;
-      luma_next <= 3'd0;
+      luma_slot <= 3'd0;
+      luma_entry_valid <= 1'b0;
+      luma_claimed <= 4'd0;
       luma_parity <= 1'b0;
+      luma_bs_pending <= 1'b0;
       luma_bs_ready <= 1'b0;
       luma_active <= 1'b0;
       luma_cycle <= 5'd0;
       luma_record_state <= RECORDS_EMPTY;
       luma_second_needed <= 1'b0;
     end else begin
-      if (luma_load) begin
-        luma_next <= {1'b0, luma_quadrant_next} + 3'd1;
-      end else if (luma_slot_valid && !luma_found) begin
-        luma_slot <= luma_slot + 2'd1;
-        luma_next <= 3'd0;
+      // a slot without luma windows passes straight through
+      if ((luma_load && luma_last_claim) || (luma_entry_valid && luma_remaining == 4'd0)) begin
+        luma_entry_valid <= 1'b0;
+        luma_slot <= luma_slot + 3'd1;
+      end else if (!luma_entry_valid && luma_slot_valid) begin
+        luma_entry_valid <= 1'b1;
       end
+
+      if (!luma_entry_valid)
+        luma_claimed <= 4'd0;
+      else if (luma_load)
+        luma_claimed <= luma_claimed | luma_choice;
 
       if (luma_load)
         luma_active <= 1'b1;
@@ -568,9 +600,10 @@ module ilf_dbf (
       if (output_take_luma)
         luma_parity <= ~luma_parity;
 
+      luma_bs_pending <= luma_bs_next;
       if (luma_load)
         luma_bs_ready <= 1'b0;
-      else if (luma_bs_next)
+      else if (luma_bs_pending)
         luma_bs_ready <= 1'b1;
 
       if (luma_load)
@@ -600,15 +633,18 @@ module ilf_dbf (
     end
     if (luma_record_fetch)
       luma_records <= luma_record;
+    luma_bs_staged <= bs_value;
+    luma_beta_staged <= beta_value;
+    luma_tc_staged <= tc_value;
     if (luma_params_first) begin
-      luma_bs[0] <= bs_value;
-      luma_beta[0] <= beta_value;
-      luma_tc[0] <= tc_value;
+      luma_bs[0] <= luma_bs_staged;
+      luma_beta[0] <= luma_beta_staged;
+      luma_tc[0] <= luma_tc_staged;
     end
     if (luma_params_second) begin
-      luma_bs[1] <= bs_value;
-      luma_beta[1] <= beta_value;
-      luma_tc[1] <= tc_value;
+      luma_bs[1] <= luma_bs_staged;
+      luma_beta[1] <= luma_beta_staged;
+      luma_tc[1] <= luma_tc_staged;
     end
   end
 
@@ -639,7 +675,7 @@ module ilf_dbf (
     .tc_cr            (luma_unused_cr)
   );
 
-  // lines are read in cycles 0-7 and 10-17 and written back three cycles later; the second pass reads the
+  // lines are read in cycles 0-7 and 11-18 and written back four cycles later; the second pass reads the
   // window merged with the write-back of its cycle
   logic [2:0] luma_step;
 
@@ -650,10 +686,10 @@ module ilf_dbf (
     if (luma_active && luma_passes != 2'b00 && luma_cycle < 5'd8) begin
       luma_issue = 1'b1;
       luma_issue_h = !luma_passes[0];
-    end else if (luma_active && luma_passes == 2'b11 && luma_cycle >= 5'd10 && luma_cycle < 5'd18) begin
+    end else if (luma_active && luma_passes == 2'b11 && luma_cycle >= 5'd11 && luma_cycle < 5'd19) begin
       luma_issue = 1'b1;
       luma_issue_h = 1'b1;
-      luma_step = luma_cycle[2:0] - 3'd2;
+      luma_step = luma_cycle[2:0] - 3'd3;
     end
     luma_index = LINE_ORDER[3*luma_step +: 3];
   end
@@ -689,7 +725,7 @@ module ilf_dbf (
     end
   end
 
-  // the filter's first stage takes most of a cycle, so its inputs come straight from flops
+  // the filter's first stage adds ahead of its registers, so its inputs come straight from flops
   logic        luma_in_valid;
   logic [79:0] luma_in_line;
   logic [79:0] luma_in_line0;
@@ -741,20 +777,31 @@ module ilf_dbf (
     .gated_clk (luma_window_clock)
   );
 
+  logic [639:0] luma_loaded;
+
+  always_comb begin
+    luma_loaded = '0;
+    for (int q = 0; q < 4; q++)
+      luma_loaded |= {640{luma_choice[q]}} & masked(stage_luma[q], 1'b0, luma_masks[q]);
+  end
+
   always_ff @(posedge luma_window_clock) begin
     if (luma_load)
-      luma_window <= masked(stage_luma[luma_quadrant_next], 1'b0,
-                            quarters(1'b0, luma_column_next, luma_row_next, luma_entry_context));
+      luma_window <= luma_loaded;
     else
       luma_window <= luma_merged;
   end
 
   // chroma pipe
-  logic [1:0]   chroma_next;
   logic         chroma_slot_valid;
+  logic         chroma_entry_valid;
   logic [18:0]  chroma_entry;
   logic [29:0]  chroma_entry_context;
+  logic [5:0]   chroma_presence;
+  logic [1:0]   chroma_claimed;
+  logic [1:0]   chroma_remaining;
   logic         chroma_found;
+  logic         chroma_last_claim;
   logic         chroma_component_next;
   logic         chroma_side_ready;
   logic         chroma_start;
@@ -775,7 +822,6 @@ module ilf_dbf (
   logic [6:0]   chroma_tc [2][4];
   logic         chroma_fetch;
   logic         chroma_fetch_second;
-  logic         chroma_fetch_pass;
   logic         chroma_evaluate;
   logic         chroma_evaluate_pass;
   logic [1:0]   chroma_evaluate_index;
@@ -794,23 +840,19 @@ module ilf_dbf (
   logic [6:0]   chroma_line_tc;
   logic         chroma_first_h;
 
-  logic [1:0]   chroma_distance;
-
-  assign chroma_distance = chroma_slot - output_slot;
-  assign chroma_slot_valid = {1'b0, chroma_distance} < slot_count;
-  assign chroma_entry = slots[chroma_slot];
+  assign chroma_slot_valid = chroma_slot != slot_write;
   assign chroma_entry_context = contexts[30*slot_context(chroma_entry) +: 30];
 
-  always_comb begin
-    chroma_found = 1'b0;
-    chroma_component_next = 1'b0;
-    for (int c = 1; c >= 0; c--) begin
-      if (slot_presence(chroma_entry)[4+c] && 2'(c) >= chroma_next) begin
-        chroma_found = chroma_slot_valid;
-        chroma_component_next = 1'(c);
-      end
-    end
+  always_ff @(posedge clk) begin
+    if (!chroma_entry_valid)
+      chroma_entry <= slots[chroma_slot[1:0]];
   end
+
+  assign chroma_presence = slot_presence(chroma_entry);
+  assign chroma_remaining = chroma_presence[5:4] & ~chroma_claimed;
+  assign chroma_found = chroma_entry_valid && chroma_remaining != 2'd0;
+  assign chroma_component_next = !chroma_remaining[0];
+  assign chroma_last_claim = chroma_remaining != 2'b11;
 
   assign chroma_side_ready = slot_type(chroma_entry) != AREA || side_blocks[3*slot_table(chroma_entry) +: 3] >= 3'd3;
   assign chroma_start = !chroma_active && chroma_found && staged[4+chroma_component_next]
@@ -823,18 +865,24 @@ module ilf_dbf (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      chroma_slot <= 2'd0;
-      chroma_next <= 2'd0;
+      chroma_slot <= 3'd0;
+      chroma_entry_valid <= 1'b0;
+      chroma_claimed <= 2'd0;
       chroma_active <= 1'b0;
       chroma_step <= 5'd0;
       chroma_done <= 2'b00;
     end else begin
-      if (chroma_start) begin
-        chroma_next <= {1'b0, chroma_component_next} + 2'd1;
-      end else if (chroma_slot_valid && !chroma_found) begin
-        chroma_slot <= chroma_slot + 2'd1;
-        chroma_next <= 2'd0;
+      if ((chroma_start && chroma_last_claim) || (chroma_entry_valid && chroma_remaining == 2'd0)) begin
+        chroma_entry_valid <= 1'b0;
+        chroma_slot <= chroma_slot + 3'd1;
+      end else if (!chroma_entry_valid && chroma_slot_valid) begin
+        chroma_entry_valid <= 1'b1;
       end
+
+      if (!chroma_entry_valid)
+        chroma_claimed <= 2'd0;
+      else if (chroma_start)
+        chroma_claimed <= chroma_claimed | {chroma_component_next, !chroma_component_next};
 
       if (chroma_start)
         chroma_active <= 1'b1;
@@ -868,25 +916,29 @@ module ilf_dbf (
     end
   end
 
+  // step and passes of the next cycle, for the selects that are held in flops
+  logic [4:0]   chroma_step_next;
+  logic [1:0]   chroma_passes_next;
+
+  assign chroma_step_next = chroma_start ? 5'd0 : chroma_active ? chroma_step + 5'd1 : chroma_step;
+  assign chroma_passes_next = chroma_start ? slot_passes(chroma_entry) : chroma_passes;
+
   // record fetch in steps 0 and 1, and 5 and 6
   always_comb begin
     chroma_fetch = 1'b0;
     chroma_fetch_second = 1'b0;
-    chroma_fetch_pass = 1'b0;
     if (chroma_active && chroma_passes != 2'b00) begin
       if (chroma_step == 5'd0 || chroma_step == 5'd1) begin
         chroma_fetch = 1'b1;
         chroma_fetch_second = chroma_step[0];
-        chroma_fetch_pass = chroma_first_h;
       end else if (chroma_passes == 2'b11 && (chroma_step == 5'd5 || chroma_step == 5'd6)) begin
         chroma_fetch = 1'b1;
         chroma_fetch_second = chroma_step == 5'd6;
-        chroma_fetch_pass = 1'b1;
       end
     end
   end
 
-  // a record is selected into a register in steps 1-4 (6-9) and evaluated a step later
+  // a record is selected into a register in steps 1-4 (6-9), evaluated a step later and stored a step after that
   always_comb begin
     chroma_evaluate = 1'b0;
     chroma_evaluate_pass = chroma_first_h;
@@ -903,29 +955,55 @@ module ilf_dbf (
   logic       chroma_evaluated;
   logic       chroma_evaluated_pass;
   logic [1:0] chroma_evaluated_index;
+  logic       chroma_stored;
+  logic       chroma_stored_pass;
+  logic [1:0] chroma_stored_index;
+  logic [6:0] chroma_stored_tc;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       chroma_evaluated <= 1'b0;
-    else
+      chroma_stored <= 1'b0;
+    end else begin
       chroma_evaluated <= chroma_evaluate;
+      chroma_stored <= chroma_evaluated;
+    end
   end
 
   always_ff @(posedge clk) begin
     chroma_evaluated_pass <= chroma_evaluate_pass;
     chroma_evaluated_index <= chroma_evaluate_index;
     chroma_bs_record <= chroma_records[30*chroma_evaluate_index +: 30];
+    chroma_stored_pass <= chroma_evaluated_pass;
+    chroma_stored_index <= chroma_evaluated_index;
+    chroma_stored_tc <= chroma_tc_cb;
   end
 
-  // pair A is the upper or left luma window of the area, pair B the lower or right one
+  // pair A is the upper or left luma window of the area, pair B the lower or right one. the select is worked out
+  // for the next step and held in flops, since the ingress mux behind it ends in chroma_records.
+  logic [2:0] chroma_type_next;
+  logic       chroma_table_next;
+  logic [2:0] chroma_a_next;
+  logic [2:0] chroma_b_next;
+  logic       chroma_second_next;
+  logic       chroma_pass_next;
+
   always_comb begin
-    case (chroma_type)
-      BOTTOM_CHROMA: chroma_record_select = record_select(FROM_ABOVE, 1'b0, 2'd0, 1'b0, {chroma_a[1:0], 1'b0});
-      RIGHT_CHROMA:  chroma_record_select = record_select(FROM_RIGHT, 1'b0, 2'd0, 1'b1, {chroma_b[1:0], 1'b0});
-      default:       chroma_record_select = record_select(FROM_TABLE, chroma_table,
-                                                          chroma_fetch_second ? (chroma_fetch_pass ? 2'd1 : 2'd2)
-                                                                              : 2'd0,
-                                                          chroma_fetch_pass, 3'd0);
+    chroma_type_next = chroma_start ? slot_type(chroma_entry) : chroma_type;
+    chroma_table_next = chroma_start ? slot_table(chroma_entry) : chroma_table;
+    chroma_a_next = chroma_start ? slot_a(chroma_entry) : chroma_a;
+    chroma_b_next = chroma_start ? slot_b(chroma_entry) : chroma_b;
+    chroma_second_next = chroma_step_next == 5'd1 || chroma_step_next == 5'd6;
+    chroma_pass_next = chroma_step_next >= 5'd5 || !chroma_passes_next[0];
+  end
+
+  always_ff @(posedge clk) begin
+    case (chroma_type_next)
+      BOTTOM_CHROMA: chroma_record_select <= record_select(FROM_ABOVE, 1'b0, 2'd0, 1'b0, {chroma_a_next[1:0], 1'b0});
+      RIGHT_CHROMA:  chroma_record_select <= record_select(FROM_RIGHT, 1'b0, 2'd0, 1'b1, {chroma_b_next[1:0], 1'b0});
+      default:       chroma_record_select <= record_select(FROM_TABLE, chroma_table_next,
+                                                           chroma_second_next ? (chroma_pass_next ? 2'd1 : 2'd2) : 2'd0,
+                                                           chroma_pass_next, 3'd0);
     endcase
   end
 
@@ -952,8 +1030,10 @@ module ilf_dbf (
       chroma_records[59:0] <= chroma_record;
     if (chroma_fetch && chroma_fetch_second)
       chroma_records[119:60] <= chroma_record;
-    if (chroma_evaluated)
-      chroma_tc[chroma_evaluated_pass][chroma_evaluated_index] <= chroma_tc_cb;
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 4; k++)
+        if (chroma_stored && chroma_stored_pass == 1'(p) && chroma_stored_index == 2'(k))
+          chroma_tc[p][k] <= chroma_stored_tc;
   end
 
   always_comb begin
@@ -969,13 +1049,38 @@ module ilf_dbf (
     end
   end
 
+  // the line select is decoded a cycle ahead into one-hot flops, one per component, pass and line, because its
+  // fanout over both staging windows would otherwise follow the step counter's decode
+  logic       chroma_component_after;
+  logic       chroma_h_next;
+  logic [2:0] chroma_index_next;
+  logic       chroma_pick [2][2][8];
+
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      if (chroma_issue_h)
-        chroma_line[10*s +: 10] = stage_chroma[chroma_component][10*(8*s+int'(chroma_index)) +: 10];
-      else
-        chroma_line[10*s +: 10] = stage_chroma[chroma_component][10*(8*int'(chroma_index)+s) +: 10];
+    chroma_component_after = chroma_start ? chroma_component_next : chroma_component;
+    chroma_h_next = !chroma_passes_next[0];
+    chroma_index_next = 3'(chroma_step_next - 5'd5);
+    if (chroma_step_next >= 5'd13) begin
+      chroma_h_next = 1'b1;
+      chroma_index_next = 3'(chroma_step_next - 5'd13);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++)
+      for (int h = 0; h < 2; h++)
+        for (int i = 0; i < 8; i++)
+          chroma_pick[c][h][i] <= chroma_component_after == 1'(c) && chroma_h_next == 1'(h) && chroma_index_next == 3'(i);
+  end
+
+  always_comb begin
+    chroma_line = '0;
+    for (int s = 0; s < 4; s++)
+      for (int c = 0; c < 2; c++)
+        for (int i = 0; i < 8; i++) begin
+          chroma_line[10*s +: 10] |= {10{chroma_pick[c][1][i]}} & stage_chroma[c][10*(8*s+i) +: 10];
+          chroma_line[10*s +: 10] |= {10{chroma_pick[c][0][i]}} & stage_chroma[c][10*(8*i+s) +: 10];
+        end
   end
 
   assign chroma_line_tc = chroma_enables[{chroma_issue_h, chroma_index[2:1]}]
@@ -1014,15 +1119,21 @@ module ilf_dbf (
   );
 
   // output register
+  logic         output_entry_valid;
   logic [18:0]  output_entry;
   logic [29:0]  output_entry_context;
-  logic [2:0]   output_quadrant_next;
-  logic [1:0]   output_chroma_next;
+  logic [18:0]  output_queued;
+  logic [29:0]  output_queued_context;
+  logic [3:0]   output_chroma_mask;
+  logic [5:0]   output_sent;
+  logic [5:0]   output_remaining;
+  logic [5:0]   output_choice;
   logic         output_expect_luma;
   logic [1:0]   output_quadrant;
   logic         output_expect_chroma;
   logic         output_component_next;
   logic         output_slot_final;
+  logic         output_rows_leaving;
   logic [639:0] output_data;
   logic         output_win;
   logic [3:0]   output_rows;
@@ -1031,56 +1142,48 @@ module ilf_dbf (
   logic [3:0]   output_column_next;
   logic [3:0]   output_row_next;
 
-  assign output_entry = slots[output_slot];
+  assign output_queued = slots[output_slot[1:0]];
+  assign output_queued_context = contexts[30*slot_context(output_queued) +: 30];
   assign output_entry_context = contexts[30*slot_context(output_entry) +: 30];
 
-  always_comb begin
-    output_expect_luma = 1'b0;
-    output_quadrant = 2'd0;
-    for (int q = 3; q >= 0; q--) begin
-      if (slot_presence(output_entry)[q] && 3'(q) >= output_quadrant_next) begin
-        output_expect_luma = slot_count != 3'd0;
-        output_quadrant = 2'(q);
-      end
-    end
-    output_expect_chroma = 1'b0;
-    output_component_next = 1'b0;
-    for (int c = 1; c >= 0; c--) begin
-      if (slot_presence(output_entry)[4+c] && 2'(c) >= output_chroma_next) begin
-        output_expect_chroma = slot_count != 3'd0 && !output_expect_luma;
-        output_component_next = 1'(c);
-      end
+  // both chroma windows of a slot share one position, so one mask serves them
+  always_ff @(posedge clk) begin
+    if (!output_entry_valid) begin
+      output_entry <= output_queued;
+      output_chroma_mask <= quarters(1'b1, {1'b0, slot_a(output_queued)}, {1'b0, slot_b(output_queued)},
+                                     output_queued_context);
     end
   end
 
-  assign output_release = output_valid && !output_pending && (!output_win || win_ready)
-                          && (output_rows == 4'd0 || (output_rows == 4'd1 && row_ready));
-  assign output_free = !output_valid || output_release;
+  // windows leave in presence order, luma quadrants first
+  assign output_remaining = slot_presence(output_entry) & ~output_sent;
+  assign output_choice[0] = output_remaining[0];
+  for (genvar w = 1; w < 6; w++) begin : g_output_choice
+    assign output_choice[w] = output_remaining[w] && output_remaining[w-1:0] == '0;
+  end
+
+  assign output_expect_luma = output_entry_valid && output_choice[3:0] != 4'd0;
+  assign output_quadrant = {output_choice[3] || output_choice[2], output_choice[3] || output_choice[1]};
+  assign output_expect_chroma = output_entry_valid && output_choice[5:4] != 2'd0;
+  assign output_component_next = output_choice[5];
+  assign output_slot_final = (output_remaining & ~output_choice) == 6'd0;
+
+  // the register is refilled in the cycle it empties only when the window has already gone to the sao window,
+  // which keeps win_ready off the take. row_ready comes from a flop.
+  assign output_rows_leaving = output_rows == 4'd0 || (output_rows == 4'd1 && row_ready);
+  assign output_release = output_valid && !output_pending && (!output_win || win_ready) && output_rows_leaving;
+  assign output_free = !output_valid || (!output_pending && !output_win && output_rows_leaving);
   assign output_take_luma = output_free && output_expect_luma && luma_done;
   assign output_take_chroma = output_free && output_expect_chroma && chroma_done[output_component_next];
   assign output_take = output_take_luma || output_take_chroma;
-
-  // last window of the slot
-  always_comb begin
-    output_slot_final = 1'b0;
-    if (output_take_luma)
-      output_slot_final = slot_presence(output_entry)[5:4] == 2'b00
-                          && (slot_presence(output_entry)[3:0] >> (output_quadrant + 2'd1)) == 4'd0;
-    if (output_take_chroma)
-      output_slot_final = output_component_next || !slot_presence(output_entry)[5];
-  end
 
   assign output_pop = output_take && output_slot_final;
   assign slot_done = output_pop;
   assign slot_done_data = output_entry;
 
-  always_comb begin
-    taken = 6'd0;
-    if (luma_load)
-      taken[{1'b0, luma_quadrant_next}] = 1'b1;
-    if (output_take_chroma)
-      taken[4+output_component_next] = 1'b1;
-  end
+  assign taken[3:0] = luma_load ? luma_choice : 4'd0;
+  assign taken[4] = output_take_chroma && !output_component_next;
+  assign taken[5] = output_take_chroma && output_component_next;
 
   assign output_column_next = output_take_luma ? luma_column(output_entry, output_quadrant)
                                                : {1'b0, slot_a(output_entry)};
@@ -1089,23 +1192,24 @@ module ilf_dbf (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      output_slot <= 2'd0;
-      output_quadrant_next <= 3'd0;
-      output_chroma_next <= 2'd0;
+      output_slot <= 3'd0;
+      output_entry_valid <= 1'b0;
+      output_sent <= 6'd0;
       output_valid <= 1'b0;
       output_win <= 1'b0;
       output_rows <= 4'd0;
     end else begin
       if (output_pop) begin
-        output_slot <= output_slot + 2'd1;
-        output_quadrant_next <= 3'd0;
-        output_chroma_next <= 2'd0;
-      end else if (output_take_luma) begin
-        output_quadrant_next <= {1'b0, output_quadrant} + 3'd1;
-      end else if (output_take_chroma) begin
-        output_quadrant_next <= 3'd4;
-        output_chroma_next <= {1'b0, output_component_next} + 2'd1;
+        output_slot <= output_slot + 3'd1;
+        output_entry_valid <= 1'b0;
+      end else if (!output_entry_valid && slot_count != 3'd0) begin
+        output_entry_valid <= 1'b1;
       end
+
+      if (!output_entry_valid)
+        output_sent <= 6'd0;
+      else if (output_take)
+        output_sent <= output_sent | output_choice;
 
       if (output_take) begin
         output_valid <= 1'b1;
@@ -1122,30 +1226,31 @@ module ilf_dbf (
     end
   end
 
-  // output columns, also written by the late columns of a window handed over early
+  // output columns, also written by the late columns of a window handed over early. a late column lands only
+  // while the register still holds its window, never in a cycle that takes the next one, so the data selects
+  // use that flop-driven write and the expected window in place of the take itself.
   logic [639:0] output_load_data;
 
-  assign output_load_data = output_take_luma ? luma_merged
-                            : masked(stage_chroma[output_component_next], 1'b1,
-                                     quarters(1'b1, output_column_next, output_row_next, output_entry_context));
+  assign output_load_data = output_expect_luma ? luma_merged
+                                                 : masked(stage_chroma[output_component_next], 1'b1, output_chroma_mask);
 
   for (genvar c = 0; c < 8; c++) begin : g_output_column
-    logic       write;
+    logic       late;
     logic       column_clock;
     logic [9:0] value [8];
 
-    assign write = output_take || (luma_out_handed && luma_out_tag[3] && luma_out_tag[2:0] == 3'(c));
+    assign late = luma_out_handed && luma_out_tag[3] && luma_out_tag[2:0] == 3'(c);
 
     ilf_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (write),
+      .enable    (output_take || late),
       .scan_en   (scan_en),
       .gated_clk (column_clock)
     );
 
     always_ff @(posedge column_clock) begin
       for (int r = 0; r < 8; r++)
-        value[r] <= output_take ? output_load_data[10*(8*r+c) +: 10] : luma_out_line[10*r +: 10];
+        value[r] <= late ? luma_out_line[10*r +: 10] : output_load_data[10*(8*r+c) +: 10];
     end
 
     for (genvar r = 0; r < 8; r++) begin : g_row
@@ -1172,7 +1277,7 @@ module ilf_dbf (
   always_ff @(posedge clk) begin
     if (reset)
       output_pending <= 1'b0;
-    else if (output_take_luma && luma_passes == 2'b11 && luma_cycle < 5'd20)
+    else if (output_take_luma && luma_passes == 2'b11 && luma_cycle < 5'd22)
       output_pending <= 1'b1;
     else if (luma_out_handed && luma_out_tag[3:0] == 4'b1111)
       output_pending <= 1'b0;

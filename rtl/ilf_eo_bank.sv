@@ -8,6 +8,7 @@ module ilf_eo_bank (
   input  logic [43:0]        group_difference,
   input  logic               close,
   input  logic               clearing,
+  input  logic               clearing_next,
   output logic               pending,
   output logic [48*13-1:0]   eo_count,
   output logic [48*24-1:0]   eo_sum
@@ -57,10 +58,13 @@ module ilf_eo_bank (
   assign cr_enable = clear | (increment_valid & (increment_component == 2'd2));
 
   // a clear selects no bin and finds the increment at zero, so every bin loads zero
-  // through the adder and needs no clear gate of its own
-  assign take_luma = ~clear & (increment_component == 2'd0);
-  assign take_cb = ~clear & (increment_component == 2'd1);
-  assign take_cr = ~clear & (increment_component == 2'd2);
+  // through the adder and needs no clear gate of its own. the selects are worked out a
+  // cycle ahead from the clear to come, so the adders start from flops.
+  always_ff @(posedge clk) begin
+    take_luma <= ~(close | clearing_next) & (group_component == 2'd0);
+    take_cb <= ~(close | clearing_next) & (group_component == 2'd1);
+    take_cr <= ~(close | clearing_next) & (group_component == 2'd2);
+  end
 
   ilf_clock_gate u_luma_clock_gate (
     .clk       (clk),

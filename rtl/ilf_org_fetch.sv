@@ -75,6 +75,9 @@ module ilf_org_fetch (
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [3:0]  write_next;
+  logic [3:0]  stored;
+  logic        valid_after_hold;
+  logic        valid_after_pop;
   logic [79:0] entry [8];
 
   assign header_capture = win_valid & ~header_seen & win_component == 2'd0 & win_column == 4'd0
@@ -271,11 +274,16 @@ module ilf_org_fetch (
       response_pipe <= {response_pipe[1:0], request_valid & org_req_ready};
       write_pointer <= write_next;
       read_pointer <= original_pop ? read_pointer + 4'd1 : read_pointer;
-      original_valid <= original_pop ? write_next != read_pointer + 4'd1 : write_next != read_pointer;
+      original_valid <= original_pop ? valid_after_pop : valid_after_hold;
     end
   end
 
   assign write_next = response_pipe[2] ? write_pointer + 4'd1 : write_pointer;
+
+  // the pop comes late through the lane handshake, so both outcomes are ready before it selects one
+  assign stored = write_pointer - read_pointer;
+  assign valid_after_hold = response_pipe[2] || stored != 4'd0;
+  assign valid_after_pop = response_pipe[2] ? stored != 4'd0 : stored != 4'd1;
 
   // return buffer
   for (genvar e = 0; e < 8; e++) begin : g_entry

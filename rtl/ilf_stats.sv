@@ -51,6 +51,7 @@ module ilf_stats (
   // zero writes and decision reads
   logic         clear_finished;
   logic         clearing;
+  logic         clearing_next;
   logic [6:0]   zero_address;
   logic         decision_read_done;
   logic         zero_write;
@@ -58,7 +59,10 @@ module ilf_stats (
   logic [255:0] read_data;
   logic         band_data_ready;
 
-  assign lane_ready = ~reset & clear_finished & ~ending & ~band_read;
+  // the reset is left out of lane_ready, which heads a chain through the sao window into the deblocking output
+  // register. a group taken in the cycle before the first reset edge is harmless, because lane_ready is low from
+  // that edge on and the clear that follows reloads every bin.
+  assign lane_ready = clear_finished & ~ending & ~band_read;
   assign accept = lane_valid & lane_ready;
 
   // classification
@@ -125,6 +129,7 @@ module ilf_stats (
     .group_difference (group_difference),
     .close            (close),
     .clearing         (clearing),
+    .clearing_next    (clearing_next),
     .pending          (increment_pending),
     .eo_count         (eo_count),
     .eo_sum           (eo_sum)
@@ -177,6 +182,7 @@ module ilf_stats (
   end
 
   assign clearing = ~clear_finished;
+  assign clearing_next = reset | (clearing & zero_address != 7'd127);
   assign zero_write = clearing | decision_read_done;
   assign clear_done = clear_finished & ~reset;
 

@@ -3,7 +3,8 @@
 module filters_tb;
 
   localparam int MAXIMUM = 200000;
-  localparam int LATENCY = 2;
+  localparam int LUMA_LATENCY = 3;
+  localparam int CHROMA_LATENCY = 2;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
@@ -92,38 +93,38 @@ module filters_tb;
     .out_tag   (chroma_out_tag)
   );
 
-  // expected valid pattern and tags, LATENCY cycles behind the inputs
-  logic [LATENCY-1:0] luma_sent;
-  logic [LATENCY-1:0] chroma_sent;
-  logic [15:0]        luma_sent_tag [LATENCY];
-  logic [15:0]        chroma_sent_tag [LATENCY];
-  int                 luma_checked = 0;
-  int                 chroma_checked = 0;
+  // expected valid pattern and tags, each filter's latency behind its inputs
+  logic [LUMA_LATENCY-1:0]   luma_sent;
+  logic [CHROMA_LATENCY-1:0] chroma_sent;
+  logic [15:0]               luma_sent_tag [LUMA_LATENCY];
+  logic [15:0]               chroma_sent_tag [CHROMA_LATENCY];
+  int                        luma_checked = 0;
+  int                        chroma_checked = 0;
 
   always @(posedge clk) begin
     if (reset) begin
       luma_sent <= '0;
       chroma_sent <= '0;
     end else begin
-      luma_sent <= {luma_sent[LATENCY-2:0], luma_in_valid};
-      chroma_sent <= {chroma_sent[LATENCY-2:0], chroma_in_valid};
+      luma_sent <= {luma_sent[LUMA_LATENCY-2:0], luma_in_valid};
+      chroma_sent <= {chroma_sent[CHROMA_LATENCY-2:0], chroma_in_valid};
       luma_sent_tag[0] <= luma_in_tag;
       chroma_sent_tag[0] <= chroma_in_tag;
-      for (int k = 1; k < LATENCY; k++) begin
+      for (int k = 1; k < LUMA_LATENCY; k++)
         luma_sent_tag[k] <= luma_sent_tag[k - 1];
+      for (int k = 1; k < CHROMA_LATENCY; k++)
         chroma_sent_tag[k] <= chroma_sent_tag[k - 1];
-      end
     end
   end
 
   always @(negedge clk) begin
     if (!reset) begin
-      if (luma_out_valid !== luma_sent[LATENCY-1]) begin
-        $display("ERROR luma out_valid %b expected %b", luma_out_valid, luma_sent[LATENCY-1]);
+      if (luma_out_valid !== luma_sent[LUMA_LATENCY-1]) begin
+        $display("ERROR luma out_valid %b expected %b", luma_out_valid, luma_sent[LUMA_LATENCY-1]);
         errors++;
       end else if (luma_out_valid) begin
-        if (luma_out_tag !== luma_sent_tag[LATENCY-1]) begin
-          $display("ERROR luma tag %0d expected %0d", luma_out_tag, luma_sent_tag[LATENCY-1]);
+        if (luma_out_tag !== luma_sent_tag[LUMA_LATENCY-1]) begin
+          $display("ERROR luma tag %0d expected %0d", luma_out_tag, luma_sent_tag[LUMA_LATENCY-1]);
           errors++;
         end else if (luma_out_line !== luma_vector[luma_out_tag][319:240]) begin
           $display("ERROR luma vector %0d line %h expected %h", luma_out_tag, luma_out_line,
@@ -132,12 +133,12 @@ module filters_tb;
         end
         luma_checked++;
       end
-      if (chroma_out_valid !== chroma_sent[LATENCY-1]) begin
-        $display("ERROR chroma out_valid %b expected %b", chroma_out_valid, chroma_sent[LATENCY-1]);
+      if (chroma_out_valid !== chroma_sent[CHROMA_LATENCY-1]) begin
+        $display("ERROR chroma out_valid %b expected %b", chroma_out_valid, chroma_sent[CHROMA_LATENCY-1]);
         errors++;
       end else if (chroma_out_valid) begin
-        if (chroma_out_tag !== chroma_sent_tag[LATENCY-1]) begin
-          $display("ERROR chroma tag %0d expected %0d", chroma_out_tag, chroma_sent_tag[LATENCY-1]);
+        if (chroma_out_tag !== chroma_sent_tag[CHROMA_LATENCY-1]) begin
+          $display("ERROR chroma tag %0d expected %0d", chroma_out_tag, chroma_sent_tag[CHROMA_LATENCY-1]);
           errors++;
         end else if (chroma_out_line !== chroma_vector[chroma_out_tag][79:40]) begin
           $display("ERROR chroma vector %0d line %h expected %h", chroma_out_tag, chroma_out_line,
@@ -223,8 +224,8 @@ module filters_tb;
         // one reset with lines in flight: nothing may come out of it
         @(posedge clk);
         #0.6;
-        luma_dropped = int'(luma_sent[0]);
-        chroma_dropped = int'(chroma_sent[0]);
+        luma_dropped = $countones(luma_sent[LUMA_LATENCY-2:0]);
+        chroma_dropped = $countones(chroma_sent[CHROMA_LATENCY-2:0]);
         reset = 1'b1;
         luma_in_valid = 1'b1;
         chroma_in_valid = 1'b1;
@@ -239,7 +240,7 @@ module filters_tb;
     #0.1;
     luma_in_valid = 1'b0;
     chroma_in_valid = 1'b0;
-    repeat (LATENCY + 2) @(posedge clk);
+    repeat (LUMA_LATENCY + 2) @(posedge clk);
 
     if (luma_checked + luma_dropped != count[1] || chroma_checked + chroma_dropped != count[2]) begin
       $display("ERROR checked %0d luma and %0d chroma lines of %0d and %0d", luma_checked, chroma_checked, count[1],

@@ -19,6 +19,7 @@ module stats_tb;
 
   logic         clk = 1'b0;
   logic         reset = 1'b1;
+  logic         reset_before = 1'b0;
   logic         scan_en = 1'b0;
   logic         lane_valid = 1'b0;
   logic         lane_ready;
@@ -413,13 +414,15 @@ module stats_tb;
 
   always @(posedge clk) begin
     cycle++;
+    reset_before <= reset;
 
     // protocol
     if (band_read && lane_ready) begin
       $display("ERROR cycle %0d: lanes ready during a decision read", cycle);
       errors++;
     end
-    if (reset || !clear_done) begin
+    // lane_ready leaves the reset out, so it may still be high at the first edge in reset
+    if ((reset && reset_before) || (!reset && !clear_done)) begin
       if (lane_ready) begin
         $display("ERROR cycle %0d: lanes ready before the clear has finished", cycle);
         errors++;
