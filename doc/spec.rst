@@ -505,13 +505,16 @@ the chains are stitched, ``scan_out`` is driven low.
 Throughput
 ==========
 
-Per area the luma filter needs 64 cycles (four windows of sixteen line
-operations), the chroma filter 32 and the four statistics lanes 96
-(384 samples), so the lanes set the pace at about 1,536 cycles for a 64x64
-CTU, plus the closing handshake. The decision takes about
+Per area the luma filter makes 64 line operations (four windows of sixteen)
+and the chroma filter 32. The luma filter has a latency of three cycles, and
+the horizontal pass of a window waits for the last line of its vertical pass,
+so a luma window holds the filter about 19 cycles and an area about 76 to 80.
+The four statistics lanes need 96 cycles per area (384 samples), so the lanes
+set the pace at about 1,536 cycles for a 64x64 CTU, plus the closing
+handshake and the stalls for the decision's band reads. The decision takes about
 ``1152 / DECISION_LANES + 300`` cycles and overlaps the next CTU's
 statistics. The goal is one CTU every 2,400 cycles sustained, measured by the
-workload run.
+workload run (2,022 cycles at one decision lane).
 
 Units
 =====
