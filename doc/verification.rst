@@ -129,3 +129,9 @@ Known limits of the bench
   synchronized request is seen only after a core reset with the ring in
   reset. In simulation the held words change at a single ring edge, so the
   torn copy that such a core could take in silicon never shows.
+* Mutant 90 of the draw at commit ae54606 survives: the quadrant mask of the
+  luma window staging (``luma_masks`` in ``ilf_dbf``) stuck at 1. The masked
+  quadrants lie outside the picture, and the bench has not yet shown a case
+  in which their staged contents are not already zero. It needs a run that
+  leaves stale data in those staging registers before a CTU of the top row
+  or left column.
