@@ -36,3 +36,12 @@ scan-enable pins until the flow buffers that net.
      - 0.164 (placer density)
      - not run
      - core 238.2 x 183.6 um, 17,859 um2 placed
+   * - `r03 <r03_timing_fixes.rst>`_
+     - ae54606
+     - global placement
+     - -13.3
+     - -0.023
+     - -12.1
+     - 0.194 (placer density)
+     - not run
+     - core 236.6 x 183.6 um, 100,919 cells, 17,154 um2 placed

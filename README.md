@@ -8,25 +8,32 @@ samples, and sends back the deblocked samples and one set of SAO parameters
 per CTU. It is one flat ASAP7 block at 1.2 GHz with 14 SRAM macros. The chip
 holds two.
 
-![placed layout](runs/r02_placed.png)
+![placed layout](runs/r03_placed.png)
 
-The block is not signed off. It has reached global placement; the clock
-tree, routing, GDS and the full sign-off run are still to come.
+The block is not signed off. It has reached global placement with timing
+within the placement margin; the clock tree, routing, GDS and the full
+sign-off run are still to come, and `signoff/pending` will hold their misses.
+The cell count is twice the estimate of about 50,000 instances
+([r01](runs/r01_first_synthesis.rst) says where it goes).
 
 ## Targets
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| CTU interval, sustained all-intra | at most 2,400 cycles | 1,959 | workload bench run, commit 16ae2a3 |
-| Decision time per CTU | at most 2,400 cycles | 1,018 (upper bound from the ports) | workload bench run, commit 16ae2a3 |
-| Instances | about 50,000 (ceiling 100,000) | 106,972 after synthesis | [r01](runs/r01_first_synthesis.rst) |
+| CTU interval, sustained all-intra | at most 2,400 cycles | 2,022 | workload bench run, commit ae54606 |
+| Decision time per CTU | at most 2,400 cycles | 1,018 (upper bound from the ports) | workload bench run, commit ae54606 |
+| Same at four decision lanes | at most 2,400 cycles | 2,027 and 483 | `make lanes`, commit ae54606 |
+| Instances | about 50,000 (planned ceiling 100,000) | 100,919 after synthesis | [r03](runs/r03_timing_fixes.rst) |
 | Decision lanes | 1 to 4 | 1 | [r01](runs/r01_first_synthesis.rst) |
-| Core clock at SS, `func` | 833.33 ps, placed WNS at least -42 ps | WNS -163.3 ps before repair | [r02](runs/r02_trial_placement.rst) |
-| Outline | rectangle about 1.3:1, 52% starting utilization | 238.2 x 183.6 um core, 1.30, 51.8% | [r02](runs/r02_trial_placement.rst) |
-| Keep-out, pins, layers | 20 x 24 um NE free; sides; signals M1 to M7 | held by the floorplan check | [r02](runs/r02_trial_placement.rst) |
-| SLVT share | at most 25% of instances | 13.4% after placement | [r02](runs/r02_trial_placement.rst) |
+| Core clock 1.2 GHz at SS, `func`, after placement | WNS at least -42 ps | WNS -13.3 ps, TNS -0.023 ns | [r03](runs/r03_timing_fixes.rst) |
+| Outline | rectangle about 1.3:1, 52% starting utilization | core 236.6 x 183.6 um, 1.29, 51.4% | [r03](runs/r03_timing_fixes.rst) |
+| Keep-out, pins, layers | 20 x 24 um NE free of cells and M1 to M7; pin sides; signals M1 to M7 | held by the floorplan check | [r03](runs/r03_timing_fixes.rst) |
+| SLVT share | at most 25% of instances | 15.3% after placement | [r03](runs/r03_timing_fixes.rst) |
+| Scan | 8 balanced chains | 8 chains of 2,860 or 2,861 flip-flops, one lockup latch | [r03](runs/r03_timing_fixes.rst) |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; 99.7% lines, 99.3% branches; pass with one survivor | CI, commit ae54606 |
 | Static IR drop at 1.25 times power | under 3% per rail | not run yet | |
-| Hold, both modes, SS and FF | no violation | not run yet | |
+| Setup and hold after routing, both modes, SS and FF | no violation | not run yet | |
+| Clock insertion and skew at SS | at most 300 ps and 30 ps | not run yet | |
 
 ## Use
 
