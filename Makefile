@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 
-.PHONY: synth floorplan place ci-flow clean-flow
+.PHONY: synth floorplan place clock_tree global_route route final signoff ci-flow clean-flow
 
 # physical flow
 
@@ -44,6 +44,57 @@ place: floorplan
 	@$(STAGE) place_pins --after place_skip_io --result $(RESULTS)/3_2_place_iop.odb -- $(ORFS) do-3_2_place_iop
 	@$(STAGE) global_place --after place_pins --files flow/post_global_place.tcl flow/scan_stitch.tcl --result $(RESULTS)/3_3_place_gp.odb \
 		-- $(ORFS) do-3_3_place_gp
+
+# Each stage after placement keeps its database, and a report of slack at both corners follows it.
+# The report of global routing decides whether detailed routing is worth its hour.
+REPORT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl
+
+clock_tree: place
+	@$(STAGE) resize --after global_place --section placement --result $(RESULTS)/3_4_place_resized.odb \
+		-- $(ORFS) do-3_4_place_resized
+	@$(STAGE) detail_place --after resize --section placement --result $(RESULTS)/3_place.odb \
+		-- $(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+	@$(STAGE) clock_tree --after detail_place --section 'clock tree' --files flow/pre_cts.tcl flow/post_cts.tcl \
+		--result $(RESULTS)/4_cts.odb -- $(ORFS) do-4_1_cts do-4_cts
+	@$(STAGE) report_clock_tree --after clock_tree --files flow/report_stage.tcl \
+		-- $(REPORT) RUN_LOG_NAME_STEM=report_4_cts ILF_STAGE=4_cts ILF_STAGE_SDC=4_cts.sdc
+
+global_route: clock_tree
+	@$(STAGE) global_route --after clock_tree --section routing --files flow/pre_global_route.tcl \
+		--result $(RESULTS)/5_1_grt.odb -- $(ORFS) do-5_1_grt
+	@$(STAGE) report_global_route --after global_route --files flow/report_stage.tcl \
+		-- $(REPORT) RUN_LOG_NAME_STEM=report_5_1_grt ILF_STAGE=5_1_grt ILF_STAGE_SDC=5_1_grt.sdc
+
+# ORFS writes 5_2_route.odb, which the repair stage replaces, so the router's own result is kept under another name
+route: global_route
+	@$(STAGE) detail_route --after global_route --result $(RESULTS)/5_2_detail_route.odb \
+		-- $(ORFS) do-5_2_route -- cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail_route.odb
+	@$(STAGE) route_repair --after detail_route --files flow/route_repair.tcl flow/extract_spef.tcl \
+		--result $(RESULTS)/5_2_route.odb \
+		-- $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
+	@$(STAGE) fill --after route_repair --section finishing --result $(RESULTS)/5_route.odb \
+		-- $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	@$(STAGE) final --after fill --section finishing --files flow/pre_final_report.tcl --result $(RESULTS)/6_final.odb \
+		-- $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@$(STAGE) gds --after final --result $(RESULTS)/6_final.gds -- $(ORFS) do-gds
+	@$(STAGE) report_final --after final --files flow/report_stage.tcl \
+		-- $(REPORT) RUN_LOG_NAME_STEM=report_6_final ILF_STAGE=6_final ILF_STAGE_SDC=6_final.sdc
+
+# The whole sign-off: the command on the final database, then the project's own checks. Every check runs,
+# and any failure fails the target.
+signoff: final
+	@status=0; \
+	signoff run signoff/ilf.toml -D flow=$(FLOW_DIR) -j $(NUM_CORES) || status=1; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree || status=1; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan || status=1; \
+	python3 scripts/check_vt_mix.py $(RESULTS)/6_final.v || status=1; \
+	python3 scripts/ir_maps.py build/signoff/ilf/ir --out build/signoff/ir_maps || status=1; \
+	python3 scripts/reset_sim.py $(RESULTS)/6_final.v --build build/signoff/reset_sim || status=1; \
+	python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.v --report $(FLOW_DIR)/reports/asap7/ilf/base/scan_chains.rpt \
+		--build build/signoff/scan_shift || status=1; \
+	exit $$status
 
 # every check runs, and any failure fails the target
 ci-flow: place

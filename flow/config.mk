@@ -46,6 +46,20 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(ILF_FLOW)/post_global_place.tcl
 
 # clock tree
+# The stock metrics take three minutes a stage at this size. flow/report_stage.tcl reports slack at both corners.
+export SKIP_REPORT_METRICS = 1
+export PRE_CTS_TCL = $(ILF_FLOW)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ILF_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to zero slack. A 10 ps margin took 16,000 buffers after the tree, mostly on scan inputs,
+# and the placer could not fit them below the luma row. The post-route repair fixes what extraction moves.
+export HOLD_SLACK_MARGIN = 0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(ILF_FLOW)/pre_global_route.tcl
+
+# finishing
+# fillers only, because decap cells placed after routing can break spacing to the wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export PRE_FINAL_REPORT_TCL = $(ILF_FLOW)/pre_final_report.tcl

@@ -1,6 +1,91 @@
 # Port budgets count from the built tree's mean arrival, so the constraints are read again now that the clocks
-# propagate. SDC_FILE is gone by this stage, hence the flow's own path.
+# propagate. SDC_FILE is gone by this stage, hence the flow's own path. The mean leaves the SRAMs out, so
+# hanging them on the tree below does not move it.
 set ::clock_tree_built 1
 source $::env(ILF_FLOW)/ilf.sdc
-repair_timing_helper
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the nearest net of the free tree that
+# arrives 90 ps before the median register. The macros need 50 ps of hold on every input, and the early
+# clock gives it to them without delay cells; their setup and the read paths have that much to spare.
+set latencies {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend latencies $arrival
+  }
+}
+set latencies [lsort -real $latencies]
+set target [expr {[lindex $latencies [expr {[llength $latencies] / 2}]] - 90.0}]
+
+set block [ord::get_db_block]
+set feeds {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set port [ungated_clock_port $net]
+  if {$port eq ""} {
+    continue
+  }
+  set arrival [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+  if {$arrival eq "" || $arrival > $target} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  lappend feeds [list $driver $port $x $y]
+}
+
+set macro_pins [dict create]
+foreach record $::sram_clock_pins {
+  lassign $record inst_name pin_name port
+  dict lappend macro_pins [list $inst_name $port] $pin_name
+}
+
+set count 0
+dict for {key pin_names} $macro_pins {
+  lassign $key inst_name port
+  set inst [$block findInst $inst_name]
+  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach feed $feeds {
+    lassign $feed driver feed_port x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$feed_port eq $port && $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 9101 "post cts: no net of the $port tree arrives early enough for $inst_name"
+  }
+
+  set master [[$best getInst] getMaster]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$count]
+  set output [odb::dbNet_create $block sram_clock_$count]
+  $output setSigType CLOCK
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT"} {
+      [$buffer findITerm [$mterm getName]] connect [$best getNet]
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      [$buffer findITerm [$mterm getName]] connect $output
+    }
+  }
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $output
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "post cts: %s on sram_clock_buffer_%d, fed from %s %.1f um away" $inst_name $count \
+    [[$best getNet] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr count
+}
 detailed_placement
+estimate_parasitics -placement
+
+repair_timing_helper
+
+# The hold buffers of the SRAM inputs crowd the rows below the luma macros, where the stock reach of 27 um
+# found no room for 22 cells. Let them go up to 108 um.
+detailed_placement -max_displacement {1000 400}

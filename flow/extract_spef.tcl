@@ -1,0 +1,4 @@
+read_db $::env(ILF_EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ILF_EXTRACT_SPEF)
