@@ -45,3 +45,12 @@ scan-enable pins until the flow buffers that net.
      - 0.194 (placer density)
      - not run
      - core 236.6 x 183.6 um, 100,919 cells, 17,154 um2 placed
+   * - `r04 <r04_first_clock_tree.rst>`_
+     - working tree after r03
+     - clock tree, failed in detailed placement
+     - -85.3 (propagated)
+     - -7.5
+     - 9,465 buffers inserted
+     - 
+     - not run
+     - +2.3% for hold cells
