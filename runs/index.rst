@@ -46,7 +46,7 @@ scan-enable pins until the flow buffers that net.
      - not run
      - core 236.6 x 183.6 um, 100,919 cells, 17,154 um2 placed
    * - `r04 <r04_first_clock_tree.rst>`_
-     - working tree after r03
+     - 16ae2a3
      - clock tree, failed in detailed placement
      - -85.3 (propagated)
      - -7.5

@@ -2,8 +2,8 @@
 r04: first clock tree attempt
 =============================
 
-The placed design of the back-end snapshot (RTL as of r02's fixes in
-progress, flow of commit cdcdf8a) went through resizing, detailed placement
+The placed design of the back-end snapshot (RTL of commit 16ae2a3, before
+the timing fixes of r03, and the flow of commit cdcdf8a) went through resizing, detailed placement
 and the clock tree with the SRAM clock pins on the register tree, then the
 post-tree SDC read and repair. The run stopped in the last detailed
 placement:
