@@ -47,10 +47,10 @@ scan-enable pins until the flow buffers that net.
      - core 236.6 x 183.6 um, 100,919 cells, 17,154 um2 placed
    * - `r04 <r04_first_clock_tree.rst>`_
      - 16ae2a3
-     - clock tree, failed in detailed placement
+     - clock tree (second run)
      - -85.3 (propagated)
-     - -7.5
-     - 9,465 buffers inserted
+     - -28.9
+     - 0.0 SS, -2.1 FF, 9,465 buffers
      - 
      - not run
      - +2.3% for hold cells

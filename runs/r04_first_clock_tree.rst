@@ -1,6 +1,6 @@
-=============================
-r04: first clock tree attempt
-=============================
+===========================
+r04: first clock tree runs
+===========================
 
 The placed design of the back-end snapshot (RTL of commit 16ae2a3, before
 the timing fixes of r03, and the flow of commit cdcdf8a) went through resizing, detailed placement
@@ -26,9 +26,18 @@ flip-flops with no logic between them. The 9,465 hold buffers (2.3% of area)
 could not all be legalized below the macro row. An earlier trial with a
 10 ps hold margin needed about 16,000.
 
+A second run, with the legalizer given the room it asked for, completed the
+stage. The stage report at both corners:
+
+.. code-block:: text
+
+   stage report: 4_cts slow setup wns -85.3 ps tns -28.9 ns hold wns 0.0 ps tns 0.0 ns
+   stage report: 4_cts fast setup wns 0.0 ps tns 0.0 ns hold wns -2.1 ps tns -0.0 ns
+
 Next: clock-gate enables early enough for the gated branches (or the gates
 placed by their sinks), hold repair on the shift paths with the chains' own
 clock skew in view, and room for the hold cells where the scan wiring is
 densest.
 
-Not reached: global and detailed routing, GDS, the full sign-off run.
+Not reached at the time of this record: detailed routing, GDS, the full
+sign-off run. Global routing was under way.
