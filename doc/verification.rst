@@ -129,9 +129,14 @@ Known limits of the bench
   synchronized request is seen only after a core reset with the ring in
   reset. In simulation the held words change at a single ring edge, so the
   torn copy that such a core could take in silicon never shows.
-* Mutant 90 of the draw at commit ae54606 survives: the quadrant mask of the
-  luma window staging (``luma_masks`` in ``ilf_dbf``) stuck at 1. The masked
-  quadrants lie outside the picture, and the bench has not yet shown a case
-  in which their staged contents are not already zero. It needs a run that
-  leaves stale data in those staging registers before a CTU of the top row
-  or left column.
+* Mutant 90 of the draw at commit ae54606 survives, and no port can show it.
+  It holds the load enable of ``luma_masks[0]`` in ``ilf_dbf`` at 1, so the
+  quarter mask of the first luma window of a slot is reloaded in every cycle
+  and not only while the luma entry is empty. Each reload reads the same slot
+  and CTU context as the entry, because the queue does not overwrite a slot
+  before its windows have left the output, and the ingress does not rewrite a
+  CTU's context before the CTU's last slot has left. The mask is therefore
+  unchanged whenever a window loads. The proof of the mutant check does not
+  settle this within its time limit. The masks themselves are well covered,
+  because every run fails at ``dbk`` beat 196 when they are forced to all
+  ones, where stale staged samples left of the picture leave in place of 0.
