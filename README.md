@@ -30,10 +30,11 @@ The cell count is twice the estimate of about 50,000 instances
 | Keep-out, pins, layers | 20 x 24 um NE free of cells and M1 to M7; pin sides; signals M1 to M7 | held by the floorplan check | [r03](runs/r03_timing_fixes.rst) |
 | SLVT share | at most 25% of instances | 15.3% after placement | [r03](runs/r03_timing_fixes.rst) |
 | Scan | 8 balanced chains | 8 chains of 2,860 or 2,861 flip-flops, one lockup latch | [r03](runs/r03_timing_fixes.rst) |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; 99.7% lines, 99.3% branches; pass with one survivor | CI, commit ae54606 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | pass; 99.8% lines, 99.5% branches; 30 of 30 and 19 of 20 caught, the survivor shown equivalent in doc/verification.rst | sign-off function checks, RTL of commit ae54606 |
 | Static IR drop at 1.25 times power | under 3% per rail | not run yet | |
 | Setup and hold after routing, both modes, SS and FF | no violation | not run yet | |
 | Clock insertion and skew at SS | at most 300 ps and 30 ps | not run yet | |
+| Setup and hold after the clock tree | no violation | SS setup -85.3 ps, FF hold -2.1 ps, 9,465 hold buffers (RTL before the r03 fixes) | [r04](runs/r04_first_clock_tree.rst) |
 
 ## Use
 
