@@ -47,10 +47,10 @@ scan-enable pins until the flow buffers that net.
      - core 236.6 x 183.6 um, 100,919 cells, 17,154 um2 placed
    * - `r04 <r04_first_clock_tree.rst>`_
      - 16ae2a3
-     - clock tree (second run)
-     - -85.3 (propagated)
+     - global route (second run)
+     - -85.3 (after the tree)
      - -28.9
      - 0.0 SS, -2.1 FF, 9,465 buffers
-     - 
+     - 0
      - not run
      - +2.3% for hold cells

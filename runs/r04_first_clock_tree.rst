@@ -1,6 +1,6 @@
-===========================
-r04: first clock tree runs
-===========================
+==============================================
+r04: first clock tree and global routing runs
+==============================================
 
 The placed design of the back-end snapshot (RTL of commit 16ae2a3, before
 the timing fixes of r03, and the flow of commit cdcdf8a) went through resizing, detailed placement
@@ -39,5 +39,21 @@ placed by their sinks), hold repair on the shift paths with the chains' own
 clock skew in view, and room for the hold cells where the scan wiring is
 densest.
 
-Not reached at the time of this record: detailed routing, GDS, the full
-sign-off run. Global routing was under way.
+Global routing
+==============
+
+The first global route repaired timing and then failed in legalization
+(``Error: global_route.tcl, 121 DPL-0036``). The second completed with no
+overflow on any layer and no antenna violation:
+
+.. code-block:: text
+
+   M2              554893        276401           49.81%             0 /  0 /  0
+   M3             1050265        452072           43.04%             0 /  0 /  0
+   Total          5372805       1474510           27.44%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1068672 um
+   [INFO ANT-0002] Found 0 net violations.
+
+Its timing report did not run (an argument error in the stage report
+script), so no post-route slack is recorded here. Not reached at the time of
+this record: detailed routing, GDS, the full sign-off run.
