@@ -58,6 +58,9 @@ export HOLD_SLACK_MARGIN = 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(ILF_FLOW)/pre_global_route.tcl
+# The stage's own repairs are legalized within the stock 27 um, which finds no room in the ingress below the
+# luma row. flow/route_repair.tcl repairs slew and hold after routing instead, on extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # finishing
 # fillers only, because decap cells placed after routing can break spacing to the wires

@@ -5,8 +5,8 @@ set ::clock_tree_built 1
 source $::env(ILF_FLOW)/ilf.sdc
 
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the nearest net of the free tree that
-# arrives 90 ps before the median register. The macros need 50 ps of hold on every input, and the early
-# clock gives it to them without delay cells; their setup and the read paths have that much to spare.
+# arrives 90 ps before the median register. The macros need 50 ps of hold on every input, and the early clock
+# gives them most of it without delay cells, at the cost of that much setup on the paths into them.
 set latencies {}
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
@@ -86,6 +86,6 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
-# The hold buffers of the SRAM inputs crowd the rows below the luma macros, where the stock reach of 27 um
-# found no room for 22 cells. Let them go up to 108 um.
+# Hold buffers crowd the ingress rows below the luma macros, where the stock reach of 27 um found no room
+# for 22 cells. The reach is given in um, so this one is unbounded in practice. Cells moved 43 um at most.
 detailed_placement -max_displacement {1000 400}

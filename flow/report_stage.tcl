@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 if {[regexp {^[34]_} $stage]} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-} elseif {[grt::have_detailed_route]} {
+} elseif {[grt::have_detailed_route [ord::get_db_block]]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(OBJECTS_DIR)/report_$stage.spef
@@ -41,5 +41,25 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict incr counts fill
   }
 }
-puts "stage report: $stage [join [dict map {key value} $counts {list $key $value}]]"
-report_clock_skew -setup -clocks clk
+puts "stage report: $stage [join $counts]"
+report_clock_skew -setup
+
+# failing setup endpoints by unit
+set units [dict create]
+foreach pin [concat [all_registers -data_pins] [get_pins -of_objects [get_cells * -filter "ref_name=~fake*"] -filter "direction==input"]] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack >= 0} {
+    continue
+  }
+  set unit [lindex [split [get_full_name $pin] /] 0]
+  dict incr units "$unit count"
+  if {![dict exists $units "$unit worst"] || $slack < [dict get $units "$unit worst"]} {
+    dict set units "$unit worst" $slack
+  }
+}
+foreach key [lsort [dict keys $units "* count"]] {
+  set unit [lindex $key 0]
+  puts [format "stage report: %s setup endpoints failing in %s: %d, worst %.1f ps" $stage $unit \
+    [dict get $units $key] [dict get $units "$unit worst"]]
+}
+report_checks -path_delay max -group_path_count 8 -format end

@@ -13,27 +13,17 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-proc violations {} {
-  set found {}
+# Setup is left to the RTL and the stages before routing, because a repair here reroutes many nets for a few
+# picoseconds. Slew, capacitance and hold are repaired on extracted parasitics.
+proc report_slack {} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
-    foreach side {max min} {
-      set slack [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
-      puts [format "route repair: %s %s worst slack %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack]
-      if {$slack < 0} {
-        lappend found "$corner $side"
-      }
-    }
+    puts [format "route repair: %s worst setup slack %.1f ps, hold slack %.1f ps" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
   }
-  return $found
 }
-
+report_slack
 set block [ord::get_db_block]
-if {![llength [violations]]} {
-  puts "route repair: nothing to repair"
-  file copy -force $::env(RESULTS_DIR)/5_2_detail_route.odb $::env(RESULTS_DIR)/5_2_route.odb
-  exit
-}
 
 # cells and connections before the repair
 set before [dict create]
@@ -46,7 +36,8 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_timing_helper
+repair_design_helper
+repair_timing_helper -hold
 detailed_placement -max_displacement {1000 400}
 check_placement -verbose
 
@@ -71,6 +62,11 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+if {![dict size $touched]} {
+  puts "route repair: nothing to repair"
+  file copy -force $::env(RESULTS_DIR)/5_2_detail_route.odb $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -94,4 +90,4 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-violations
+report_slack
