@@ -112,6 +112,21 @@ neighbor changes the SAO word:
 
 A watchdog ends every run. All runs together take under 40 seconds.
 
+Unit benches
+============
+
+The benches in tests/units/ each drive one unit or a few, against the
+same model. The deblocking bench (``make -C tests/units/dbf run``) has a
+``flush`` target that ends every CTU row in a tile-right flush, in tile
+columns one and two CTUs wide. The side stream leads as far as
+``side_ready`` allows, and ``dbk`` and the window outputs are held for up
+to 3,000 cycles at the tile edge. An always-on probe fails the run if a due
+flush finds its CTU context invalid, if the context is released before its
+flush starts, or if a valid context's header changes. Across the 12 runs
+every flush started in the cycle it became due, and the release came 17 or
+more cycles later. A copy of the RTL that released the context when its
+last slot was pushed, rather than done, failed all 12.
+
 Known limits of the bench
 =========================
 

@@ -187,6 +187,10 @@ module dbf_tb;
   int          side_lead = 0;
   bit          intervals = 1'b0;
   int          pictures = 1;
+  int          edge_hold = 0;
+  int          edge_ports = 3;
+  int          edge_at = 0;
+  bit          flush_probe = 1'b0;
 
   // progress
   longint      cycle = 0;
@@ -200,6 +204,7 @@ module dbf_tb;
   longint      ctu_end [64];
   bit          rec_taken = 1'b0;
   bit          side_taken = 1'b0;
+  int          flushes = 0;
 
   task automatic fail(string message);
     errors++;
@@ -215,6 +220,7 @@ module dbf_tb;
     windows = 0;
     rec_taken = 1'b0;
     side_taken = 1'b0;
+    flushes = 0;
     if (window_file != "") begin
       if (dump != 0)
         $fclose(dump);
@@ -239,6 +245,103 @@ module dbf_tb;
   function automatic bit rec_allowed();
     return !(rec_index % 48 < 32 && rec_index % 8 == 7 && side_index < 3 * (picture_block(rec_index) + 1));
   endfunction
+
+  // tile-right flush probe
+  // The flush fill waits on its context and reads its header, and the last right chroma slot releases that
+  // context. A due flush must find its context valid, and the release must come after the flush has started.
+  localparam logic [2:0] RIGHT_LUMA = 3'd6;
+  localparam logic [2:0] RIGHT_CHROMA = 3'd7;
+  int          hold_left = 0;
+  int          holds = 0;
+  longint      flush_due_at = -1;
+  longint      flush_start_at = -1;
+  longint      flush_wait_max = 0;
+  longint      flush_length_max = 0;
+  longint      release_margin_min = 64'h7fffffffffffffff;
+  longint      release_margin_max = 0;
+  int          released_during_flush = 0;
+  int          next_header_waiting = 0;
+  int          next_blocks_max = 0;
+  logic [29:0] right_header = '0;
+  logic        right_context = 1'b0;
+  logic [29:0] valid_header [2];
+  logic [1:0]  was_valid = 2'b00;
+  bit          flush_running = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      hold_left = 0;
+      flush_due_at = -1;
+      flush_start_at = -1;
+      flush_running = 1'b0;
+      was_valid = 2'b00;
+    end else begin
+      // a context's header holds from its first side beat to its release
+      for (int c = 0; c < 2; c++) begin
+        if (was_valid[c] && u_ingress.context_valid[c] && u_ingress.context_value[c] != valid_header[c])
+          fail($sformatf("context %0d header changed while valid: %08x to %08x", c, valid_header[c],
+                         u_ingress.context_value[c]));
+        if (!was_valid[c] || !u_ingress.context_valid[c])
+          valid_header[c] = u_ingress.context_value[c];
+      end
+      was_valid = u_ingress.context_valid;
+
+      if (slot_push && edge_hold > 0 && (edge_at == 0 ? slot_data[2:0] == RIGHT_LUMA && slot_data[8:6] == 3'd0
+                                                      : slot_data[2:0] == RIGHT_CHROMA && slot_data[18])) begin
+        hold_left = $urandom_range(edge_hold);
+        holds++;
+      end
+      if (slot_push && slot_data[2:0] == RIGHT_CHROMA && slot_data[18]) begin
+        right_context = slot_data[16];
+        right_header = contexts[30*slot_data[16] +: 30];
+      end
+
+      // due: the fill is idle with the flush as its next slot
+      if (u_ingress.fill_flush && !u_ingress.fill_active) begin
+        if (flush_due_at < 0)
+          flush_due_at = cycle;
+        if (!u_ingress.context_valid[u_ingress.fill_context])
+          fail($sformatf("flush due since cycle %0d waits on context %0d, which is not valid", flush_due_at,
+                         u_ingress.fill_context));
+      end
+      if (u_ingress.fill_start && u_ingress.fill_flush) begin
+        flushes++;
+        flush_start_at = cycle;
+        flush_running = 1'b1;
+        if (cycle - flush_due_at > flush_wait_max)
+          flush_wait_max = cycle - flush_due_at;
+        if (u_ingress.fill_context != right_context || u_ingress.fill_header != right_header)
+          fail($sformatf("flush reads context %0d header %08x after right windows of context %0d header %08x",
+                         u_ingress.fill_context, u_ingress.fill_header, right_context, right_header));
+        // how far the side stream has got into the next CTU while this one flushes
+        if (u_ingress.side_context != u_ingress.fill_context) begin
+          if (int'(u_ingress.side_block) > next_blocks_max)
+            next_blocks_max = int'(u_ingress.side_block);
+          if (u_ingress.side_full && u_ingress.side_wait)
+            next_header_waiting++;
+        end
+      end
+      if (flush_running && u_ingress.fill_complete) begin
+        flush_running = 1'b0;
+        flush_due_at = -1;
+        if (cycle - flush_start_at > flush_length_max)
+          flush_length_max = cycle - flush_start_at;
+      end
+      if (slot_done && slot_done_data[2:0] == RIGHT_CHROMA && slot_done_data[18]) begin
+        if (flush_start_at < 0 || u_ingress.fill_flush && !u_ingress.fill_active)
+          fail($sformatf("context %0d released before its flush started", slot_done_data[16]));
+        else begin
+          if (flush_running)
+            released_during_flush++;
+          if (cycle - flush_start_at < release_margin_min)
+            release_margin_min = cycle - flush_start_at;
+          if (cycle - flush_start_at > release_margin_max)
+            release_margin_max = cycle - flush_start_at;
+        end
+        flush_start_at = -1;
+      end
+    end
+  end
 
   always @(negedge clk) begin
     if (reset) begin
@@ -268,6 +371,13 @@ module dbf_tb;
     end
     dbk_ready <= $urandom_range(99) >= dbk_gap;
     win_ready <= $urandom_range(99) >= win_gap;
+    if (hold_left > 0) begin
+      hold_left--;
+      if (edge_ports[0])
+        dbk_ready <= 1'b0;
+      if (edge_ports[1])
+        win_ready <= 1'b0;
+    end
   end
 
   always @(posedge clk) begin
@@ -320,6 +430,10 @@ module dbf_tb;
     void'($value$plusargs("side_lead=%d", side_lead));
     intervals = $test$plusargs("intervals");
     void'($value$plusargs("pictures=%d", pictures));
+    void'($value$plusargs("edge_hold=%d", edge_hold));
+    void'($value$plusargs("edge_ports=%d", edge_ports));
+    void'($value$plusargs("edge_at=%d", edge_at));
+    flush_probe = $test$plusargs("flush_probe");
     void'($urandom(seed));
 
     $readmemh({folder, "/meta.hex"}, meta);
@@ -355,6 +469,17 @@ module dbf_tb;
     if (dbk_index != pictures * dbk_count)
       fail($sformatf("stalled with %0d of %0d dbk beats, %0d of %0d rec beats, %0d of %0d side beats", dbk_index,
                      pictures * dbk_count, rec_index, pictures * rec_count, side_index, pictures * side_count));
+    if (dbk_index == pictures * dbk_count
+        && (u_ingress.fill_active || u_ingress.fill_flush || u_ingress.context_valid != 2'b00))
+      fail($sformatf("ingress not idle at the end: fill_active %0d fill_flush %0d context_valid %b",
+                     u_ingress.fill_active, u_ingress.fill_flush, u_ingress.context_valid));
+    // every CTU row of every picture ends in a flush
+    if (flush_probe && dbk_index == pictures * dbk_count && flushes != pictures * int'(meta[6]))
+      fail($sformatf("%0d flushes, expected %0d", flushes, pictures * int'(meta[6])));
+    if (flush_probe)
+      $display("FLUSH %0d flushes, %0d holds; due to start at most %0d cycles; flush %0d cycles at most; release %0d to %0d cycles after the start, %0d during the flush; next CTU side at block %0d at most, held by side_wait at %0d",
+               flushes, holds, flush_wait_max, flush_length_max, release_margin_min, release_margin_max,
+               released_during_flush, next_blocks_max, next_header_waiting);
     if (dump != 0)
       $fclose(dump);
     if (intervals)

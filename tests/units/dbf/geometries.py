@@ -13,7 +13,8 @@ from model.ilf import (Case, Geometry, deblock_windows, org_words, picture_from_
                        write_case)
 from model.sao import Settings
 
-# width, height: bottom CTU rows of 16 and 48 rows, single CTUs, one row, three slices with their own offsets
+# width, height: bottom CTU rows of 16 and 48 rows, single CTUs, one row, three slices with their own offsets,
+# and tile columns one and two CTUs wide, where every row ends in a tile-right flush
 SIZES = {
     "bottom16": (128, 80),
     "bottom48": (192, 112),
@@ -21,6 +22,8 @@ SIZES = {
     "single64": (64, 64),
     "row48": (256, 48),
     "slices": (192, 144),
+    "column64": (64, 208),
+    "column128": (128, 176),
 }
 
 
