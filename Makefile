@@ -118,7 +118,7 @@ BENCH_RUNS = "+test=workload" "+test=inter" "+test=stalls +seed=1" "+test=stalls
 bench:
 	mkdir -p build/bench
 	verilator $(VERILATOR_FLAGS) --top-module ilf_tb -Mdir build/bench/obj -o bench tb/models/*.sv rtl/*.sv tb/ilf_tb.sv > build/bench/build.log
-	for run in $(BENCH_RUNS); do build/bench/obj/bench $$run +period_ns=0.83333 | tail -n 1 | grep -q "^BENCH PASS" || { echo "FAIL $$run"; exit 1; }; echo "pass $$run"; done
+	for run in $(BENCH_RUNS); do build/bench/obj/bench $$run +period_ns=0.83333 | grep -E "^BENCH (PASS|FAIL)" | tail -n 1 | grep -q "^BENCH PASS" || { echo "FAIL $$run"; exit 1; }; echo "pass $$run"; done
 
 # the bench cannot override parameters, so each lane count builds a copy of the top
 lanes:

@@ -442,6 +442,12 @@ module ilf_tb;
     sao_ready = !hold_sao_ready && chance(sao_percent, 4);
 
     // transfers at the next rising edge
+    // Before the third edge the synchronizer has not yet brought the first reset in, so outputs are still
+    // those of the power-up state and nothing is taken.
+    if (edge_count < 3) begin
+      org_rsp_data = random_beat();
+      return;
+    end
     rec_transfer_now = rec_valid && rec_ready;
     org_transfer_now = org_req_valid && org_req_ready;
     if (rec_transfer_now) begin
