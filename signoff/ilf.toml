@@ -1,5 +1,7 @@
 include = "signoff/ilf.limits.toml"
 design = "design.json"
+# 117,000 instances with 14 macros; the default time-outs suit smaller blocks
+patience = 3
 
 [vars]
 flow = "build/flow"
