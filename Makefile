@@ -54,7 +54,7 @@ clock_tree: place
 		-- $(ORFS) do-3_4_place_resized
 	@$(STAGE) detail_place --after resize --section placement --result $(RESULTS)/3_place.odb \
 		-- $(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
-	@$(STAGE) clock_tree --after detail_place --section 'clock tree' --files flow/pre_cts.tcl flow/post_cts.tcl \
+	@$(STAGE) clock_tree --after detail_place --section 'clock tree' --files flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl \
 		--result $(RESULTS)/4_cts.odb -- $(ORFS) do-4_1_cts do-4_cts
 	@$(STAGE) report_clock_tree --after clock_tree --files flow/report_stage.tcl \
 		-- $(REPORT) RUN_LOG_NAME_STEM=report_4_cts ILF_STAGE=4_cts ILF_STAGE_SDC=4_cts.sdc

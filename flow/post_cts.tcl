@@ -1,3 +1,6 @@
+# port buffer and latency trim, ahead of the SRAM feeds that are chosen by arrival
+source $::env(ILF_FLOW)/clock_balance.tcl
+
 # Port budgets count from the built tree's mean arrival, so the constraints are read again now that the clocks
 # propagate. SDC_FILE is gone by this stage, hence the flow's own path. The mean leaves the SRAMs out, so
 # hanging them on the tree below does not move it.
