@@ -203,6 +203,32 @@ module ilf_dbf (
     return {index, pass, window, side_table, source};
   endfunction
 
+  // lowest quadrant still to claim, 0 when none is left
+  function automatic logic [1:0] lowest_quadrant(input logic [3:0] remaining);
+    if (remaining[0])
+      return 2'd0;
+    if (remaining[1])
+      return 2'd1;
+    if (remaining[2])
+      return 2'd2;
+    if (remaining[3])
+      return 2'd3;
+    return 2'd0;
+  endfunction
+
+  // record pair of a luma window's first pass
+  function automatic logic [8:0] luma_first_record(input logic [18:0] slot, input logic [1:0] quadrant);
+    logic [3:0] column;
+    logic [3:0] row;
+    column = luma_column(slot, quadrant);
+    row = luma_row(slot, quadrant);
+    case (slot_type(slot))
+      BOTTOM_LUMA: return record_select(FROM_ABOVE, 1'b0, 2'd0, 1'b0, column[2:0]);
+      RIGHT_LUMA:  return record_select(FROM_RIGHT, 1'b0, 2'd0, 1'b1, row[2:0]);
+      default:     return record_select(FROM_TABLE, slot_table(slot), quadrant, 1'b0, 3'd0);
+    endcase
+  endfunction
+
   // staging sources of luma quadrant q, row r, column half h
   function automatic int beat_source(input int q, input int r, input int h);
     case (q)
@@ -432,7 +458,6 @@ module ilf_dbf (
   logic [3:0]   luma_row_next;
   logic [1:0]   luma_passes_next;
   logic         luma_side_ready;
-  logic [8:0]   luma_first_select;
   logic         luma_load;
 
   logic         luma_active;
@@ -448,6 +473,12 @@ module ilf_dbf (
   logic [59:0]  luma_records;
   logic         luma_record_fetch;
   logic [1:0]   luma_record_state_next;
+  logic [18:0]  luma_select_entry;
+  logic [5:0]   luma_select_presence;
+  logic [3:0]   luma_select_claimed;
+  logic         luma_select_second;
+  logic         luma_select_table;
+  logic [1:0]   luma_select_quadrant;
 
   logic [1:0]   luma_bs [2];
   logic [8:0]   luma_beta [2];
@@ -521,30 +552,53 @@ module ilf_dbf (
   assign luma_side_ready = slot_type(luma_entry) != AREA
                            || side_blocks[3*slot_table(luma_entry) +: 3] > {1'b0, luma_quadrant_next};
 
-  always_comb begin
-    case (slot_type(luma_entry))
-      BOTTOM_LUMA: luma_first_select = record_select(FROM_ABOVE, 1'b0, 2'd0, 1'b0, luma_column_next[2:0]);
-      RIGHT_LUMA:  luma_first_select = record_select(FROM_RIGHT, 1'b0, 2'd0, 1'b1, luma_row_next[2:0]);
-      default:     luma_first_select = record_select(FROM_TABLE, slot_table(luma_entry), luma_quadrant_next,
-                                                     1'b0, 3'd0);
-    endcase
-  end
-
   // the current window's second pass is fetched before the next window's first
   always_comb begin
     luma_record_fetch = 1'b0;
     luma_record_state_next = luma_record_state;
-    luma_record_select = luma_first_select;
     if (luma_record_state == RECORDS_EMPTY) begin
       if (luma_second_needed) begin
         luma_record_fetch = 1'b1;
         luma_record_state_next = RECORDS_SECOND;
-        luma_record_select = record_select(FROM_TABLE, luma_table, luma_quadrant, 1'b1, 3'd0);
       end else if (luma_found && luma_side_ready && luma_passes_next != 2'b00) begin
         luma_record_fetch = 1'b1;
         luma_record_state_next = RECORDS_NEXT;
       end
     end
+  end
+
+  // the record select drives the wide record mux in the ingress unit, so it comes from a flop: it is worked out a
+  // cycle ahead from the values the luma registers below are about to take.
+  always_comb begin
+    luma_select_entry = luma_entry_valid ? luma_entry : luma_queued;
+    luma_select_presence = slot_presence(luma_select_entry);
+    luma_select_table = luma_load ? slot_table(luma_entry) : luma_table;
+    luma_select_quadrant = luma_load ? luma_quadrant_next : luma_quadrant;
+
+    if (reset || !luma_entry_valid)
+      luma_select_claimed = 4'd0;
+    else if (luma_load)
+      luma_select_claimed = luma_claimed | luma_choice;
+    else
+      luma_select_claimed = luma_claimed;
+
+    // the state stays empty without a fetch only while no second pass is due
+    if (reset)
+      luma_select_second = 1'b0;
+    else if (luma_load)
+      luma_select_second = luma_passes_next == 2'b11;
+    else if (luma_active && luma_passes == 2'b11 && luma_cycle == 5'd8)
+      luma_select_second = luma_second_needed;
+    else
+      luma_select_second = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (luma_select_second)
+      luma_record_select <= record_select(FROM_TABLE, luma_select_table, luma_select_quadrant, 1'b1, 3'd0);
+    else
+      luma_record_select <= luma_first_record(luma_select_entry,
+                                              lowest_quadrant(luma_select_presence[3:0] & ~luma_select_claimed));
   end
 
   // a two-pass window may leave once its last line is read, and its last columns then land in the output register

@@ -367,6 +367,12 @@ module ilf_decision #(
   // band windows
   logic                   window_update;
   logic                   window_final;
+  logic                   window_final_operand_low;
+  logic                   window_final_operand_high;
+  logic                   window_final_slot_one;
+  logic                   window_final_slot_two;
+  logic                   window_final_head_zero;
+  logic                   window_final_head_one;
   logic                   window_unit;
   logic                   final_first;
   logic                   final_next;
@@ -1449,20 +1455,43 @@ module ilf_decision #(
   assign window_unit_next = final_next ? final_unit_next : retired_unit_next;
 
   // finals close slot 2 with head 0 while both shift
-  assign window_operand = window_final ? work_head[0] : retired_cost;
+  assign window_operand[COST-1:COST/2] = window_final_operand_high ? work_head[0][COST-1:COST/2] :
+                                                                   retired_cost[COST-1:COST/2];
+  assign window_operand[COST/2-1:0] = window_final_operand_low ? work_head[0][COST/2-1:0] : retired_cost[COST/2-1:0];
   assign slot_sum[0] = work_slot[0] + retired_cost;
   assign slot_sum[1] = work_slot[1] + retired_cost;
   assign window_close = work_slot[2] + window_operand;
 
   always_ff @(posedge clk) begin
-    if (reset || start) begin
+    if (reset || start)
       final_step <= '0;
-      window_final <= 1'b0;
-    end else begin
+    else
       final_step <= {micro == M_FINAL_29, final_first};
-      window_final <= final_next;
-    end
     window_unit <= window_unit_next;
+  end
+
+  // window_final serves the gates, the pending flags and the update-only fields. the operand halves and the shifting
+  // registers each take a copy of their own, so no flop drives the whole window datapath. keep stops yosys merging the
+  // copies, and it needs them scalar and all kept, or it folds them back into one flop.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      window_final <= 1'b0;
+      window_final_operand_low <= 1'b0;
+      window_final_operand_high <= 1'b0;
+      window_final_slot_one <= 1'b0;
+      window_final_slot_two <= 1'b0;
+      window_final_head_zero <= 1'b0;
+      window_final_head_one <= 1'b0;
+    end else begin
+      window_final <= final_next;
+      window_final_operand_low <= final_next;
+      window_final_operand_high <= final_next;
+      window_final_slot_one <= final_next;
+      window_final_slot_two <= final_next;
+      window_final_head_zero <= final_next;
+      window_final_head_one <= final_next;
+    end
   end
 
   // working unit after this cycle's window step
@@ -1471,19 +1500,28 @@ module ilf_decision #(
     step_head = work_head;
     step_recent = work_recent;
     step_head_offset = work_head_offset;
-    if (window_final) begin
+
+    // shifting registers
+    if (window_final_slot_one)
       step_slot[1] = work_slot[0];
-      step_slot[2] = work_slot[1];
-      step_head[0] = work_head[1];
-      step_head[1] = work_head[2];
-    end else if (window_update) begin
-      step_slot[0] = retired_cost;
+    else if (window_update)
       step_slot[1] = slot_sum[0];
+    if (window_final_slot_two)
+      step_slot[2] = work_slot[1];
+    else if (window_update)
       step_slot[2] = slot_sum[1];
-      if (window_band == 5'd0)
-        step_head[0] = retired_cost;
-      if (window_band == 5'd1)
-        step_head[1] = slot_sum[0];
+    if (window_final_head_zero)
+      step_head[0] = work_head[1];
+    else if (window_update && window_band == 5'd0)
+      step_head[0] = retired_cost;
+    if (window_final_head_one)
+      step_head[1] = work_head[2];
+    else if (window_update && window_band == 5'd1)
+      step_head[1] = slot_sum[0];
+
+    // update-only fields
+    if (!window_final && window_update) begin
+      step_slot[0] = retired_cost;
       if (window_band == 5'd2)
         step_head[2] = slot_sum[1];
       for (int i = 0; i < 3; i++)

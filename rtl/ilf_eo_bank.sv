@@ -18,9 +18,6 @@ module ilf_eo_bank (
   logic [1:0]  increment_component;
   logic        closed;
   logic        clear;
-  logic        take_luma;
-  logic        take_cb;
-  logic        take_cr;
   logic        luma_enable;
   logic        cb_enable;
   logic        cr_enable;
@@ -57,15 +54,6 @@ module ilf_eo_bank (
   assign cb_enable = clear | (increment_valid & (increment_component == 2'd1));
   assign cr_enable = clear | (increment_valid & (increment_component == 2'd2));
 
-  // a clear selects no bin and finds the increment at zero, so every bin loads zero
-  // through the adder and needs no clear gate of its own. the selects are worked out a
-  // cycle ahead from the clear to come, so the adders start from flops.
-  always_ff @(posedge clk) begin
-    take_luma <= ~(close | clearing_next) & (group_component == 2'd0);
-    take_cb <= ~(close | clearing_next) & (group_component == 2'd1);
-    take_cr <= ~(close | clearing_next) & (group_component == 2'd2);
-  end
-
   ilf_clock_gate u_luma_clock_gate (
     .clk       (clk),
     .enable    (luma_enable),
@@ -100,6 +88,9 @@ module ilf_eo_bank (
     logic [51:0] lane_masked;
     logic [12:0] increment_sum;
     logic [2:0]  increment_count;
+    logic        take_luma;
+    logic        take_cb;
+    logic        take_cr;
 
     // a ctu holds 4,096 luma samples and 1,024 of each chroma component
     logic [22:0] luma_sum;
@@ -131,6 +122,17 @@ module ilf_eo_bank (
     always_ff @(posedge clk) begin
       increment_sum <= (lane_masked[12:0] + lane_masked[25:13]) + (lane_masked[38:26] + lane_masked[51:39]);
       increment_count <= ({2'd0, lane_hit[0]} + {2'd0, lane_hit[1]}) + ({2'd0, lane_hit[2]} + {2'd0, lane_hit[3]});
+    end
+
+    // a clear selects no bin and finds the increment at zero, so every bin loads zero
+    // through the adder and needs no clear gate of its own. the selects are worked out a
+    // cycle ahead from the clear to come, so the adders start from flops. each bin has its
+    // own select flops to keep the nets local, and keep stops yosys merging them.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      take_luma <= ~(close | clearing_next) & (group_component == 2'd0);
+      take_cb <= ~(close | clearing_next) & (group_component == 2'd1);
+      take_cr <= ~(close | clearing_next) & (group_component == 2'd2);
     end
 
     // one adder shared by the three components
