@@ -127,6 +127,33 @@ every flush started in the cycle it became due, and the release came 17 or
 more cycles later. A copy of the RTL that released the context when its
 last slot was pushed, rather than done, failed all 12.
 
+Own checks after layout
+=======================
+
+``make signoff`` runs these scripts after the sign-off command. Each exits
+with 1 on a miss and 2 when it cannot run.
+
+==================================  =================================================  ==================================================
+Script                              Checks                                             Seen to fail on
+==================================  =================================================  ==================================================
+``scripts/scan_shift_sim.py``       a pattern through every chain of the netlist in    a chain cut in the netlist
+                                    shift mode, with the cells' own models
+``scripts/reset_sim.py``            four-state Icarus run from an unknown state: no    the core synchronizer's input tied high, which
+                                    control output unknown from the fourth cycle of    left 5 of the 6 outputs unknown throughout
+                                    reset on, through 600 cycles after release
+``scripts/check_clock_tree.tcl``    ``clk`` insertion at most 300 ps and skew at       the first clock tree (r05)
+                                    most 30 ps at SS, over the flip-flops; the SRAM
+                                    pins' planned early arrival is reported beside it
+``scripts/check_vt_mix.py``         SLVT at most 25% of the instances, fill, tap and   the same netlist with every RVT cell made SLVT
+                                    decap cells left out
+``scripts/ir_maps.py``              drop maps of VDD and VSS at 1.25 times the         see the run records
+                                    workload's power, and the worst drop near each
+                                    pad, against 3% of 0.7 V
+==================================  =================================================  ==================================================
+
+The starting utilization and the floorplan targets are held by
+``scripts/check_floorplan.py``, which also runs in CI.
+
 Known limits of the bench
 =========================
 
@@ -144,7 +171,16 @@ Known limits of the bench
   synchronized request is seen only after a core reset with the ring in
   reset. In simulation the held words change at a single ring edge, so the
   torn copy that such a core could take in silicon never shows.
-* Mutant 90 of the draw at commit ae54606 survives, and no port can show it.
+* Mutant 100 of the draw at commit 7143c95 survives. It holds
+  ``run_row < 6`` in ``ilf_ingress`` at 1, which keeps the read enable of
+  ``u_left_cols`` asserted in the rows that need no read. The extra reads
+  return words that are never used, so no output changes, but this was not
+  proved and no test yet shows the extra reads.
+* Mutant 94 of the same draw is proved equivalent. Since the luma record
+  select of ``ilf_dbf`` is worked out a cycle ahead, the ``luma_quadrant``
+  register is read only on a path that the proof shows is never taken. The
+  register is therefore redundant.
+* Mutant 90 of the draw survives (at commits ae54606 and 7143c95), and no port can show it.
   It holds the load enable of ``luma_masks[0]`` in ``ilf_dbf`` at 1, so the
   quarter mask of the first luma window of a slot is reloaded in every cycle
   and not only while the luma entry is empty. Each reload reads the same slot
