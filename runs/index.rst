@@ -2,9 +2,10 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at SS in ``func`` mode,
-from the database named, with ideal clocks before the tree. TNS includes the
-scan-enable pins until the flow buffers that net.
+One row per run that decided something. Slack is at SS from the stage named,
+with the flow's constraints, which leave ``scan_en`` free. Up to r03 the
+clocks are ideal; from r04 on they propagate through the built tree. TNS
+includes the scan-enable pins until the flow buffers that net.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +55,21 @@ scan-enable pins until the flow buffers that net.
      - 0
      - not run
      - +2.3% for hold cells
+   * - `r05 <r05_first_full_pass.rst>`_
+     - ae54606
+     - detailed route, stopped in its second iteration
+     - -80.1 (tree), -118.0 (global route, scan input); -91.3 functional
+     - -11.5 (global route)
+     - -3.3 SS, -16.0 FF after the tree; 10,176 buffers
+     - 0
+     - 43,381 router markers after the first iteration
+     - 117,292 instances
+   * - `r06 <r06_balanced_tree.rst>`_
+     - ae54606
+     - GDS and sign-off run
+     - -29.5 (tree), -95.2 (global route)
+     - -9.6 (global route)
+     - 0.0 SS, -3.1 FF after the tree; 8,372 buffers
+     - 0
+     - see record
+     - 115,711 instances

@@ -10,10 +10,13 @@ holds two.
 
 ![placed layout](runs/r03_placed.png)
 
-The block is not signed off. It has reached global placement with timing
-within the placement margin; the clock tree, routing, GDS and the full
-sign-off run are still to come, and `signoff/pending` will hold their misses.
-The cell count is twice the estimate of about 50,000 instances
+The block is not signed off. The first routed database and GDS come from
+[r06](runs/r06_balanced_tree.rst), on the RTL of commit ae54606 with detailed
+routing stopped after two iterations; `signoff/pending` lists every miss of
+its sign-off run with its figure. The RTL has changed since (commit 7143c95,
+registered copies of three high-fanout controls that r06 showed), so it is
+not frozen yet, and the next full run starts from synthesis. The cell count
+is twice the estimate of about 50,000 instances
 ([r01](runs/r01_first_synthesis.rst) says where it goes).
 
 ## Targets
@@ -52,6 +55,8 @@ which judges every result. Only a run of `signoff` that ends in
 | `make lanes` | the throughput runs again at one and four decision lanes |
 | `make cases` | regenerates the test cases from the reference model |
 | `make place` | synthesis, floorplan, grid and global placement |
+| `make final` | the whole flow to the final database and GDS, each stage kept until its inputs change |
+| `make signoff` | `make final`, then the sign-off command and the project's own checks; every check runs and any miss fails the target |
 
 ## Layout of the repository
 
