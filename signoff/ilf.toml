@@ -61,6 +61,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latch between the ring_clk and clk parts of a chain"
 
+[[allow]]
+what = "unread_input"
+names = ["side_data[60]", "side_data[61]", "side_data[62]", "side_data[63]"]
+reason = "bits 63:60 are unused in all three side-information beats, and the source holds them at 0"
+
 # Both resets are sampled by two flops of their own domain, which assert and release on a clock edge.
 # In shift both resets are held inactive.
 [[crossing]]
