@@ -66,10 +66,10 @@ includes the scan-enable pins until the flow buffers that net.
      - 117,292 instances
    * - `r06 <r06_balanced_tree.rst>`_
      - ae54606
-     - GDS and sign-off run
-     - -29.5 (tree), -95.2 (global route)
-     - -9.6 (global route)
-     - 0.0 SS, -3.1 FF after the tree; 8,372 buffers
+     - GDS and sign-off run (SIGNOFF FAIL)
+     - -29.5 (tree), -95.2 (global route), -103 (sign-off, routed)
+     - -9.6 (global route), -6.84 (sign-off)
+     - -19.8 SS, -32.1 FF at sign-off; 8,372 buffers
      - 0
-     - see record
-     - 115,711 instances
+     - 5,212 router markers, 190 LVS shorts, M9.W.5 on 12 pads
+     - 115,711 instances, 17,275 um2 of cells, 123.2 mW

@@ -31,13 +31,16 @@ is twice the estimate of about 50,000 instances
 | Core clock 1.2 GHz at SS, `func`, after placement | WNS at least -42 ps | WNS -13.3 ps, TNS -0.023 ns | [r03](runs/r03_timing_fixes.rst) |
 | Outline | rectangle about 1.3:1, 52% starting utilization | core 236.6 x 183.6 um, 1.29, 51.4% | [r03](runs/r03_timing_fixes.rst) |
 | Keep-out, pins, layers | 20 x 24 um NE free of cells and M1 to M7; pin sides; signals M1 to M7 | held by the floorplan check | [r03](runs/r03_timing_fixes.rst) |
-| SLVT share | at most 25% of instances | 15.3% after placement | [r03](runs/r03_timing_fixes.rst) |
+| SLVT share | at most 25% of instances | 15.1% of the final netlist | [r06](runs/r06_balanced_tree.rst) |
 | Scan | 8 balanced chains | 8 chains of 2,860 or 2,861 flip-flops, one lockup latch | [r03](runs/r03_timing_fixes.rst) |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | pass; 99.8% lines, 99.5% branches; 30 of 30 and 19 of 20 caught, the survivor shown equivalent in doc/verification.rst | sign-off function checks, RTL of commit ae54606 |
-| Static IR drop at 1.25 times power | under 3% per rail | not run yet | |
-| Setup and hold after routing, both modes, SS and FF | no violation | not run yet | |
-| Clock insertion and skew at SS | at most 300 ps and 30 ps | not run yet | |
-| Setup and hold after the clock tree | no violation | SS setup -85.3 ps, FF hold -2.1 ps, 9,465 hold buffers (RTL before the r03 fixes) | [r04](runs/r04_first_clock_tree.rst) |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | pass; 99.8% lines, 99.5% branches; 30 of 30 and 18 of 20 caught, one proved equivalent, survivors listed in doc/verification.rst | sign-off function checks, RTL of commit 7143c95 |
+| Static IR drop at 1.25 times power | under 3% per rail | 10.3% VDD, 10.1% VSS (sign-off: 8.26% and 8.10% at the workload's power, against 2.4) | [r06](runs/r06_balanced_tree.rst) |
+| Setup after routing, `func`, SS | no violation | -103 ps, 369 endpoints, TNS -6.84 ns (RTL ae54606) | [r06](runs/r06_balanced_tree.rst) |
+| Hold after routing, both modes | no violation | -19.8 ps SS, -26.4 ps TT, -32.1 ps FF, without route repair | [r06](runs/r06_balanced_tree.rst) |
+| Clock insertion and skew at SS | at most 300 ps and 30 ps | 465.6 ps and 84.1 ps on the routed tree | [r06](runs/r06_balanced_tree.rst) |
+| Detailed routing | no violation | 6,330 markers after three iterations, 190 shorts in LVS | [r06](runs/r06_balanced_tree.rst) |
+| Scan on the final netlist | every chain shifts | 8 chains of 2,860 or 2,861, one lockup latch, all shift | [r06](runs/r06_balanced_tree.rst) |
+| No unknown control output after reset (four-state) | all 6 known | 6 of 6 | [r06](runs/r06_balanced_tree.rst) |
 
 ## Use
 
