@@ -97,7 +97,8 @@ second review of the plan added findings 13 to 15.
      - Each bump lands on a 16 x 16 um M9 pad of its own net. M9 stops short
        of the other net's pads and M8 ties the pieces together.
      - Full sign-off run with the bump centres as power sources, and the IR
-       maps at 1.25 times.
+       maps at 1.25 times. Run r06 drops 8.26% on VDD and 8.10% on VSS
+       against 2.4%, so the grid is still open.
    * - 11
      - The 1,833 SRAM input pins need about 50 ps of hold at every corner,
        about 9,000 delay cells, and hold delay at the band write port would
@@ -105,7 +106,8 @@ second review of the plan added findings 13 to 15.
      - moderate
      - The size budget carries the hold cells, the SRAM clock is planned
        early, and the band loop keeps hold delay off the macro-data path.
-     - Post-tree run reporting hold cells and the band loop's slack.
+     - Post-tree run reporting hold cells and the band loop's slack. Runs
+       r05 and r06 needed 10,176 and 8,372 hold buffers after the tree.
    * - 12
      - A planned size of 100,000 cells lets synthesis reach 150,000 before
        the size check fails.
