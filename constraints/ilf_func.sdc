@@ -69,6 +69,13 @@ set_input_delay {*}$ring_edge -max 2000 [get_ports {ring_in_valid ring_in_data[*
 set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_edge -max 2000 [get_ports {ring_out_valid ring_out_data[*]}]
 
+# A chain's data is launched against the clock of its first segment, which the stitch picks by placement. So every
+# scan input also arrives against the ring clock, and each capture keeps only the arrival of its own clock.
+set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$ring_edge -max 330 -add_delay [get_ports {scan_in[*]}]
+set_false_path -from [get_clocks clk] -through [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports {scan_in[*]}] -to [get_clocks clk]
+
 # settings and status cross through two-stage synchronizers; bound each crossing to one core period
 set_max_delay 833.33 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 833.33 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
