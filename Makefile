@@ -65,10 +65,12 @@ global_route: clock_tree
 	@$(STAGE) report_global_route --after global_route --files flow/report_stage.tcl \
 		-- $(REPORT) RUN_LOG_NAME_STEM=report_5_1_grt ILF_STAGE=5_1_grt ILF_STAGE_SDC=5_1_grt.sdc
 
-# ORFS writes 5_2_route.odb, which the repair stage replaces, so the router's own result is kept under another name
+# ORFS writes 5_2_route.odb, which the repair stage replaces, so the router's own result is kept under another name.
+# The router may take more threads than the stages before it, whose results stay keyed to NUM_CORES.
+ROUTE_CORES ?= $(NUM_CORES)
 route: global_route
 	@$(STAGE) detail_route --after global_route --result $(RESULTS)/5_2_detail_route.odb \
-		-- $(ORFS) do-5_2_route -- cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail_route.odb
+		-- $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route -- cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail_route.odb
 	@$(STAGE) route_repair --after detail_route --files flow/route_repair.tcl flow/extract_spef.tcl \
 		--result $(RESULTS)/5_2_route.odb \
 		-- $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair

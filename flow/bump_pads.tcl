@@ -104,14 +104,73 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# the pads, and the supply pins on them
+# M9 is at most 2 um wide, so a pad is drawn as the net's straps through it plus slots of the straps' width in
+# the gaps, 1 um from other M9. The supply pin keeps the whole bump footprint.
+set slot_width [expr {round(1.6 * $dbu)}]
+set slot_space [expr {round(1.0 * $dbu)}]
 foreach bump $::floorplan(bumps) {
   lassign $bump net_name x y
   set net [$block findNet $net_name]
-  set x [expr {round($x * $dbu)}]
-  set y [expr {round($y * $dbu)}]
+  set x0 [expr {round($x * $dbu) - $half}]
+  set y0 [expr {round($y * $dbu) - $half}]
+  set x1 [expr {round($x * $dbu) + $half}]
+  set y1 [expr {round($y * $dbu) + $half}]
   set swire [lindex [$net getSWires] 0]
-  odb::dbSBox_create $swire $m9 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] STRIPE
+
+  # the net's straps through the pad, and its M8 straps under it with the vias that join them
+  set taken {}
+  set m8_rows {}
+  set strap_via ""
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+        continue
+      }
+      # stack landings are left out: only straps, and the vias where a whole M9 strap crosses M8
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8" && [[$via getTopLayer] getName] eq "M9"
+            && [$box xMax] - [$box xMin] >= $slot_width} {
+          set strap_via $via
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M9" && [$box yMax] - [$box yMin] > $piece} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      } elseif {[[$box getTechLayer] getName] eq "M8" && [$box xMax] - [$box xMin] > $piece} {
+        lappend m8_rows [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  if {$strap_via eq ""} {
+    utl::error FLW 9101 "bump pad: no M8 to M9 via under the $net_name pad at ($x, $y)"
+  }
+
+  # slots fill each gap, centred in it
+  set from $x0
+  set gaps {}
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span low high
+    lappend gaps [list $from [expr {$low - $slot_space}]]
+    set from [expr {max($from, $high + $slot_space)}]
+  }
+  lappend gaps [list $from $x1]
+  set slots 0
+  foreach gap $gaps {
+    lassign $gap low high
+    set count [expr {($high - $low + $slot_space) / ($slot_width + $slot_space)}]
+    if {$count < 1} {
+      continue
+    }
+    set left [expr {$low + ($high - $low - $count * $slot_width - ($count - 1) * $slot_space) / 2}]
+    for {set k 0} {$k < $count} {incr k} {
+      set slot_x [expr {$left + $k * ($slot_width + $slot_space)}]
+      odb::dbSBox_create $swire $m9 $slot_x $y0 [expr {$slot_x + $slot_width}] $y1 STRIPE
+      foreach row [lsort -unique -integer $m8_rows] {
+        odb::dbSBox_create $swire $strap_via [expr {$slot_x + $slot_width / 2}] $row STRIPE
+      }
+      incr slots
+    }
+  }
+
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $net $net_name]
@@ -119,7 +178,7 @@ foreach bump $::floorplan(bumps) {
     $bterm setSigType [$net getSigType]
   }
   set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin $m9 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+  odb::dbBox_create $pin $m9 $x0 $y0 $x1 $y1
   $pin setPlacementStatus FIRM
-  puts "bump pad: $net_name at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um"
+  puts "bump pad: $net_name at ($x, $y) um, [llength $taken] straps and $slots slots"
 }

@@ -29,6 +29,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_ARGS = -noabc
+# Memory inference widened the unpacked register arrays, four rows to a word, so flops kept RTL-like names
+# for other bits and the comparison with the RTL paired the wrong registers.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export ADDER_MAP_FILE =
 # the flow's SDC only sources the committed one, so ORFS can't read the period from it
 export ABC_CLOCK_PERIOD_IN_PS = 833
@@ -42,7 +45,9 @@ export POST_PDN_TCL = $(ILF_FLOW)/bump_pads.tcl
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY_LB_ADDON = 0.20
+# Close to the uniform density: at 0.20 the logic under the north row packed to where detailed routing left
+# most of its 6,330 markers (run r06).
+export PLACE_DENSITY_LB_ADDON = 0.08
 export POST_GLOBAL_PLACE_TCL = $(ILF_FLOW)/post_global_place.tcl
 
 # clock tree

@@ -27,6 +27,7 @@ MARGIN = 2.16
 STRAP_PITCH = 10.0
 PAIR_WIDTH = 4.2
 PAIR_GAP = 2.2
+NUDGE = 1.5
 
 # band statistics row: its centre as a fraction of the core width, east of the sao window and the edge bins
 BAND_ROW_CENTRE = 0.6
@@ -69,6 +70,33 @@ def strap_centres(channels, left, right):
         count = min(round((high - low) / STRAP_PITCH), math.floor((high - low) / apart)) - 1
         centres += [low + (high - low) * (k + 1) / (count + 1) for k in range(count)]
     return sorted(centres)
+
+
+def clear_of_pads(centres, channels, pad_columns):
+    # A pad cuts the other net's strap where it passes 1 um from the pad, and the rows beside it are then fed
+    # from the next strap out. A pair that just misses keeping its strap moves by up to NUDGE, within its
+    # channel and clear of its neighbours.
+    power_offset = PAIR_WIDTH / 2 - 0.8
+    reach = PAD_SIZE / 2 + 1.0
+    limits = []
+    for column in pad_columns:
+        # the power strap sits east of the pair's centre and the ground strap west
+        limits += [column - reach - power_offset - 0.8, column + reach - power_offset + 0.8,
+                   column - reach + power_offset - 0.8, column + reach + power_offset + 0.8]
+    zones = list(zip(limits[0::2], limits[1::2]))
+    apart = PAIR_WIDTH + PAIR_GAP
+    moved = list(centres)
+    for index, centre in enumerate(moved):
+        slack = NUDGE
+        for channel in channels:
+            if abs(channel - centre) < TRACK:
+                slack = min(NUDGE, (CHANNEL - PAIR_WIDTH) / 2 - abs(channel - centre))
+        neighbours = moved[:index] + moved[index + 1:]
+        candidates = [centre] + [limit for limit in limits if abs(limit - centre) <= slack
+                                 and all(abs(other - limit) >= apart for other in neighbours)]
+        moved[index] = round(min(candidates, key=lambda place: (sum(low < place < high for low, high in zones),
+                                                                 abs(place - centre))), 3)
+    return moved
 
 
 def main(database, output):
@@ -158,6 +186,9 @@ def main(database, output):
     else:
         sys.exit("floorplan: no band row position fits the M9 strap pairs")
     places += band_places
+    pad_columns = [BUMP_OFFSET + BUMP_PITCH * i for i in range(int(die_width // BUMP_PITCH) + 1)
+                   if BUMP_OFFSET + BUMP_PITCH * i + PAD_SIZE / 2 <= die_width]
+    straps = clear_of_pads(straps, channels + band_channels, pad_columns)
 
     # bumps on a 50 um grid from (25, 25), VDD where i + j is even, each pad inside the die
     bumps = []

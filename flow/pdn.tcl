@@ -27,7 +27,10 @@ add_pdn_stripe -grid core -layer M8 -width 0.12 -spacing 0.15 -pitch 0.54 -offse
 add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 2 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macros: stacks onto their M4 supply pins from the M8 straps, which stay whole over the macros and so tie
-# every channel's grid to the rest; a stack to M9 would clear M8 over each macro.
+# Macros: M5 straps across their M4 supply pins, tied to the M8 straps that stay whole over the macros and so
+# join every channel's grid. The M4 pins run parallel to M8, so without M5 they met only the few M8 straps that
+# happened to lie over them, and the regfiles dropped 30 to 58 mV. A stack to M9 would clear M8 over each macro.
 define_pdn_grid -name macros -macro -voltage_domains CORE -cells {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
-add_pdn_connect -grid macros -layers {M4 M8} -max_rows 1 -max_columns 2 -cut_pitch {0.114 0.114}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.312 -pitch 2.4 -offset 1.2
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -max_rows 1 -max_columns 2 -cut_pitch {0.114 0.114}
