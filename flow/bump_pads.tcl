@@ -104,6 +104,172 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Rows beside a pad lose the other net's stacks along with its strap, and would be fed only from the next
+# strap out, 10 um or more away. They get stacks of their own instead, every 3.5 um or so across the pad,
+# which end on M8 and reach the net's M8 strap beside the rail. Each copies a whole stack of the net.
+set reach [expr {$half + $clearance}]
+set column_space [expr {round(1.0 * $dbu)}]
+set stack_pitch [expr {round(3.5 * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+
+  # template: the shapes of one stack from the rail to its M8 landing, as offsets from its centre
+  set template {}
+  set rails {}
+  set m8_straps {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      set layer [expr {[$box isVia] ? "" : [[$box getTechLayer] getName]}]
+      if {$layer eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+      } elseif {$layer eq "M8" && [$box xMax] - [$box xMin] > $piece} {
+        lappend m8_straps [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  # shapes by place, so that a stack's parts are found together
+  set bucket [expr {2 * $near}]
+  set by_place [dict create]
+  set bottoms {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend by_place "[expr {$x / $bucket}],[expr {$y / $bucket}]" $box
+      if {[$box isVia]} {
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          lappend bottoms [list $x $y]
+        }
+      }
+    }
+  }
+  foreach bottom $bottoms {
+    lassign $bottom centre_x centre_y
+    set shapes {}
+    set reaches_m9 0
+    for {set i -1} {$i <= 1} {incr i} {
+      for {set j -1} {$j <= 1} {incr j} {
+        set key "[expr {$centre_x / $bucket + $i}],[expr {$centre_y / $bucket + $j}]"
+        if {![dict exists $by_place $key]} {
+          continue
+        }
+        foreach shape [dict get $by_place $key] {
+          set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+          set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+          if {abs($x - $centre_x) > $near || abs($y - $centre_y) > $near} {
+            continue
+          }
+          if {[$shape isVia]} {
+            set shape_via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+            if {[[$shape_via getTopLayer] getName] eq "M9"} {
+              set reaches_m9 1
+            } else {
+              lappend shapes [list via $shape_via [expr {$x - $centre_x}] [expr {$y - $centre_y}]]
+            }
+          } elseif {[[$shape getTechLayer] getName] ni {M1 M2 M9}
+                    && max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) < $piece} {
+            lappend shapes [list wire [$shape getTechLayer] [expr {[$shape xMin] - $centre_x}] \
+              [expr {[$shape yMin] - $centre_y}] [expr {[$shape xMax] - $centre_x}] [expr {[$shape yMax] - $centre_y}] \
+              [$shape getWireShapeType]]
+          }
+        }
+      }
+    }
+    set layers [lsort -unique [lmap shape $shapes {expr {[lindex $shape 0] eq "via" ? [[[lindex $shape 1] getBottomLayer] getName] : "-"}}]]
+    if {$reaches_m9 && [llength [lsearch -all -inline -regexp $layers {^M[2-7]$}]] == 6} {
+      set template $shapes
+      break
+    }
+  }
+  if {![llength $template]} {
+    utl::error FLW 9102 "bump pad: no whole $net_name stack to copy"
+  }
+  set landing [lsearch -inline -index 1 -all [lsearch -inline -all -index 0 $template wire] [$tech findLayer M8]]
+  lassign [lindex $landing 0] _ _ landing_x0 landing_y0 landing_x1 landing_y1
+
+  # stack columns already there, of either net
+  set columns {}
+  foreach any_net {VDD VSS} {
+    foreach wire [[$block findNet $any_net] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+          if {[[$via getBottomLayer] getName] eq "M2"} {
+            lappend columns [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          }
+        }
+      }
+    }
+  }
+
+  set added 0
+  foreach bump $::floorplan(bumps) {
+    lassign $bump owner bump_x bump_y
+    if {$owner eq $net_name} {
+      continue
+    }
+    set bump_x [expr {round($bump_x * $dbu)}]
+    set bump_y [expr {round($bump_y * $dbu)}]
+    set taken {}
+    foreach column $columns {
+      lassign $column x y
+      if {abs($y - $bump_y) <= $reach && abs($x - $bump_x) <= $reach + $column_space} {
+        lappend taken $x
+      }
+    }
+    set places {}
+    for {set x [expr {$bump_x - $reach + $column_space}]} {$x <= $bump_x + $reach - $column_space} {incr x [expr {$dbu / 4}]} {
+      if {[llength $places] && $x - [lindex $places end] < $stack_pitch} {
+        continue
+      }
+      set clear 1
+      foreach used $taken {
+        if {abs($used - $x) < $column_space} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend places $x
+      }
+    }
+    foreach rail $rails {
+      lassign $rail y x0 x1
+      if {abs($y - $bump_y) > $reach} {
+        continue
+      }
+      set strap_y ""
+      foreach m8_y $m8_straps {
+        if {abs($m8_y - $y) < $dbu / 4} {
+          set strap_y $m8_y
+        }
+      }
+      if {$strap_y eq ""} {
+        continue
+      }
+      foreach x $places {
+        if {$x - $x0 < $column_space || $x1 - $x < $column_space} {
+          continue
+        }
+        foreach shape $template {
+          if {[lindex $shape 0] eq "via"} {
+            lassign $shape _ via dx dy
+            odb::dbSBox_create $swire $via [expr {$x + $dx}] [expr {$y + $dy}] STRIPE
+          } else {
+            lassign $shape _ layer dx0 dy0 dx1 dy1 type
+            odb::dbSBox_create $swire $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}] $type
+          }
+        }
+        odb::dbSBox_create $swire [$tech findLayer M8] [expr {$x + $landing_x0}] [expr {min($y + $landing_y0, $strap_y)}] \
+          [expr {$x + $landing_x1}] [expr {max($y + $landing_y1, $strap_y)}] DRCFILL
+        incr added
+      }
+    }
+  }
+  puts "bump pad: $added $net_name stacks to M8 beside the other net's pads"
+}
+
 # M9 is at most 2 um wide, so a pad is drawn as the net's straps through it plus slots of the straps' width in
 # the gaps, 1 um from other M9. The supply pin keeps the whole bump footprint.
 set slot_width [expr {round(1.6 * $dbu)}]
