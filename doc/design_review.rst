@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it. Each finding below was worked as a concrete
 case. The fix is in the specification unless a reason for none is given. A
-second review of the plan added findings 13 to 15.
+second review of the plan added findings 13 to 15, and the grid's first
+sign-off run (r06) findings 16 to 18.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +143,30 @@ second review of the plan added findings 13 to 15.
        and with the synchronized acknowledge low.
      - ``+test=reset`` reads ``CTU_COUNT`` after the reset; the crossings
        check.
+   * - 16
+     - The macros' supply pins are horizontal M4 stripes, parallel to M8, so
+       stacks from M8 reach a pin only where an M8 strap happens to lie over
+       it. In r06 the six 128-word macros dropped 30 to 58 mV against 16.8.
+     - serious
+     - Each macro is crossed by M5 straps (0.12 um, 2.4 um pitch) joined to
+       its M4 pins and to the M8 straps. M5 over the macros keeps about 85%
+       of its tracks for signals.
+     - The ir check and the IR maps.
+   * - 17
+     - Where a strap of the other net stops short of a pad, the rows across
+       the pad lose that net's stacks with it. West of ``u_left_cols`` under
+       the VSS pad at (25, 75) the VDD rails were fed from one stack 19 um
+       from the macro, and the cells there dropped 29 mV in r06.
+     - serious
+     - The rows under a pad get stacks of their own every 3.5 um, which end
+       on M8 and reach the net's M8 strap beside the rail. A strap pair that
+       just misses keeping both straps beside a pad moves by up to 1.5 um.
+     - The ir check and the IR maps.
+   * - 18
+     - A 16 x 16 um M9 pad breaks the 2 um maximum width of M9 (M9.W.5 on
+       all pads in r06).
+     - serious
+     - The pad is drawn as the net's straps through it and 1.6 um slots 1 um
+       apart, each joined to the net's M8 straps. The supply pin keeps the
+       whole footprint.
+     - The drc check.

@@ -683,19 +683,24 @@ VDD and VSS bumps alternate on a 50 um grid from (25, 25) um, which is VDD.
 A bump at ``(25 + 50i, 25 + 50j)`` is VDD where ``i + j`` is even. A bump
 counts only where its whole 16 x 16 um pad lies in the die, which gives 20
 pads (10 of each net) on the trial die. Each pad is M9 of its own net,
-centred on the bump, and is the net's block pin.
+centred on the bump, and is the net's block pin. Because M9 is at most 2 um
+wide, the pad is drawn as the net's straps through it and 1.6 um slots 1 um
+apart, and each slot is joined to every M8 strap of its net below.
 
 ========  ===================================================================================
 Layer     Shapes
 ========  ===================================================================================
 M9        Vertical VDD and VSS pairs, 1.6 um wide and 1 um apart, at about a 10 um pitch, plus
-          a pair in every macro channel. A strap stops short of the other net's pads.
+          a pair in every macro channel. A strap stops 1 um short of the other net's pads. A pair
+          that would lose a strap to a pad by less than 1.5 um is moved clear of it.
 M8        Horizontal straps 0.12 um wide between each pair of rails, which tie the pieces of
           each net's M9 together under the pads.
-M3 to M7  No straps. Via stacks only, so these layers keep over 95% of their tracks for
-          signals.
-M1, M2    Row rails, reached from M9 through two-cut stacks.
-Macros    Stacks from their M4 pins up to M8.
+M5        Over the macros only: straps 0.12 um wide at a 2.4 um pitch across their M4 pins.
+M3 to M7  Elsewhere no straps. Via stacks only, so these layers keep over 95% of their tracks
+          for signals.
+M1, M2    Row rails, reached from M9 through two-cut stacks. Rows under a pad, which lose the
+          other net's strap, get stacks every 3.5 um that end on M8 and join the net's M8 strap.
+Macros    M4 pins, joined to the M5 straps, which reach M8 through stacks.
 ========  ===================================================================================
 
 The drop limit is 3% of 0.7 V at 1.25 times the power of the workload run,
