@@ -66,14 +66,15 @@ global_route: clock_tree
 		-- $(REPORT) RUN_LOG_NAME_STEM=report_5_1_grt ILF_STAGE=5_1_grt ILF_STAGE_SDC=5_1_grt.sdc
 
 # ORFS writes 5_2_route.odb, which the repair stage replaces, so the router's own result is kept under another name.
-# The router may take more threads than the stages before it, whose results stay keyed to NUM_CORES.
+# The router and the repair after it may take more threads than the stages before them, whose results stay
+# keyed to NUM_CORES.
 ROUTE_CORES ?= $(NUM_CORES)
 route: global_route
 	@$(STAGE) detail_route --after global_route --result $(RESULTS)/5_2_detail_route.odb \
 		-- $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route -- cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail_route.odb
 	@$(STAGE) route_repair --after detail_route --files flow/route_repair.tcl flow/extract_spef.tcl \
 		--result $(RESULTS)/5_2_route.odb \
-		-- $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
+		-- $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
 	@$(STAGE) fill --after route_repair --section finishing --result $(RESULTS)/5_route.odb \
 		-- $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
