@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 STAGE = python3 flow/stage.py --stamps $(FLOW_DIR)/stamps
 
 synth:
-	@$(STAGE) yosys --section synthesis --files $(RTL_FILES) $(wildcard $(FLOW_HOME)/scripts/*.tcl) \
+	@$(STAGE) yosys --section synthesis --files $(RTL_FILES) flow/synth_canonicalize.tcl $(wildcard $(FLOW_HOME)/scripts/*.tcl) \
 		--setting '$(DONT_USE) $(NUM_CORES)' --setting "$$(openroad -version; yosys -V)" \
 		--result $(RESULTS)/1_2_yosys.v -- $(ORFS) do-yosys-canonicalize do-yosys
 	@# ORFS copies the SDC only in its yosys step, so a changed constraint needs no new synthesis

@@ -33,6 +33,8 @@ export SYNTH_ARGS = -noabc
 # for other bits and the comparison with the RTL paired the wrong registers.
 export SYNTH_SLANG_ARGS = --no-implicit-memories
 export ADDER_MAP_FILE =
+# state registers keep the RTL's encoding, so the RTL and the netlist compare register for register
+export SYNTH_CANONICALIZE_TCL = $(ILF_FLOW)/synth_canonicalize.tcl
 # the flow's SDC only sources the committed one, so ORFS can't read the period from it
 export ABC_CLOCK_PERIOD_IN_PS = 833
 
