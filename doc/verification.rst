@@ -152,7 +152,13 @@ Script                              Checks                                      
 ==================================  =================================================  ==================================================
 
 The starting utilization and the floorplan targets are held by
-``scripts/check_floorplan.py``, which also runs in CI.
+``scripts/check_floorplan.py``, which also runs in CI. Its supply checks
+follow the power grid of the specification: straps on M3 to M7 only on M5
+over the macros, and each pad its net's 16 um pin on M9 with at least 45% of
+its area in the net's own M9 (slots and straps; 49.5 to 60% on the
+floorplan of the flow). Both failed on a copy of the placed database with
+one M5 strap outside the macros and four slots removed from the VDD pad at
+(125, 25) um, whose own M9 fell to 16%.
 
 Known limits of the bench
 =========================
