@@ -6,7 +6,9 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= build/flow
-NUM_CORES ?= 4
+# Results repeat exactly only at a fixed thread count: the stages run at 7 threads, the router and the repair
+# after it at 14.
+NUM_CORES ?= 7
 RTL ?= rtl/*.sv
 RTL_FILES = $(sort $(wildcard $(RTL)))
 RESULTS = $(FLOW_DIR)/results/asap7/ilf/base
@@ -68,13 +70,18 @@ global_route: clock_tree
 # ORFS writes 5_2_route.odb, which the repair stage replaces, so the router's own result is kept under another name.
 # The router and the repair after it may take more threads than the stages before them, whose results stay
 # keyed to NUM_CORES.
-ROUTE_CORES ?= $(NUM_CORES)
+# The router stops after iteration ROUTE_ITERATIONS (counted from 0): four iterations take about two hours at
+# 14 threads, and the markers left stand in the run record.
+ROUTE_CORES ?= 14
+ROUTE_ITERATIONS ?= 3
+ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
 route: global_route
-	@$(STAGE) detail_route --after global_route --result $(RESULTS)/5_2_detail_route.odb \
-		-- $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route -- cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail_route.odb
+	@$(STAGE) detail_route --after global_route --setting '$(ROUTE_CORES) $(ROUTE_ITERATIONS)' \
+		--result $(RESULTS)/5_2_detail_route.odb \
+		-- $(ROUTE) do-5_2_route -- cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail_route.odb
 	@$(STAGE) route_repair --after detail_route --files flow/route_repair.tcl flow/extract_spef.tcl \
 		--result $(RESULTS)/5_2_route.odb \
-		-- $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
+		-- $(ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
 	@$(STAGE) fill --after route_repair --section finishing --result $(RESULTS)/5_route.odb \
 		-- $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -13,8 +13,9 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-# Setup is left to the RTL and the stages before routing, because a repair here reroutes many nets for a few
-# picoseconds. Slew, capacitance and hold are repaired on extracted parasitics.
+# Slew, capacitance, setup and hold are repaired on extracted parasitics. On the global route of the flow at
+# this commit (no padding in detailed placement, -96.6 ps at SS, 301 endpoints), the setup repair closed setup
+# with 43 new cells and 197 resized in four minutes, so only a few hundred nets are routed again.
 proc report_slack {} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
@@ -37,6 +38,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design_helper
+repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement -max_displacement {1000 400}
 check_placement -verbose

@@ -30,7 +30,7 @@ SETTINGS = {
     "MAX_ROUTING_LAYER": lambda value: value == "M7",
     "IO_PLACER_H": lambda value: set(value.split()) <= set(SIGNAL_LAYERS),
     "IO_PLACER_V": lambda value: set(value.split()) <= set(SIGNAL_LAYERS),
-    "NUM_CORES": lambda value: value == "4",
+    "NUM_CORES": lambda value: value == "7",
     "DONT_USE_CELLS": lambda value: "DFFHQx4*" in value.split(),
     "CORNERS": lambda value: value.split() == ["slow", "fast"],
     "PDN_TCL": lambda value: value.endswith("flow/pdn.tcl"),
