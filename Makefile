@@ -70,18 +70,21 @@ global_route: clock_tree
 # ORFS writes 5_2_route.odb, which the repair stage replaces, so the router's own result is kept under another name.
 # The router and the repair after it may take more threads than the stages before them, whose results stay
 # keyed to NUM_CORES.
-# The router stops after iteration ROUTE_ITERATIONS (counted from 0): four iterations take about two hours at
-# 14 threads, and the markers left stand in the run record.
+# The router stops after iteration ROUTE_ITERATIONS (counted from 0): four iterations take about two and a half
+# hours at 14 threads, and the markers left stand in the run record. The repair's router goes over every marker
+# left again in each iteration after its first, so it stops after ROUTE_REPAIR_ITERATIONS.
 ROUTE_CORES ?= 14
 ROUTE_ITERATIONS ?= 3
+ROUTE_REPAIR_ITERATIONS ?= 1
 ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
 route: global_route
 	@$(STAGE) detail_route --after global_route --setting '$(ROUTE_CORES) $(ROUTE_ITERATIONS)' \
 		--result $(RESULTS)/5_2_detail_route.odb \
 		-- $(ROUTE) do-5_2_route -- cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail_route.odb
 	@$(STAGE) route_repair --after detail_route --files flow/route_repair.tcl flow/extract_spef.tcl \
-		--result $(RESULTS)/5_2_route.odb \
-		-- $(ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
+		--setting '$(ROUTE_REPAIR_ITERATIONS)' --result $(RESULTS)/5_2_route.odb \
+		-- $(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_REPAIR_ITERATIONS) \
+		run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
 	@$(STAGE) fill --after route_repair --section finishing --result $(RESULTS)/5_route.odb \
 		-- $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
