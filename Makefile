@@ -71,11 +71,12 @@ global_route: clock_tree
 # The router and the repair after it may take more threads than the stages before them, whose results stay
 # keyed to NUM_CORES.
 # The router stops after iteration ROUTE_ITERATIONS (counted from 0): four iterations take about two and a half
-# hours at 14 threads, and the markers left stand in the run record. The repair's router goes over every marker
-# left again in each iteration after its first, so it stops after ROUTE_REPAIR_ITERATIONS.
+# hours at 14 threads, and the markers left stand in the run record. The repair's router would go over every
+# marker left again in each iteration after its first, so by default it runs only the first, which routes the
+# repaired nets.
 ROUTE_CORES ?= 14
 ROUTE_ITERATIONS ?= 3
-ROUTE_REPAIR_ITERATIONS ?= 1
+ROUTE_REPAIR_ITERATIONS ?= 0
 ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
 route: global_route
 	@$(STAGE) detail_route --after global_route --setting '$(ROUTE_CORES) $(ROUTE_ITERATIONS)' \
