@@ -70,12 +70,13 @@ global_route: clock_tree
 # ORFS writes 5_2_route.odb, which the repair stage replaces, so the router's own result is kept under another name.
 # The router and the repair after it may take more threads than the stages before them, whose results stay
 # keyed to NUM_CORES.
-# The router stops after iteration ROUTE_ITERATIONS (counted from 0): four iterations take about two and a half
-# hours at 14 threads, and the markers left stand in the run record. The repair's router would go over every
-# marker left again in each iteration after its first, so by default it runs only the first, which routes the
+# The router stops after iteration ROUTE_ITERATIONS (counted from 0). At 14 threads its first iteration took 75
+# minutes and left 50,867 markers, and its second was on course for about 100 more, so the runs on record stop
+# after the first, and the markers left stand in the run record. The repair's router would go over every marker
+# left again in each iteration after its first, so by default it too runs only the first, which routes the
 # repaired nets.
 ROUTE_CORES ?= 14
-ROUTE_ITERATIONS ?= 3
+ROUTE_ITERATIONS ?= 0
 ROUTE_REPAIR_ITERATIONS ?= 0
 ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
 route: global_route
