@@ -69,12 +69,44 @@ set_input_delay {*}$ring_edge -max 2000 [get_ports {ring_in_valid ring_in_data[*
 set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_edge -max 2000 [get_ports {ring_out_valid ring_out_data[*]}]
 
-# A chain's data is launched against the clock of its first segment, which the stitch picks by placement. So every
-# scan input also arrives against the ring clock, and each capture keeps only the arrival of its own clock.
-set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports {scan_in[*]}]
-set_input_delay {*}$ring_edge -max 330 -add_delay [get_ports {scan_in[*]}]
-set_false_path -from [get_clocks clk] -through [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports {scan_in[*]}] -to [get_clocks clk]
+# The stitch, which works by placement, starts one chain in the ring clock's flops. That chain's input is launched
+# against the ring clock and moves to it here, so no scan input crosses between the clocks. The input is found by
+# following its net through buffers (cells with one output) to the first register.
+set registers [dict create]
+foreach register [all_registers -cells] {
+  dict set registers [get_full_name $register] core
+}
+foreach register [all_registers -clock [get_clocks ring_clk] -cells] {
+  dict set registers [get_full_name $register] ring
+}
+set ring_scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  set nets [get_nets -quiet [get_full_name $port]]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $registers $name]} {
+        if {[dict get $registers $name] eq "ring"} {
+          lappend ring_scan_inputs $port
+          set next {}
+          break
+        }
+        continue
+      }
+      set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
+      if {[llength $outputs] == 1} {
+        lappend next {*}[get_nets -quiet -of_objects $outputs]
+      }
+    }
+    set nets $next
+  }
+}
+if {[llength $ring_scan_inputs]} {
+  set_input_delay {*}$ring_edge -min 0 $ring_scan_inputs
+  set_input_delay {*}$ring_edge -max 330 $ring_scan_inputs
+}
 
 # settings and status cross through two-stage synchronizers; bound each crossing to one core period
 set_max_delay 833.33 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
