@@ -57,20 +57,8 @@ set_output_delay {*}$core_edge -min 0 [get_ports {sao_valid sao_data[*]}]
 set_output_delay {*}$core_edge -max 450 [get_ports {sao_valid sao_data[*]}]
 
 # scan chains, idle in this mode
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -max 330 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -max 330 [get_ports {scan_out[*]}]
-
-# register ring, against the ring clock
-set ring_edge [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_edge -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$ring_edge -max 2000 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay {*}$ring_edge -max 2000 [get_ports {ring_out_valid ring_out_data[*]}]
-
 # The stitch, which works by placement, starts one chain in the ring clock's flops. That chain's input is launched
-# against the ring clock and moves to it here, so no scan input crosses between the clocks. The input is found by
+# against the ring clock, the others against the core clock, so no scan input crosses between the clocks. The input is found by
 # following its net through buffers (cells with one output) to the first register.
 set registers [dict create]
 foreach register [all_registers -cells] {
@@ -89,7 +77,7 @@ foreach port [get_ports {scan_in[*]}] {
       set name [get_full_name $cell]
       if {[dict exists $registers $name]} {
         if {[dict get $registers $name] eq "ring"} {
-          lappend ring_scan_inputs $port
+          lappend ring_scan_inputs [get_full_name $port]
           set next {}
           break
         }
@@ -103,9 +91,28 @@ foreach port [get_ports {scan_in[*]}] {
     set nets $next
   }
 }
+set core_scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ni $ring_scan_inputs} {
+    lappend core_scan_inputs [get_full_name $port]
+  }
+}
+set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_edge -max 330 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max 330 [get_ports {scan_out[*]}]
+
+# register ring, against the ring clock
+set ring_edge [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_edge -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_edge -max 2000 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_edge -max 2000 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# the scan input of the chain that starts in the ring clock's flops (scan chains, above)
 if {[llength $ring_scan_inputs]} {
-  set_input_delay {*}$ring_edge -min 0 $ring_scan_inputs
-  set_input_delay {*}$ring_edge -max 330 $ring_scan_inputs
+  set_input_delay {*}$ring_edge -min 0 [get_ports $ring_scan_inputs]
+  set_input_delay {*}$ring_edge -max 330 [get_ports $ring_scan_inputs]
 }
 
 # settings and status cross through two-stage synchronizers; bound each crossing to one core period
