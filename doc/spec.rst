@@ -721,3 +721,21 @@ of logic after a flop. An SRAM read is about 240 ps and its setup 55 ps,
 which leaves about 480 ps after the macro. SRAM timing rests on the macros'
 typical views with a 10% derate, so every SRAM path figure is an estimate.
 The base Vt is LVT, and SLVT stays at or below 25% of instances.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7143c95. Run r07 took it from synthesis to the
+final database and GDS with the committed flow, and through the sign-off
+command in both modes (run record r07). Every miss of that run stands in
+``signoff/pending`` with its figure. None of them is a failing functional
+test: the bench passes on the RTL and on the synthesized and the final
+netlist, and the final netlist is proved equal to the synthesized one. The
+eight registers that the comparison with the RTL finds different
+(``u_stats.group_hit``) are not yet traced. From the freeze on, the RTL
+changes only to mend a functional fault, and each such change is followed
+by a full run from synthesis.
+
+At the freeze the die is 241.76 x 187.92 um and the core 237.44 x 183.60 um,
+with a starting utilization of 51.6%. The 20 bump pads of the power grid
+section lie on that die.

@@ -73,3 +73,12 @@ includes the scan-enable pins until the flow buffers that net.
      - 0
      - 5,212 router markers, 190 LVS shorts, M9.W.5 on 12 pads
      - 115,711 instances, 17,275 um2 of cells, 123.2 mW
+   * - `r07 <r07_frozen_rtl.rst>`_
+     - 7143c95
+     - GDS and sign-off run on the detailed route without the route repair
+     - -96.6 (global route), -152 (sign-off, routed)
+     - -6.3 (global route), -10.59 (sign-off)
+     - -33.0 SS, -33.8 FF at sign-off; 8,350 buffers
+     - 0
+     - 50,867 router markers after one iteration, 1,722 LVS shorts
+     - 112,343 instances, 17,543 um2 of cells, 124.3 mW

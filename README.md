@@ -8,16 +8,17 @@ samples, and sends back the deblocked samples and one set of SAO parameters
 per CTU. It is one flat ASAP7 block at 1.2 GHz with 14 SRAM macros. The chip
 holds two.
 
-![placed layout](runs/r03_placed.png)
+![routed layout, run r07](runs/r07_routed.png)
 
-The block is not signed off. The first routed database and GDS come from
-[r06](runs/r06_balanced_tree.rst), on the RTL of commit ae54606 with detailed
-routing stopped after two iterations; `signoff/pending` lists every miss of
-its sign-off run with its figure. The RTL has changed since (commit 7143c95,
-registered copies of three high-fanout controls that r06 showed), so it is
-not frozen yet, and the next full run starts from synthesis. The cell count
-is twice the estimate of about 50,000 instances
-([r01](runs/r01_first_synthesis.rst) says where it goes).
+The block is not signed off. The RTL is frozen at commit 7143c95: run
+[r07](runs/r07_frozen_rtl.rst) took it from synthesis to the final database
+and GDS with the committed flow and through the sign-off command in both
+modes, and `signoff/pending` lists every miss of that run with its figure.
+In r07 detailed routing stopped after its first iteration and the route
+repair was stopped before its router finished, so the sign-off run is on the
+unrepaired detailed route; the record says why. The cell count is twice the
+estimate of about 50,000 instances ([r01](runs/r01_first_synthesis.rst) says
+where it goes).
 
 ## Targets
 
@@ -26,21 +27,21 @@ is twice the estimate of about 50,000 instances
 | CTU interval, sustained all-intra | at most 2,400 cycles | 2,022 | workload bench run, commit ae54606 |
 | Decision time per CTU | at most 2,400 cycles | 1,018 (upper bound from the ports) | workload bench run, commit ae54606 |
 | Same at four decision lanes | at most 2,400 cycles | 2,027 and 483 | `make lanes`, commit ae54606 |
-| Instances | about 50,000 (planned ceiling 100,000) | 100,919 after synthesis | [r03](runs/r03_timing_fixes.rst) |
+| Instances | about 50,000 (planned ceiling 100,000) | 102,256 cells after synthesis (14 macros among them); 112,343 instances in the final netlist | [r07](runs/r07_frozen_rtl.rst) |
 | Decision lanes | 1 to 4 | 1 | [r01](runs/r01_first_synthesis.rst) |
 | Core clock 1.2 GHz at SS, `func`, after placement | WNS at least -42 ps | WNS -13.3 ps, TNS -0.023 ns | [r03](runs/r03_timing_fixes.rst) |
-| Outline | rectangle about 1.3:1, 52% starting utilization | core 236.6 x 183.6 um, 1.29, 51.4% | [r03](runs/r03_timing_fixes.rst) |
+| Outline | rectangle about 1.3:1, 52% starting utilization | die 241.76 x 187.92 um, core 237.44 x 183.60 um, 1.29, 51.6% | [r07](runs/r07_frozen_rtl.rst) |
 | Keep-out, pins, layers | 20 x 24 um NE free of cells and M1 to M7; pin sides; signals M1 to M7 | held by the floorplan check | [r03](runs/r03_timing_fixes.rst) |
-| SLVT share | at most 25% of instances | 15.1% of the final netlist | [r06](runs/r06_balanced_tree.rst) |
-| Scan | 8 balanced chains | 8 chains of 2,860 or 2,861 flip-flops, one lockup latch | [r03](runs/r03_timing_fixes.rst) |
+| SLVT share | at most 25% of instances | 13.57% of the final netlist's 112,329 standard cells | [r07](runs/r07_frozen_rtl.rst) |
+| Scan | 8 balanced chains | 8 chains of 2,863 or 2,864 flip-flops, one lockup latch | [r07](runs/r07_frozen_rtl.rst) |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | pass; 99.8% lines, 99.5% branches; 30 of 30 and 18 of 20 caught, one proved equivalent, survivors listed in doc/verification.rst | sign-off function checks, RTL of commit 7143c95 |
-| Static IR drop at 1.25 times power | under 3% per rail | 10.3% VDD, 10.1% VSS (sign-off: 8.26% and 8.10% at the workload's power, against 2.4) | [r06](runs/r06_balanced_tree.rst) |
-| Setup after routing, `func`, SS | no violation | -103 ps, 369 endpoints, TNS -6.84 ns (RTL ae54606) | [r06](runs/r06_balanced_tree.rst) |
-| Hold after routing, both modes | no violation | -19.8 ps SS, -26.4 ps TT, -32.1 ps FF, without route repair | [r06](runs/r06_balanced_tree.rst) |
-| Clock insertion and skew at SS | at most 300 ps and 30 ps | 465.6 ps and 84.1 ps on the routed tree | [r06](runs/r06_balanced_tree.rst) |
-| Detailed routing | no violation | 6,330 markers after three iterations, 190 shorts in LVS | [r06](runs/r06_balanced_tree.rst) |
-| Scan on the final netlist | every chain shifts | 8 chains of 2,860 or 2,861, one lockup latch, all shift | [r06](runs/r06_balanced_tree.rst) |
-| No unknown control output after reset (four-state) | all 6 known | 6 of 6 | [r06](runs/r06_balanced_tree.rst) |
+| Static IR drop at 1.25 times power | under 3% per rail | 3.76% VDD, 4.67% VSS (sign-off: 3.01% and 3.74% at the workload's power, against 2.4) | [r07](runs/r07_frozen_rtl.rst) |
+| Setup after routing, `func`, SS | no violation | -152 ps, 278 endpoints, TNS -10.59 ns, without route repair | [r07](runs/r07_frozen_rtl.rst) |
+| Hold after routing, both modes | no violation | -33.0 ps SS, -24.2 ps TT, -33.8 ps FF, without route repair | [r07](runs/r07_frozen_rtl.rst) |
+| Clock insertion and skew at SS | at most 300 ps and 30 ps | 479.0 ps and 88.9 ps on the routed tree | [r07](runs/r07_frozen_rtl.rst) |
+| Detailed routing | no violation | 50,867 markers after one iteration, 1,722 shorts in LVS | [r07](runs/r07_frozen_rtl.rst) |
+| Scan on the final netlist | every chain shifts | 8 chains of 2,863 or 2,864, one lockup latch, all shift | [r07](runs/r07_frozen_rtl.rst) |
+| No unknown control output after reset (four-state) | all 6 known | 6 of 6 | [r07](runs/r07_frozen_rtl.rst) |
 
 ## Use
 
