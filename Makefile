@@ -37,7 +37,7 @@ floorplan: synth
 	@$(STAGE) macros --after floorplan --files flow/macro_place.tcl \
 		--result $(RESULTS)/2_2_floorplan_macro.odb -- $(ORFS) do-2_2_floorplan_macro
 	@$(STAGE) tapcell --after macros --result $(RESULTS)/2_3_floorplan_tapcell.odb -- $(ORFS) do-2_3_floorplan_tapcell
-	@$(STAGE) grid --after tapcell --files flow/pdn.tcl flow/bump_pads.tcl --result $(RESULTS)/2_floorplan.odb \
+	@$(STAGE) grid --after tapcell --files flow/pdn.tcl flow/bump_pads.tcl flow/macro_feed.tcl --result $(RESULTS)/2_floorplan.odb \
 		-- $(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 place: floorplan

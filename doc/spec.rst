@@ -1,6 +1,6 @@
-=====================================
+=======================
 ilf block specification
-=====================================
+=======================
 
 ``ilf`` is the HEVC Main10 in-loop deblocking filter and SAO estimation unit
 for one tile column of up to 3,840 luma samples. It accepts reconstructed
@@ -17,9 +17,9 @@ window holds both sides of its edges and is final after two passes. The
 registers of each finished window feed the SAO classification directly.
 
 Port names, field layouts and register addresses are listed in the interface
-description. This document gives the behaviour behind
-them. The Python reference model in ``model/`` implements this document
-bit for bit, and the RTL is held to the model by the testbench.
+description, and this document gives the behaviour behind them. The Python
+reference model in ``model/`` implements this document bit for bit, and the
+testbench holds the RTL to the model.
 
 Geometry and terms
 ==================
@@ -127,18 +127,18 @@ otherwise                                                   0
 
 Which side information serves which segment of a window:
 
-=====================================  ===================================================
-Window segment                         Side information
-=====================================  ===================================================
-vertical edge, window rows 0 to 3      left-edge rows 4 to 7 of block ``(X+8i, Y+8j-8)``;
-                                       for ``j = 0``, the neighbor field of block
-                                       ``(X+8i, Y)``
-vertical edge, window rows 4 to 7      left-edge rows 0 to 3 of block ``(X+8i, Y+8j)``
-horizontal edge, window columns 0-3    top-edge columns 4 to 7 of block ``(X+8i-8, Y+8j)``;
-                                       for ``i = 0``, the neighbor field of block
-                                       ``(X, Y+8j)``
-horizontal edge, window columns 4-7    top-edge columns 0 to 3 of block ``(X+8i, Y+8j)``
-=====================================  ===================================================
+=======================================  ===================================================
+Window segment                           Side information
+=======================================  ===================================================
+vertical edge, window rows 0 to 3        left-edge rows 4 to 7 of block ``(X+8i, Y+8j-8)``,
+                                         or for ``j = 0`` the neighbor field of block
+                                         ``(X+8i, Y)``
+vertical edge, window rows 4 to 7        left-edge rows 0 to 3 of block ``(X+8i, Y+8j)``
+horizontal edge, window columns 0 to 3   top-edge columns 4 to 7 of block ``(X+8i-8, Y+8j)``,
+                                         or for ``i = 0`` the neighbor field of block
+                                         ``(X, Y+8j)``
+horizontal edge, window columns 4 to 7   top-edge columns 0 to 3 of block ``(X+8i, Y+8j)``
+=======================================  ===================================================
 
 The QP and intra flags of a segment's P and Q sides come from the same blocks
 (the block itself and its left or above neighbor fields, or the neighbor
@@ -147,12 +147,12 @@ segment's own fields). The slice offsets are those sent with the Q side.
 Deblocking
 ==========
 
-The result is HEVC's deblocking of the tile column with every edge on the 8x8
-luma grid whose bS is not 0: all vertical edges of the picture are filtered
-from the reconstructed samples first, then all horizontal edges from the
-result. Because a filter reads four samples on each side and changes at most
-three, and edges are eight apart, each window gives the same result when it
-filters its vertical edge and then its horizontal edge alone. The edges
+The result is HEVC's deblocking of the tile column, with every edge on the
+8x8 luma grid whose bS is not 0. All vertical edges of the picture are
+filtered from the reconstructed samples first, then all horizontal edges from
+the result. Because a filter reads four samples on each side and changes at
+most three, and edges are eight apart, each window gives the same result when
+it filters its vertical edge and then its horizontal edge alone. The edges
 ``x = 0`` and ``x = W`` (tile column edges) and ``y = 0`` and ``y = H`` are
 never filtered. PCM and transquant bypass are not used by the encoder and are
 not supported.
@@ -173,11 +173,11 @@ Chroma
 
 Chroma edges lie on the 8x8 chroma grid (every 16 luma samples). A chroma
 segment is two chroma lines and takes the bS, QPs and offsets of the luma
-segment of the same four luma lines. It is filtered only where bS is 2:
-``qPi = ((QpQ + QpP + 1) >> 1) + cQpPicOffset`` with the component's
-picture offset, ``QpC`` from HEVC's 4:2:0 table, ``tc' `` from the table at
-``clip(0, 53, QpC + 2 + 2 * tc_offset_div2)``, ``tc = 4 * tc'``, and the
-normal chroma filter changes ``p0`` and ``q0``.
+segment of the same four luma lines, and it is filtered only where bS is 2.
+``qPi = ((QpQ + QpP + 1) >> 1) + cQpPicOffset`` with the component's picture
+offset gives ``QpC`` from HEVC's 4:2:0 table, ``tc' `` is taken from the
+table at ``clip(0, 53, QpC + 2 + 2 * tc_offset_div2)`` and
+``tc = 4 * tc'``. The normal chroma filter changes ``p0`` and ``q0``.
 
 Window order and the output
 ---------------------------
@@ -187,9 +187,9 @@ edge, line by line (eight line operations), then its horizontal edge
 (eight more). Samples of a window that lie outside the picture or the tile
 read as 0 and are never changed, and a segment that lies outside the picture
 or the tile, or on its edge, is not filtered whatever the side information
-says. Finished windows leave on ``dbk_data`` in
-this order, eight beats a window, one window row a beat, top row first,
-leftmost sample in the low bits:
+says. Finished windows leave on ``dbk_data`` at eight beats a window, one
+window row a beat, top row first and leftmost sample in the low bits. The
+order is:
 
 1. For each area in raster order: luma windows ``(2a, 2b)``, ``(2a+1, 2b)``,
    ``(2a, 2b+1)``, ``(2a+1, 2b+1)``, then Cb window ``(a, b)``, then Cr
@@ -200,8 +200,8 @@ leftmost sample in the low bits:
    picture edge and is not filtered.
 3. In the last CTU of a row, after that: the right windows, luma ``(8, j)``
    for ``j`` in 0 to ``h/8 - 1`` (also ``h/8`` in the bottom row), then all
-   Cb ``(4, j)``, then all Cr ``(4, j)`` likewise. Their vertical edge is the tile
-   edge and is not filtered.
+   Cb ``(4, j)``, then all Cr ``(4, j)`` likewise. Their vertical edge is the
+   tile edge and is not filtered.
 
 ``dbk_last`` marks the last beat of a CTU. Every sample of the picture
 leaves exactly once, in the window of the CTU whose coverage holds it or in a
@@ -217,14 +217,14 @@ band, against the value of the sample and of its neighbors as the CTU sees
 them:
 
 * *final* (deblocked) where the position lies in the coverage of this CTU or
-  of an earlier one;
+  of an earlier one
 * *pre-deblock* (as reconstructed) where the position is in this CTU or an
-  earlier one, in the picture, but in no such coverage;
+  earlier one, in the picture, but in no such coverage
 * *unavailable* where the position is outside the tile column or the picture,
-  or in a later CTU.
+  or in a later CTU
 
-In every CTU, then, the bottom four rows and the right four columns of luma
-(two of each for chroma) are taken before deblocking, and so are the
+In every CTU the bottom four rows and the right four columns of luma (two of
+each for chroma) are therefore taken before deblocking, and so are the
 neighbors above-right in the row above. The right neighbors of the right
 column and all neighbors below the bottom row are unavailable.
 
@@ -263,8 +263,8 @@ SAO decision
 ============
 
 The decision of a CTU starts when its statistics are closed. It loads the
-active settings from the pending copy at that moment (see Settings), so each
-CTU is decided under one set of lambdas and enables.
+active settings from the pending copy at that moment (Register ring and
+settings), so each CTU is decided under one set of lambdas and enables.
 
 Offsets per class
 -----------------
@@ -275,15 +275,15 @@ distortion by ``D(o) = N*o*o - 2*o*S`` and costs
 (unsigned, 4 fraction bits, so ``L/16`` is the lambda) and ``R(o)`` the rate
 in bits:
 
-* edge offset: ``R(o) = |o| + 1`` for ``|o| <= 30`` and 31 for ``|o| = 31``
-  (truncated unary with a largest value of 31);
-* band offset: the same, plus one sign bit when ``o`` is not 0.
+* for an edge offset, ``R(o) = |o| + 1`` for ``|o| <= 30`` and 31 for
+  ``|o| = 31`` (truncated unary with a largest value of 31)
+* for a band offset, the same plus one sign bit when ``o`` is not 0
 
 If ``N`` is 0 the offset is 0. Otherwise the start is the rounded mean
 ``o0 = sign(S) * ((2*|S| + N) div (2*N))``, clipped to 0..31 for edge
 categories 1 and 2, to -31..0 for categories 3 and 4, and to -31..31 for
 bands. HEVC sends no sign for edge offsets, so an edge offset of the wrong
-sign could not be coded. The candidates are offset 0, then ``o0``,
+sign cannot be coded. The candidates are offset 0, then ``o0``,
 ``o0 - s``, ``o0 - 2s`` and so on toward zero (``s`` is the sign of ``o0``),
 at most eight nonzero values. The candidate with the lowest ``J`` wins, and
 among equal costs the one met first in that order. The bin's cost ``Jb`` is
@@ -327,8 +327,8 @@ first CTU column (``ml``) or row (``mu``) whatever the side information says.
 A merge candidate, the parameters of the left or the above CTU, costs
 ``16*Dm + LY*1`` for left and ``16*Dm + LY*(ml + 1)`` for above, where ``Dm``
 sums ``D(o)`` of the candidate's offsets over this CTU's bins, for the enabled
-components. Left replaces the new parameters if it is allowed and cheaper;
-above then replaces the best so far if it is allowed and cheaper. A merged CTU
+components. Left replaces the new parameters if it is allowed and cheaper.
+Above then replaces the best so far if it is allowed and cheaper. A merged CTU
 sends the candidate's parameters with its merge flag, and a disabled
 component's type is sent as off.
 
@@ -391,8 +391,8 @@ Every memory is read only where the model says that its data is available, so
 power-up contents never reach an output. Each macro sits behind a wrapper
 (``ilf_sram_1rw``, ``ilf_regfile_1r1w``) that gates its clock and enable.
 
-Band words: reads, writes and clearing
---------------------------------------
+Band word access
+----------------
 
 Each lane reads the band word of its sample, adds the difference and count,
 and writes the word back one cycle later. When the lane's next sample falls in
@@ -464,10 +464,11 @@ When a write has arrived since the last transfer, or the core asks for a
 fresh copy, and the request and the synchronized acknowledge are both low, the
 node loads the held copy and raises the request at the same ring edge. A write
 of a value equal to the held one is sent too, because after a ring reset the
-staged copy holds the reset values while the core keeps its own. It keeps the
-held copy still while the request is high. The core synchronizes the request,
-copies the held words into its *pending* copy within three cycles of the
-synchronized rising edge, and raises the acknowledge. The node lowers the
+staged copy holds the reset values while the core keeps its own. The node
+keeps the held copy unchanged while the request is high. The core
+synchronizes the request, copies the held words into its *pending* copy
+within three cycles of the synchronized rising edge, and raises the
+acknowledge. The node lowers the
 request when it sees the acknowledge, and the core lowers the acknowledge when
 it sees the request low. The pending copy becomes active when the next
 decision starts. A ring reset lowers the request without a copy.
@@ -550,7 +551,7 @@ Module (instance)                       Function
 
 Every unit takes the core clock ``clk`` and the synchronized active-high
 ``reset`` of its domain. A unit that drives a handshake port gates the port
-flop's output with ``reset``.
+flip-flop's output with ``reset``.
 
 Window stream
 -------------
@@ -567,7 +568,7 @@ Signal               Bits  Meaning
 ``win_column``       4     window index ``i`` (0 to 8 luma, 0 to 4 chroma)
 ``win_row``          4     window index ``j`` (0 to ``h/8`` luma, 0 to ``h/16`` chroma)
 ``win_data``         640   64 samples, row ``r`` and column ``c`` in bits
-                           ``10(8r+c)+9:10(8r+c)``; 0 outside the picture and tile
+                           ``10(8r+c)+9:10(8r+c)``, 0 outside the picture and tile
 ``win_ctu``          32    the CTU's header fields 44:25 of side beat 0 in bits 19:0
 ===================  ====  ===========================================================
 
@@ -613,8 +614,8 @@ Statistics to decision
 Signal                 Bits      Meaning
 =====================  ========  ====================================================
 ``snap_valid``         1         a closed CTU waits for its decision
-``snap_release``       1         pulse: the decision is done with the snapshot and has
-                                 read (and so cleared) all 64 band words
+``snap_release``       1         pulse when the decision is done with the snapshot and
+                                 has read (and so cleared) all 64 band words
 ``snap_ctu``           32        the closed CTU's header fields, as ``win_ctu``
 ``eo_count``           48 x 13   bin ``n = 16*component + 4*class + category - 1``
 ``eo_sum``             48 x 24   signed, same order
@@ -642,11 +643,11 @@ reports ``clear_done``.
 Floorplan
 =========
 
-The outline is sized from the scan netlist at the floorplan: its
-standard-cell area (no taps, fill, tree or repair cells) over the core area
-less the macros and the keep-out is 52%, with a width 1.3 times the height.
-The core sits 2.16 um inside the die, the least step that keeps the edge
-rails inside the die and the macro pins on M4 tracks. At the trial netlist of
+The outline is sized from the scan netlist at the floorplan. Its
+standard-cell area (no taps, fill, tree or repair cells) is 52% of the core
+area less the macros and the keep-out, and the width is 1.3 times the
+height. The core sits 2.16 um inside the die, the least step that keeps the
+edge rails inside the die and the macro pins on M4 tracks. At the trial netlist of
 107,500 instances (16,024 um2 of scan netlist) the core is 237.9 x 183.6 um
 and the die 242.2 x 187.9 um.
 
@@ -658,18 +659,21 @@ Row-buffer macros           One row along the north edge, flush north and west, 
                             (``g_rows_luma``) to the west, chroma (``g_rows_chroma``, the
                             256x64 last) to the east, above the ingress and the deblocking
                             windows.
-Keep-out                    20 x 24 um at the die's north-east corner, east of the macro row:
-                            placement blockage and routing blockages on M1 to M7, rows cut.
+Keep-out                    20 x 24 um at the die's north-east corner, east of the macro row,
+                            with a placement blockage, routing blockages on M1 to M7 and
+                            its rows cut.
 ``u_sao_above``             Flush east, directly below the keep-out, beside the decision and
                             the egress.
 ``u_left_cols``             R0, 24 um in from the west edge and 8 um below the macro row, by
                             the ingress.
-Band statistics regfiles    One row against the south edge as two facing pairs, centred at 60%
-                            of the core width, east of the SAO window and the edge-class bank,
-                            with each pair's read-modify-write logic between its pins.
-Pins                        ``clk``, ``rst_n``, ``rec_*``, ``side_*``, ``org_*`` on the west
-                            edge; ``dbk_*``, ``sao_*`` on the east; ``ring_*`` and ``scan_*``
-                            on the south, west of the band row. Pins on M4 and M5.
+Band statistics regfiles    Two facing pairs against the south edge, each centred between two
+                            bumps of the south row, clear of the pads, in the two neighboring
+                            gaps whose mean lies nearest 60% of the core width. Each pair's
+                            read-modify-write logic lies between its pins.
+Pins                        ``clk``, ``rst_n``, ``rec_*``, ``side_*`` and ``org_*`` on the
+                            west edge, ``dbk_*`` and ``sao_*`` on the east, and ``ring_*``
+                            and ``scan_*`` on the south, west of the band row. Pins are on
+                            M4 and M5.
 Layers                      Signals on M1 to M7, supply on M8 and M9.
 ==========================  ==================================================================
 
@@ -698,19 +702,20 @@ M9        Vertical VDD and VSS pairs, 2 um wide and 1 um apart, at most 7 um fro
           pair, with a pair in every macro channel. A strap stops 1 um short of the other net's
           pads. A pair that would lose a strap to a pad by less than 1.5 um is moved clear of it.
 M8        Horizontal straps 0.12 um wide between each pair of rails, which tie the pieces of
-          each net's M9 together under the pads. Over a macro, straps 0.144 um wide over each of
-          its M4 supply pins instead.
-M3 to M7  No straps. Via stacks only: one at each rail under an M9 strap, one on each macro
-          supply pin, and those of the rows under a pad.
+          each net's M9 together under the pads. They run over the macros too.
+M3 to M7  No straps. Via stacks only: one at each rail under an M9 strap, those on the macro
+          supply pins, and those of the rows under a pad.
 M1, M2    Row rails, reached from M9 through two-cut stacks. Rows under a pad, which lose the
           other net's strap, get stacks every 3.5 um that end on M8 and join the net's M8 strap.
-Macros    M4 pins, each joined by one stack to the M8 strap above it.
+Macros    M4 pins, each joined to the nearest M8 strap of its net by columns of single-cut
+          stacks 0.192 um apart, centred on the pin, with 4 columns a pin on the 256x128 macros
+          and 12 on the others. VSS columns stand 0.096 um from VDD's. Where the strap does not
+          cover the pin, V7 stands on the strap and an M7 patch of at most 0.35 um joins the two.
 ========  ===================================================================================
 
-Over a macro the core's M8 gives way to the macro's own, so a channel between
-two macros is tied to the rest only through its M9 pair. Where a pad cuts the
-other net's strap in a channel that ends at the core's edge, and no pad of
-that net lies beyond, the channel's rows are cut from the pad to the edge.
+Where a pad cuts the other net's strap in a channel that ends at the core's
+edge, and no pad of that net lies beyond, the channel's rows are cut from the
+pad to the edge.
 
 The drop limit is 3% of 0.7 V at 1.25 times the power of the workload run,
 with each 256-word macro at 3.0 mW and each 128-word macro at 1.5 mW, so 2.4%
@@ -726,7 +731,7 @@ tree of their own. Insertion delay is at most 300 ps and skew at most 30 ps at
 SS. ``ring_clk`` has a small tree of its own near the south pins.
 
 At SS with 5% derates and 25 ps of setup uncertainty, a path has about 620 ps
-of logic after a flop. An SRAM read is about 240 ps and its setup 55 ps,
+of logic after a flip-flop. An SRAM read is about 240 ps and its setup 55 ps,
 which leaves about 480 ps after the macro. SRAM timing rests on the macros'
 typical views with a 10% derate, so every SRAM path figure is an estimate.
 The base Vt is LVT, and SLVT stays at or below 25% of instances.
@@ -737,14 +742,15 @@ RTL freeze
 The RTL is frozen at commit 7143c95. Run r07 took it from synthesis to the
 final database and GDS with the committed flow, and through the sign-off
 command in both modes (run record r07). Every miss of that run stands in
-``signoff/pending`` with its figure. None of them is a failing functional
-test: the bench passes on the RTL and on the synthesized and the final
-netlist, and the final netlist is proved equal to the synthesized one. The
-eight registers that the comparison with the RTL finds different
-(``u_stats.group_hit``) differ only through two flops of ``u_sao_window``
-without a reset whose input is the constant 1, which synthesis ties high. From the freeze on, the RTL
-changes only to mend a functional fault, and each such change is followed
-by a full run from synthesis.
+``signoff/pending`` with its figure. None of them is a functional failure.
+The bench passes on the RTL and on the synthesized and the final netlist,
+and the final netlist is proved equal to the synthesized one. The eight
+registers that the comparison with the RTL finds different
+(``u_stats.group_hit``) differ only through two flip-flops of
+``u_sao_window`` without a reset whose input is the constant 1, which
+synthesis ties high. From the freeze on, the RTL changes only to mend a
+functional fault, and each such change is followed by a full run from
+synthesis.
 
 At the freeze the die is 241.76 x 187.92 um and the core 237.44 x 183.60 um,
 with a starting utilization of 51.6%. The 20 bump pads of the power grid

@@ -116,6 +116,7 @@ foreach net_name {VDD VSS} {
 
   # template: the shapes of one stack from the rail to its M8 landing, as offsets from its centre
   set template {}
+  unset -nocomplain strap_height
   set rails {}
   set m8_straps {}
   foreach wire [$net getSWires] {
@@ -125,6 +126,7 @@ foreach net_name {VDD VSS} {
         lappend rails [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
       } elseif {$layer eq "M8" && [$box xMax] - [$box xMin] > $piece} {
         lappend m8_straps [expr {([$box yMin] + [$box yMax]) / 2}]
+        set strap_height [expr {[$box yMax] - [$box yMin]}]
       }
     }
   }
@@ -186,8 +188,61 @@ foreach net_name {VDD VSS} {
   if {![llength $template]} {
     utl::error FLW 9102 "bump pad: no whole $net_name stack to copy"
   }
-  set landing [lsearch -inline -index 1 -all [lsearch -inline -all -index 0 $template wire] [$tech findLayer M8]]
-  lassign [lindex $landing 0] _ _ landing_x0 landing_y0 landing_x1 landing_y1
+  # The copy stops at M7, and its V7 stands on the net's M8 strap beside the rail with an M7 patch from the stack
+  # to it. An M8 patch from the rail to the strap stood 55 nm from the other net's strap (M8.S.5).
+  set top_via ""
+  set m7_patch {}
+  set lower {}
+  foreach shape $template {
+    if {[lindex $shape 0] eq "via" && [[[lindex $shape 1] getBottomLayer] getName] eq "M7"} {
+      set top_via $shape
+    } elseif {[lindex $shape 0] eq "wire" && [[lindex $shape 1] getName] eq "M8"} {
+      continue
+    } else {
+      if {[lindex $shape 0] eq "wire" && [[lindex $shape 1] getName] eq "M7"} {
+        set m7_patch [lrange $shape 2 5]
+      }
+      lappend lower $shape
+    }
+  }
+  if {$top_via eq ""} {
+    utl::error FLW 9103 "bump pad: the $net_name stack to copy has no V7"
+  }
+  lassign $top_via _ v7 v7_dx v7_dy
+
+  # the patch covers every M7 shape of the copied stack: its M7 wires and the M7 plates of V6 and V7
+  foreach shape $template {
+    if {[lindex $shape 0] ne "via"} {
+      continue
+    }
+    lassign $shape _ via dx dy
+    foreach via_box [$via getBoxes] {
+      set layer [$via_box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "M7"} {
+        set box [list [expr {$dx + [$via_box xMin]}] [expr {$dy + [$via_box yMin]}] \
+          [expr {$dx + [$via_box xMax]}] [expr {$dy + [$via_box yMax]}]]
+        if {![llength $m7_patch]} {
+          set m7_patch $box
+        } else {
+          set m7_patch [list [expr {min([lindex $m7_patch 0], [lindex $box 0])}] [expr {min([lindex $m7_patch 1], [lindex $box 1])}] \
+            [expr {max([lindex $m7_patch 2], [lindex $box 2])}] [expr {max([lindex $m7_patch 3], [lindex $box 3])}]]
+        }
+      }
+    }
+  }
+  if {![info exists strap_height]} {
+    utl::error FLW 9104 "bump pad: no $net_name M8 strap"
+  }
+  set v7_m7 {}
+  set v7_m8_height 0
+  foreach via_box [$v7 getBoxes] {
+    set layer [$via_box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "M7"} {
+      set v7_m7 [list [$via_box yMin] [$via_box yMax]]
+    } elseif {$layer ne "NULL" && [$layer getName] eq "M8"} {
+      set v7_m8_height [expr {[$via_box yMax] - [$via_box yMin]}]
+    }
+  }
 
   # stack columns already there, of either net
   set columns {}
@@ -252,7 +307,7 @@ foreach net_name {VDD VSS} {
         if {$x - $x0 < $column_space || $x1 - $x < $column_space} {
           continue
         }
-        foreach shape $template {
+        foreach shape $lower {
           if {[lindex $shape 0] eq "via"} {
             lassign $shape _ via dx dy
             odb::dbSBox_create $swire $via [expr {$x + $dx}] [expr {$y + $dy}] STRIPE
@@ -261,19 +316,56 @@ foreach net_name {VDD VSS} {
             odb::dbSBox_create $swire $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}] $type
           }
         }
-        odb::dbSBox_create $swire [$tech findLayer M8] [expr {$x + $landing_x0}] [expr {min($y + $landing_y0, $strap_y)}] \
-          [expr {$x + $landing_x1}] [expr {max($y + $landing_y1, $strap_y)}] DRCFILL
+        lassign $m7_patch dx0 dy0 dx1 dy1
+        lassign $v7_m7 via_y0 via_y1
+        odb::dbSBox_create $swire [$tech findLayer M7] [expr {$x + $dx0}] [expr {min($y + $dy0, $strap_y + $via_y0)}] \
+          [expr {$x + $dx1}] [expr {max($y + $dy1, $strap_y + $via_y1)}] STRIPE
+        odb::dbSBox_create $swire $v7 [expr {$x + $v7_dx}] $strap_y STRIPE
         incr added
       }
     }
   }
+  if {$v7_m8_height > $strap_height} {
+    utl::error FLW 9105 "bump pad: the $net_name V7 is taller on M8 than the strap"
+  }
   puts "bump pad: $added $net_name stacks to M8 beside the other net's pads"
 }
 
-# M9 is at most 2 um wide, so a pad is drawn as the net's straps through it plus slots of the straps' width in
-# the gaps, 1 um from other M9. The supply pin keeps the whole bump footprint.
+# M9 is at most 2 um wide, so a pad is drawn as the net's straps through it plus slots in the gaps, 1 um from
+# other M9. A slot is as wide as the straps where the gap allows, and narrower where a gap between straps would
+# leave a strip of the pad bare, down to 1 um with fewer cuts in its vias. The supply pin keeps the whole bump
+# footprint.
 set slot_width [expr {round(2.0 * $dbu)}]
+set narrowest [expr {round(1.0 * $dbu)}]
 set slot_space [expr {round(1.0 * $dbu)}]
+set ::narrow_vias [dict create]
+
+# the net's M8 to M9 via with only as many cut columns as a slot of this width holds
+proc slot_via {strap_via width} {
+  if {![$strap_via hasParams]} {
+    utl::error FLW 9107 "bump pad: the via [$strap_via getName] has no cut rule to narrow"
+  }
+  set params [$strap_via getViaParams]
+  set cut [$params getXCutSize]
+  set space [$params getXCutSpacing]
+  set enclosure [$params getXTopEnclosure]
+  set columns [expr {min([$params getNumCutCols], ($width - 2 * $enclosure - $cut) / ($cut + $space) + 1)}]
+  if {$columns < 1} {
+    utl::error FLW 9106 "bump pad: a slot of $width dbu holds no cut"
+  }
+  if {$columns == [$params getNumCutCols]} {
+    return $strap_via
+  }
+  set name "[$strap_via getName]_slot_$columns"
+  if {![dict exists $::narrow_vias $name]} {
+    set block [ord::get_db_block]
+    set via [odb::dbVia_create $block $name]
+    $params setNumCutCols $columns
+    $via setViaParams $params
+    dict set ::narrow_vias $name $via
+  }
+  return [dict get $::narrow_vias $name]
+}
 foreach bump $::floorplan(bumps) {
   lassign $bump net_name x y
   set net [$block findNet $net_name]
@@ -295,8 +387,10 @@ foreach bump $::floorplan(bumps) {
       # stack landings are left out: only straps, and the vias where a whole M9 strap crosses M8
       if {[$box isVia]} {
         set via [$box getBlockVia]
+        # the via of a whole strap crossing, with the most cuts, rather than a rail stack's top via
         if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8" && [[$via getTopLayer] getName] eq "M9"
-            && [$box xMax] - [$box xMin] >= $slot_width} {
+            && [$box xMax] - [$box xMin] >= $slot_width && [$via hasParams]
+            && ($strap_via eq "" || [[$via getViaParams] getNumCutCols] > [[$strap_via getViaParams] getNumCutCols])} {
           set strap_via $via
         }
       } elseif {[[$box getTechLayer] getName] eq "M9" && [$box yMax] - [$box yMin] > $piece} {
@@ -312,11 +406,9 @@ foreach bump $::floorplan(bumps) {
 
   # A slot's vias stay inside the pad: a via plate past the pad's edge leaves a 15 nm M9 step (M9.L.1).
   set plate 0
-  set plate_width 0
   foreach via_box [$strap_via getBoxes] {
     if {[[$via_box getTechLayer] getName] eq "M9"} {
       set plate [expr {max($plate, [$via_box yMax])}]
-      set plate_width [expr {max($plate_width, [$via_box xMax])}]
     }
   }
 
@@ -332,27 +424,35 @@ foreach bump $::floorplan(bumps) {
   set slots 0
   foreach gap $gaps {
     lassign $gap low high
-    set count [expr {($high - $low + $slot_space) / ($slot_width + $slot_space)}]
+    set count [expr {($high - $low + $slot_space) / ($narrowest + $slot_space)}]
     if {$count < 1} {
       continue
     }
-    set left [expr {$low + ($high - $low - $count * $slot_width - ($count - 1) * $slot_space) / 2}]
+    set width [expr {min($slot_width, ($high - $low - ($count - 1) * $slot_space) / $count / 2 * 2)}]
+    set count [expr {min($count, ($high - $low + $slot_space) / ($width + $slot_space))}]
+    set via [slot_via $strap_via $width]
+    set via_half 0
+    foreach via_box [$via getBoxes] {
+      if {[[$via_box getTechLayer] getName] eq "M9"} {
+        set via_half [expr {max($via_half, [$via_box xMax])}]
+      }
+    }
+    set left [expr {$low + ($high - $low - $count * $width - ($count - 1) * $slot_space) / 2}]
     for {set k 0} {$k < $count} {incr k} {
-      # A slot is joined to each of the net's M8 straps that runs under its whole via. Beside a macro, where
-      # the core's M8 stops, a slot can have none and is joined to the pad by the bump alone.
-      set slot_x [expr {$left + $k * ($slot_width + $slot_space)}]
-      set via_x [expr {$slot_x + $slot_width / 2}]
+      # A slot is joined to each of the net's M8 straps that runs under its whole via.
+      set slot_x [expr {$left + $k * ($width + $slot_space)}]
+      set via_x [expr {$slot_x + $width / 2}]
       set joins {}
       foreach row $m8_rows {
         lassign $row row_y row_x0 row_x1
-        if {$row_x0 <= $via_x - $plate_width && $row_x1 >= $via_x + $plate_width
+        if {$row_x0 <= $via_x - $via_half && $row_x1 >= $via_x + $via_half
             && $row_y - $plate >= $y0 && $row_y + $plate <= $y1} {
           lappend joins $row_y
         }
       }
-      odb::dbSBox_create $swire $m9 $slot_x $y0 [expr {$slot_x + $slot_width}] $y1 STRIPE
+      odb::dbSBox_create $swire $m9 $slot_x $y0 [expr {$slot_x + $width}] $y1 STRIPE
       foreach row_y [lsort -unique -integer $joins] {
-        odb::dbSBox_create $swire $strap_via $via_x $row_y STRIPE
+        odb::dbSBox_create $swire $via $via_x $row_y STRIPE
       }
       incr slots
     }
@@ -399,3 +499,5 @@ foreach bump $::floorplan(bumps) {
   $pin setPlacementStatus FIRM
   puts "bump pad: $net_name at ($x, $y) um, [llength $taken] straps and $slots slots"
 }
+
+source $::env(ILF_FLOW)/macro_feed.tcl

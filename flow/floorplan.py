@@ -30,7 +30,7 @@ STRAP_WIDTH = 2.0
 PAIR_GAP = 2.2
 NUDGE = 1.5
 
-# band statistics row: its centre as a fraction of the core width, east of the sao window and the edge bins
+# band statistics: the centre of its two pairs as a fraction of the core width, east of the sao window and the edge bins
 BAND_ROW_CENTRE = 0.6
 
 
@@ -169,24 +169,32 @@ def main(database, output):
     above_bottom = snap(die_height - KEEPOUT_HEIGHT - above_height, TRACK)
     places.append((sao_above, round(right - above_width, 3), above_bottom, "R0"))
 
-    # Band statistics against the south edge, two facing pairs centred near 60% of the width. The row moves
-    # in track steps until its channels leave room for the M9 strap pairs of the north row's channels.
-    target = snap(left + width * BAND_ROW_CENTRE - (2 * band_width + CHANNEL), TRACK)
-    for step in range(600):
-        band_start = round(target + TRACK * ((step + 1) // 2) * (1 if step % 2 else -1), 3)
+    # Band statistics against the south edge in two facing pairs, each between two bumps of the south row, where
+    # no pad cuts either net's M9 over the pair and each net's bump is 25 um away. The pairs take the two
+    # neighbouring gaps whose mean lies nearest BAND_ROW_CENTRE of the width, and each moves in track steps until
+    # its channel leaves room for the M9 strap pairs of the north row's channels, staying 1 um clear of the pads.
+    pair_span = 2 * band_width + CHANNEL
+    gaps = [BUMP_OFFSET + BUMP_PITCH * (i + 0.5) for i in range(int(die_width // BUMP_PITCH) + 1)]
+    gaps = [gap for gap in gaps if left + pair_span / 2 <= gap <= right - pair_span / 2]
+    centre = left + width * BAND_ROW_CENTRE
+    first = min(range(len(gaps) - 1), key=lambda k: abs((gaps[k] + gaps[k + 1]) / 2 - centre))
+    room = BUMP_PITCH / 2 - PAD_SIZE / 2 - 1.0 - pair_span / 2
+    steps = [TRACK * ((step + 1) // 2) * (1 if step % 2 else -1) for step in range(2 * int(room / TRACK) + 1)]
+    options = sorted(((a, b) for a in steps for b in steps), key=lambda pair: abs(pair[0]) + abs(pair[1]))
+    for shift_a, shift_b in options:
+        starts = [snap(gaps[first] + shift_a - pair_span / 2, TRACK), snap(gaps[first + 1] + shift_b - pair_span / 2, TRACK)]
         band_places = []
         band_channels = []
-        x = band_start
-        for k in range(2):
+        for k, x in enumerate(starts):
             band_places.append((band[2 * k], x, bottom, "MY"))
             band_places.append((band[2 * k + 1], x + band_width + CHANNEL, bottom, "R0"))
             band_channels.append(x + band_width + CHANNEL / 2)
-            x += 2 * band_width + CHANNEL
         straps = strap_centres(channels + band_channels, left, right)
         if straps:
             break
     else:
         sys.exit("floorplan: no band row position fits the M9 strap pairs")
+    band_start = starts[0]
     places += band_places
     pad_columns = [BUMP_OFFSET + BUMP_PITCH * i for i in range(int(die_width // BUMP_PITCH) + 1)
                    if BUMP_OFFSET + BUMP_PITCH * i + PAD_SIZE / 2 <= die_width]
@@ -210,9 +218,8 @@ def main(database, output):
     # keeps no strap piece, so it goes too.
     channel_areas = [(channel - CHANNEL / 2, north_bottom, channel + CHANNEL / 2, top) for channel in channels]
     channel_areas += [(channel - CHANNEL / 2, bottom, channel + CHANNEL / 2, bottom + band_height) for channel in band_channels]
-    # The macros' own M8 keeps the core's M8 out of a channel's sides, so beyond the pad, towards a channel end
-    # at the core's edge, the other net's strap piece joins nothing unless a pad of that net lies there: the
-    # cut reaches the core's edge.
+    # Beyond the pad, towards a channel end at the core's edge, the other net's strap piece reaches the grid only
+    # through the 0.12 um M8 unless a pad of that net lies there, so the cut reaches the core's edge.
     row_cuts = []
     for net, bump_x, bump_y in bumps:
         for x0, y0, x1, y1 in channel_areas:

@@ -27,16 +27,5 @@ add_pdn_stripe -grid core -layer M8 -width 0.12 -spacing 0.15 -pitch 0.54 -offse
 add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 2 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macros: M8 straps over their M4 supply pins, one strap a pin at the pins' 0.768 um pitch, each tied to its pin
-# by one stack and to every M9 strap that crosses it. The core's M8 gives way over the macros, so M3 to M7 carry
-# no supply shapes over a macro but a single column of stacks. With four cut columns pdngen removed every stack
-# on the regfiles (PDN-0195), so theirs take one.
-define_pdn_grid -name macros -macro -voltage_domains CORE -cells {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
-add_pdn_stripe -grid macros -layer M8 -width 0.144 -spacing 0.24 -pitch 0.768 -offset 0.432 -starts_with POWER
-add_pdn_connect -grid macros -layers {M4 M8} -max_columns 4
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
-
-define_pdn_grid -name regfiles -macro -voltage_domains CORE -cells {fakeregfile_128x64}
-add_pdn_stripe -grid regfiles -layer M8 -width 0.144 -spacing 0.24 -pitch 0.768 -offset 0.432 -starts_with POWER
-add_pdn_connect -grid regfiles -layers {M4 M8} -max_columns 1
-add_pdn_connect -grid regfiles -layers {M8 M9} -cut_pitch {0.114 0.114}
+# The core's M8 runs over the macros too. flow/macro_feed.tcl, sourced after the pads are drawn, ties each
+# macro's M4 supply pins to it by stacks, so the macros need no grid of their own.
