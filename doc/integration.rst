@@ -2,17 +2,16 @@
 ilf integration
 ===============
 
-The chip holds two ``ilf`` blocks, one for each 3,840-wide tile column. They
-share nothing: no samples, side information or statistics cross between
-them, since the encoder filters nothing across tile columns. The two blocks
-meet only on the register ring and share the chip's clocks, resets and scan
-control. Each block is a hard macro with its own power grid, which lands on
-the chip's bumps.
+The chip holds two ``ilf`` blocks, one for each 3,840-wide tile column. No
+samples, side information or statistics pass between them, because the
+encoder filters nothing across tile columns. The two blocks meet only on the
+register ring, and they share the chip's clocks, resets and scan control.
+Each block is a hard macro with its own power grid, which lands on the chip's
+bumps.
 
-Measured figures below come from run r07 (run record r07) and are marked
-with it. A later run will replace them. Behaviour behind the ports is given
-in the block specification and the field layouts in the interface
-description.
+Measured figures come from run r07 (run record r07) and are marked with it.
+The behaviour behind the ports is given in the block specification, and the
+field layouts in the interface description.
 
 Outline
 =======
@@ -34,9 +33,9 @@ Pin layers         M4 on the west and east edges, M5 on the south edge
 Pins
 ----
 
-The pins are placed by the flow inside the range of their side, so their
-exact positions change from run to run and must be taken from the layout
-that is delivered. The north edge has no pins.
+The flow places each pin within the range of its side. Exact positions vary
+between runs and must be taken from the delivered layout. The north edge has
+no pins.
 
 =====  =====  ==================  ==================================  ===================
 Side   Layer  Range (r07)         Ports                               Position (r07)
@@ -60,26 +59,26 @@ Keep-out and routing over the block
 -----------------------------------
 
 The monitor keep-out holds no cells and no shapes on M1 to M7, and its rows
-are cut. It touches the north and east edges of the die, so the chip can
+are cut. Because it touches the north and east edges of the die, the chip can
 reach whatever it places there on M1 to M7 from outside the block. The
 block's M8 and M9 grid passes over the keep-out (r07).
 
-Nothing of the chip may be routed over the rest of the block. M1 to M7 carry
-the block's signals and M8 and M9 its grid over the whole die, so the only
-connections from above are the bumps.
+The chip must not route over the rest of the block. M1 to M7 carry the
+block's signals and M8 and M9 carry its grid over the whole die, which leaves
+the bumps as the only connections from above.
 
 Power
 =====
 
 The block has one supply, VDD at a nominal 0.7 V and VSS. The bumps are the
-only feed points, and every bump pad is a block pin of its net. The chip must place a
-bump of the right net over every pad.
+only feed points, and every bump pad is a block pin of its net. The chip must
+place a bump of the right net over every pad.
 
-The bumps lie on a 50 um grid from (25, 25). A bump at ``(25 + 50i, 25 + 50j)``
-is VDD where ``i + j`` is even, and a bump counts only where its whole
-16 x 16 um pad lies in the die, which gives 10 pads of each net. The table
-gives the net of each bump and the static current through it at the workload
-power (r07).
+The bumps lie on a 50 um grid from (25, 25) um. A bump at
+``(25 + 50i, 25 + 50j)`` is VDD where ``i + j`` is even. A bump counts only
+where its whole 16 x 16 um pad lies in the die, which gives 10 pads of each
+net. The table gives the net of each bump and its static current at the
+workload power (r07).
 
 ==========  ==============  ==============  ==============  ==============  ==============
 y \\ x      25              75              125             175             225
@@ -90,10 +89,9 @@ y \\ x      25              75              125             175             225
 25          VDD 11.5 mA     VSS 17.3 mA     VDD 34.1 mA     VSS 27.1 mA     VDD 10.0 mA
 ==========  ==============  ==============  ==============  ==============  ==============
 
-The currents are those of the sign-off drop analysis, the current through
-each bump's source area, and add up to 177.5 mA on each net. Static current
-scales with power, so at 1.25 times the workload power each is 1.25 times
-the figure above.
+The currents are taken from the sign-off drop analysis as the current
+through each bump's source area. At 1.25 times the workload power each
+current is 1.25 times the figure above.
 
 ================================  ==============================================================
 Figure                            Value
@@ -103,18 +101,17 @@ Supply current at that power      177.5 mA on each net (r07)
 Static drop at that power         3.01% on VDD (21.0 mV) and 3.74% on VSS (26.2 mV) (r07)
 ================================  ==============================================================
 
+The macros' share counts each of the eight 256-word macros at 3.0 mW and
+each of the six 128-word macros at 1.5 mW.
+
 The block's drop is measured from its bumps down to the cells and macros.
 Its sign-off limit is 2.4% of 0.7 V at the workload power. The requirements
-allow 3% at 1.25 times that power, and because static drop scales with
-current the two are the same limit. The block therefore uses the whole of
-the requirements' figure below its bumps, divided as 1.2% in M9 and M8, 0.6%
-in stacks and rails, 0.3% into the macros and 0.3% margin (block
-specification, Power grid). Run r07 is over the limit on both nets, and the
-miss is on the pending list. The chip's own drop from its supply down to the
-bumps is not part of the block's limit, and the chip must budget it on top.
-
-The power counts each of the eight 256-word macros at 3.0 mW and each of the
-six 128-word macros at 1.5 mW.
+allow 3% at 1.25 times that power, which is the same limit because static
+drop scales with current. The block uses the whole of this figure below its
+bumps, and the block specification (Power grid) divides it among the layers.
+Run r07 is over the limit on both nets, and the miss is on the pending list.
+The chip's own drop from its supply down to the bumps is not part of the
+block's limit and must be budgeted on top of it.
 
 Clocks
 ======
@@ -135,14 +132,13 @@ Insertion delay at FF            not measured (r07)                not measured 
 Latency to use at the ports      not measured (r07)                not measured (r07)
 ===============================  ================================  ================================
 
-The insertion delay target is at most 300 ps with at most 30 ps of skew at
-SS. Run r07 misses both (479.0 ps and 88.9 ps), and the misses are on the
+The insertion delay target at SS is at most 300 ps, with at most 30 ps of
+skew. Run r07 misses both (479.0 ps and 88.9 ps), and the misses are on the
 pending list.
 
 Every port budget counts from the mean clock arrival at the block's
-registers, so the latency to use at the ports is that mean, at each corner.
-It has not been reported on its own yet. At SS it lies within the
-flip-flop range above.
+registers, so the latency to use at the ports is that mean at each corner.
+At SS it lies within the flip-flop range above.
 
 Port budgets
 ============
@@ -150,11 +146,11 @@ Port budgets
 An input budget is the latest time after the clock edge at which the input
 may settle at the port. An output budget is the time that the chip's path
 needs after the port before the next edge. The table gives the budgets in
-``func``, and every minimum is 0 ps. Every input is assumed to be driven by
-a ``BUFx2_ASAP7_75t_R`` and every output to drive 5 fF, in both modes.
+``func``, and every minimum is 0 ps. In both modes every input is assumed to
+be driven by a ``BUFx2_ASAP7_75t_R`` and every output to drive 5 fF.
 
 =======================================  ========  ======  ======  ====================================
-Ports                                    Clock     In      Out     Neighbour
+Ports                                    Clock     In      Out     Neighbor
 =======================================  ========  ======  ======  ====================================
 ``rec_*``, ``side_*``                    clk       330 ps  330 ps  reconstruction stage, abutting west
 ``org_req_ready``, ``org_rsp_data``      clk       450 ps          source buffer, far, west
@@ -165,17 +161,18 @@ Ports                                    Clock     In      Out     Neighbour
 ``scan_in``, ``scan_out``                clk       330 ps  330 ps  tester, idle in ``func``
 =======================================  ========  ======  ======  ====================================
 
-The ``scan_in`` of the chain that starts in the ring clock's flip-flops
-(chain 0, by construction of the stitch) is timed against ``ring_clk``. In ``shift`` every port has
-2.0 ns against its clock. ``rst_n`` and ``ring_rst_n`` are asynchronous, and
-``scan_en`` is a constant in both modes, so none of the three has a budget.
+Chain 0 starts in the ring clock's flip-flops by construction of the
+stitch, so ``scan_in[0]`` is timed against ``ring_clk``. In ``shift`` every
+port has 2.0 ns against its clock. ``rst_n`` and ``ring_rst_n`` are
+asynchronous and ``scan_en`` is constant in both modes, so none of the three
+has a budget.
 
 Every input is registered at the port, and every output comes from a
 register with a buffer, so the budgets hold for any wiring within them.
 
-The neighbours must keep the protocol of the interface description. The
-reconstruction stage sends each CTU's beats in the order of the
-specification and the side information of a block no later than its last
+The neighbors must follow the protocol of the interface description. The
+reconstruction stage sends each CTU's beats in the order of the block
+specification, and the side information of a block no later than its last
 sample beat. The data for an original-sample request accepted at edge ``n``
 must be stable at edge ``n + 3``. The source buffer keeps two CTU slots and
 must not reuse a slot until the block has requested the last word of the
@@ -215,13 +212,9 @@ Start-up runs as follows:
    cycles of their own clocks.
 2. Release ``ring_rst_n``, then write the settings through the ring. Writes
    may come before or after the core reset ends.
-3. Release ``rst_n``. The block clears its band memories, fetches the
-   settings and raises ``rec_ready`` and ``side_ready``. If the ring is still
-   in reset the core waits.
+3. Release ``rst_n``. The block starts as given in the table above, and
+   waits while the ring is still in reset.
 4. Send a picture from its first CTU.
-
-A core reset in mid-picture drops every CTU in flight, and the picture must
-then be sent again from its first CTU.
 
 Register ring
 =============
@@ -229,8 +222,8 @@ Register ring
 The two blocks are daisy-chained on the chip's ring. The ring master drives
 ``ring_in`` of the first block, whose ``ring_out`` drives ``ring_in`` of the
 second, and ``ring_out`` of the second carries the ring on toward the
-master. Every node passes a word on one ``ring_clk`` cycle later. There is
-no back-pressure.
+master. Every node passes a word on one ``ring_clk`` cycle later, and there
+is no back-pressure.
 
 ===============  ==============================================================
 Hop count sent   Word reaches
@@ -242,27 +235,24 @@ Hop count sent   Word reaches
 ===============  ==============================================================
 
 A read returns its value in the data field of the same word, which reaches
-the master with hop count 127. A read of a settings register returns the
-value last written. The register map is in the interface description.
+the master with hop count 127. The register map is in the interface
+description.
 
-Settings reach the core by a four-phase handshake. The ring node keeps a
-staged copy, which writes update, and a held copy, which it loads when a
-write has arrived and no transfer is under way. It then raises its request,
-the core copies the held words into its pending copy and acknowledges, and
-both sides return to idle. The pending copy becomes active when the next SAO
-decision starts, so every CTU is decided under one set. Writes that arrive
-during a transfer are staged and sent in the next one, so nothing is lost
-when settings are written back to back. A decision that starts between two
-transfers can see part of a group of writes, so a group that must apply
-together has to be written while no decision can start.
+Settings reach the core by a four-phase handshake (block specification,
+Register ring and settings). The settings that the core has received become
+active when the next SAO decision starts, so every CTU is decided under one
+set. Writes that arrive during a transfer are staged and sent in the next
+one, and none is lost when settings are written back to back. A decision that
+starts between two transfers can see part of a group of writes. A group that
+must apply together must therefore be written while no decision can start.
 
 Scan
 ====
 
 In ``shift`` both clocks run at 10 ns in phase, ``scan_en`` is 1 and both
-resets are held released. Clock gates pass the clock while ``scan_en`` is 1,
-and the macros are not accessed. ``scan_en`` must be settled before the
-first shift edge and held for the whole shift, since its own paths are not
+resets are held inactive. Clock gates pass the clock while ``scan_en`` is 1,
+and the macros are not accessed. ``scan_en`` must settle before the first
+shift edge and be held for the whole shift, because its own paths are not
 timed.
 
 Each block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``, on the
@@ -277,20 +267,20 @@ Lockup latches         one, ``scan_lockup_0_0`` in chain 0
 Inverted chains        0, 4, 5, 6 and 7, the others true (r07)
 =====================  =====================================================
 
-The chain with the lockup latch starts in the ring clock's flip-flops and
-passes to the core clock's through the latch, a ``DLLx1`` clocked by ``ring_clk``. The latch is
-transparent while ``ring_clk`` is low, so the first ``clk`` flip-flop behind
-it takes the value that the ring flip-flop held before the same edge. This
-works only with both clocks in phase. The sense and the length of each chain
-come from the stitch and must be read from the scan chain report of the
-delivered run.
+Chain 0 starts in the ring clock's flip-flops and passes to the core
+clock's through the lockup latch, a ``DLLx1`` clocked by ``ring_clk``. The
+latch is transparent while ``ring_clk`` is low, so the first ``clk``
+flip-flop behind it takes the value that the ring flip-flop held before the
+same edge. This works only with both clocks in phase. The sense and the
+length of each chain come from the stitch and must be read from the scan
+chain report of the delivered run.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views for the chip from the final database into
-``build/handoff/``, and checks the abstract and the timing models against
-the routed block.
+``build/handoff/`` and checks the abstract and the timing models against the
+routed block.
 
 ===========================  ==========================================================
 View                         Contents
@@ -299,36 +289,36 @@ View                         Contents
 ``ilf.lef``                  outline, pins with their sides and layers, the 20 M9 pads
                              as supply pins, and M1 to M9 blocked over the whole
                              outline, the keep-out included
-``ilf_func_SS.lib``, TT, FF  timing models of ``func``, one written in a session of its
-                             own for each corner
+``ilf_func_SS.lib``, TT, FF  timing models of ``func``, each corner written in a
+                             separate session
 ``ilf.v``, ``ilf_pg.v``      the netlist without and with supply pins
-``ilf_SS.spef``, TT, FF      parasitics; the kit's extraction rules hold one corner, so
-                             the three files are the same
-``ilf_func.sdc``,            each mode's constraints as read on the routed block, port
-``ilf_shift.sdc``            delays against the mean clock arrival at SS
+``ilf_SS.spef``, TT, FF      parasitics. The kit's extraction rules hold one corner, so
+                             the three files are identical.
+``ilf_func.sdc``,            each mode's constraints as read on the routed block, with
+``ilf_shift.sdc``            port delays against the mean clock arrival at SS
 ===========================  ==========================================================
 
-The models are written without the board driver and without derates, so
-the chip applies its own drivers and derates. A model has one
-clock-to-output arc for each output, the late one, which also serves early
-timing. Hold at a receiver of a block output is therefore up to 249.9 ps (SS, r07)
-optimistic in the model, and must be taken from flat timing of the block at
-the chip. The resets' one-period bound is left out of the models, since a
-model cannot carry ``-ignore_clock_latency``, and the chip bounds the resets
-itself. ``shift`` has constraints but no timing model.
+The models are written without the board driver and without derates, and
+the chip applies its own. A model has one clock-to-output arc for each
+output, the late one, which also serves early timing. Hold at a receiver of a
+block output is therefore up to 249.9 ps (SS, r07) optimistic in the model
+and must be taken from flat timing of the block at the chip. The models leave
+out the resets' one-period bound, because a model cannot carry
+``-ignore_clock_latency``, and the chip must bound the resets itself.
+``shift`` has constraints but no timing model.
 
 Estimates
 =========
 
 The SRAM macros have typical models only. Their timing is used at every
 corner with a 10% derate, and their power is the estimate given above.
-The following figures rest on them and are therefore estimates:
+These figures rest on them and are therefore estimates:
 
 * every timing figure of a path that starts or ends at a macro, at every
-  corner;
-* the power at the workload, through the macros' share of it;
+  corner
+* the power at the workload, through the macros' share of it
 * the supply current, the current of each bump and the static drop, which
-  all follow from that power.
+  all follow from that power
 
 The port budgets do not rest on them, because every port is registered at
 the block edge.

@@ -1,11 +1,10 @@
-=====================
+=============
 ilf interface
-=====================
+=============
 
 Every data port is registered at the block edge. A transfer on a valid/ready
-port completes at a rising edge of ``clk`` at which both are 1. Port budgets
-count from the mean clock arrival at the port registers. Behaviour behind the
-ports is given in the block specification.
+port completes at a rising edge of ``clk`` at which both are 1. The behaviour
+behind the ports is given in the block specification.
 
 Ports
 =====
@@ -51,10 +50,8 @@ the ring is in reset.
 Side-information beats
 ======================
 
-Three beats per luma 8x8 block. Fields marked signed are two's complement.
-Unused bits are 0.
-
-Beat 0, block header:
+Each luma 8x8 block has three beats. Fields marked signed are two's
+complement, and unused bits are 0. Beat 0 is the block header.
 
 =======  ==========================  ==================================================
 Bits     Field                       Meaning
@@ -65,7 +62,7 @@ Bits     Field                       Meaning
 14:11    ``tc_offset_div2``          signed, -6 to 6, of the block's slice
 19:15    ``cb_qp_offset``            signed, -12 to 12 (``pps_cb_qp_offset``)
 24:20    ``cr_qp_offset``            signed, -12 to 12 (``pps_cr_qp_offset``)
-25       ``ctu_first``               first block of a CTU; bits 45:26 are valid
+25       ``ctu_first``               first block of a CTU, and bits 44:26 are valid
 31:26    ``ctu_col``                 CTU column, 0 to 59
 38:32    ``ctu_row``                 CTU row, 0 to 67
 39       ``tile_right``              last CTU of its row
@@ -75,8 +72,8 @@ Bits     Field                       Meaning
 44       ``merge_up``                SAO merge-up is allowed
 =======  ==========================  ==================================================
 
-Beat 1, the block's own edges. Segment fields have the layout given further
-down.
+Beat 1 carries the block's own edges. Segment fields have the layout given
+further down.
 
 =======  ==========================  ==================================================
 Bits     Field                       Meaning
@@ -91,8 +88,9 @@ Bits     Field                       Meaning
 45       ``above_intra``             that block is intra coded
 =======  ==========================  ==================================================
 
-Beat 2, neighbor segments. Bits 29:0 are used in the CTU's top block row and
-bits 59:30 in its left block column. They are ignored elsewhere.
+Beat 2 carries the neighbor segments. Bits 29:0 are used in the CTU's top
+block row and bits 59:30 in its left block column, and they are ignored
+elsewhere.
 
 =======  ==========================  ==================================================
 Bits     Field                       Meaning
@@ -113,7 +111,7 @@ Bits     Field                       Meaning
 59:56    ``hn_tc_offset_div2``       signed, of the Q side's slice
 =======  ==========================  ==================================================
 
-Segment field:
+Each segment field has this layout:
 
 =====  ==============  =========================================================
 Bit    Field           Meaning
@@ -132,8 +130,8 @@ Original read address
 =======  =============  =====================================================
 Bits     Field          Meaning
 =======  =============  =====================================================
-2:0      ``column``     8-sample word within the row: 0 to 7 luma, 0 to 3 chroma
-8:3      ``row``        row within the CTU: 0 to 63 luma, 0 to 31 chroma
+2:0      ``column``     8-sample word within the row (0 to 7 luma, 0 to 3 chroma)
+8:3      ``row``        row within the CTU (0 to 63 luma, 0 to 31 chroma)
 10:9     ``component``  0 luma, 1 Cb, 2 Cr
 11       ``slot``       parity of the CTU's count since core reset
 =======  =============  =====================================================
@@ -177,7 +175,7 @@ Bits     Field         Meaning
 15:0     ``data``      write data, or read data after execution
 23:16    ``address``   register address
 24       ``read``      1 read, 0 write
-31:25    ``hop``       nodes to pass before execution; 127 once executed
+31:25    ``hop``       nodes to pass before execution, 127 once executed
 =======  ============  ======================================================
 
 Registers
@@ -191,15 +189,15 @@ Address  Name                 Reset     Access  Function
 0x02     ``SAO_ENABLE``       0x0003    rw      bit 0 luma, bit 1 chroma
 0x10     ``CTU_COUNT``        0x0000    ro      SAO words sent since core reset, modulo
                                                 65,536, as last transferred
-0x11     ``STATUS``           0x0000    ro      bit 0: side-information sequence error
-                                                (sticky until core reset)
+0x11     ``STATUS``           0x0000    ro      bit 0 is the side-information sequence
+                                                error, sticky until core reset
 =======  ===================  ========  ======  ==========================================
 
 Reads of other addresses return 0 and writes to them do nothing. A read of a
 settings register returns the staged value, the last one written.
 
-Where requests meet
-===================
+Conflicting requests
+====================
 
 =================================================  ==================================================
 Case                                               Outcome
@@ -207,7 +205,8 @@ Case                                               Outcome
 A lane's band read and its own write of the same   The lane uses the value being written (bypass). The
 word at one edge                                   macro never sees a read and a write of one address
                                                    at one edge.
-Decision read and a lane access in one cycle       The decision wins; every lane holds that cycle.
+Decision read and a lane access in one cycle       The decision wins, and every lane holds for that
+                                                   cycle.
 The next CTU's lanes and the half still being      The lanes wait until the decision has cleared it.
 cleared
 Row-buffer word read before its rewrite            The above-left corner and the read of word
@@ -221,5 +220,5 @@ Settings transfer against a CTU boundary           The pending copy becomes acti
 Core reset against a status transfer               The ring reads the old status whole.
 Reset against a transfer                           Lost if it completes after the reset input falls.
 ``sao_ready`` low                                  The decision of the next CTU waits for the word
-                                                   to leave; statistics continue.
+                                                   to leave, and statistics gathering continues.
 =================================================  ==================================================

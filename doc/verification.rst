@@ -5,8 +5,8 @@ Verification
 The testbench ``ilf_tb`` (tb/) drives the block through its ports only and
 compares every output with the reference model (model/). The model writes
 each case into ``tests/cases/NAME/`` as text files that ``$readmemh`` reads.
-Both are written from the block specification, by different authors from the
-RTL.
+The testbench and the model are written from the block specification, by
+authors other than those of the RTL.
 
 Case files
 ==========
@@ -19,17 +19,17 @@ File          Width   Contents
 ``meta.hex``  32      scalars, indexed as below
 ``rec.hex``   80      every ``rec_data`` beat of the case, in order
 ``side.hex``  64      every ``side_data`` beat, in order
-``org.hex``   80      original words; CTU ``k`` (count from the start of the case)
-                      starts at ``768k``, luma word (row, column) at
-                      ``8*row + column``, chroma component ``c`` (1 or 2) at
-                      ``512 + 128*(c-1) + 4*row + column``
-``dbk.hex``   84      every expected ``dbk`` beat: data in bits 79:0,
+``org.hex``   80      original words. CTU ``k``, counted from the start of the
+                      case, starts at ``768k``, with luma word (row, column) at
+                      ``8*row + column`` and chroma component ``c`` (1 or 2) at
+                      ``512 + 128*(c-1) + 4*row + column``.
+``dbk.hex``   84      every expected ``dbk`` beat, data in bits 79:0 and
                       ``dbk_last`` in bit 80
 ``sao.hex``   128     expected SAO word of CTU ``k`` under settings set ``s`` at
                       index ``S*k + s``
 ============  ======  ==========================================================
 
-``meta.hex``:
+The scalars of ``meta.hex`` are:
 
 =====  ==========================================================
 Index  Meaning
@@ -49,9 +49,9 @@ Index  Meaning
 
 Set 0 is written through the ring before traffic starts. Where ``S`` is more
 than 1, the bench writes the later sets during traffic. Every CTU must then
-match one set, and the set index must never decrease from one CTU to the
-next. A case is always one whole picture, so the bench can restart it from
-the first beat after a core reset.
+match one set, and the set index must not decrease from one CTU to the next.
+A case is always one whole picture, which lets the bench restart it from the
+first beat after a core reset.
 
 Runs
 ====
@@ -60,10 +60,8 @@ Runs
 Run (plusargs)                     Checks
 =================================  ==========================================================
 ``+test=workload``                 all-intra 256x192 picture, inputs never stalled, outputs
-                                   always ready. Prints ``FIGURE ctu_interval_cycles`` (mean
-                                   interval between SAO words after the first) and ``FIGURE decision_cycles`` (the longest time from
-                                   the data of a CTU's last original request to its SAO word
-                                   offered, which bounds the decision from above).
+                                   always ready. Prints ``FIGURE ctu_interval_cycles`` and
+                                   ``FIGURE decision_cycles``.
 ``+test=inter``                    inter picture with QP and bS changing across CTU
                                    boundaries on the second CTU row
 ``+test=stalls +seed=1``, ``=2``   random gaps on every valid and ready, including
@@ -87,15 +85,19 @@ Run (plusargs)                     Checks
 
 The stalls, reset and ringreset runs use the ``inter`` case, whose settings
 set 0 differs from the ring's reset values. The other runs use the case of
-their own name, and the edges run plays ``neighbors`` as its second picture.
-``ctu_interval_cycles`` is the offer time of the last SAO word less that of
-the second, over the number of words between them.
+their own name.
+
+``ctu_interval_cycles`` is the mean interval between SAO words after the
+first, taken as the offer time of the last SAO word less that of the second,
+over the number of words between them. ``decision_cycles`` is the longest
+time from the data of a CTU's last original request to its SAO word offered,
+which bounds the decision from above.
 
 The ``neighbors`` case is a 128x80 picture, so its bottom CTU row is 16 rows
 high. All three planes are flat at 560, which has bit 7 clear, and no segment
-is filtered. Samples are planted so that only a wrong neighbor puts them in an
-edge category, and their originals are far from their values, so the wrong
-neighbor changes the SAO word:
+is filtered. Samples are planted where only a wrong neighbor puts them in an
+edge category, and their originals lie far from their values, so that a
+wrong neighbor changes the SAO word:
 
 * Luma column 2 of every row ``8j + 2`` holds 700. In every window row after
   the first, the first row of each classification block but the leftmost
@@ -110,28 +112,28 @@ neighbor changes the SAO word:
   20). The right virtual windows must carry the row above from the row
   buffers, not the rows of the window before them.
 
-A watchdog ends every run. All runs together take under 40 seconds.
+Every run is bounded by a watchdog. All runs together take under 40 seconds.
 
 Unit benches
 ============
 
-The benches in tests/units/ each drive one unit or a few, against the
-same model. The deblocking bench (``make -C tests/units/dbf run``) has a
-``flush`` target that ends every CTU row in a tile-right flush, in tile
-columns one and two CTUs wide. The side stream leads as far as
-``side_ready`` allows, and ``dbk`` and the window outputs are held for up
-to 3,000 cycles at the tile edge. An always-on probe fails the run if a due
-flush finds its CTU context invalid, if the context is released before its
-flush starts, or if a valid context's header changes. Across the 12 runs
-every flush started in the cycle it became due, and the release came 17 or
-more cycles later. A copy of the RTL that released the context when its
-last slot was pushed, rather than done, failed all 12.
+The benches in tests/units/ each drive one unit or a few against the same
+model. The deblocking bench (``make -C tests/units/dbf run``) has a ``flush``
+target that ends every CTU row in a tile-right flush, in tile columns one
+and two CTUs wide. The side stream leads as far as ``side_ready`` allows,
+and ``dbk`` and the window outputs are held for up to 3,000 cycles at the
+tile edge. An always-on probe fails the run if a due flush finds its CTU
+context invalid, if the context is released before its flush starts, or if
+a valid context's header changes. Across the 12 runs every flush started in
+the cycle it became due, and the release came 17 or more cycles later. A
+copy of the RTL that released the context when its last slot was pushed,
+rather than done, failed all 12.
 
-Own checks after layout
-=======================
+Checks after layout
+===================
 
 ``make signoff`` runs these scripts after the sign-off command. Each exits
-with 1 on a miss and 2 when it cannot run.
+with 1 on a miss and with 2 when it cannot run.
 
 ==================================  =================================================  ==================================================
 Script                              Checks                                             Seen to fail on
@@ -151,14 +153,14 @@ Script                              Checks                                      
                                     pad, against 3% of 0.7 V
 ==================================  =================================================  ==================================================
 
-The starting utilization and the floorplan targets are held by
-``scripts/check_floorplan.py``, which also runs in CI. Its supply checks
-follow the power grid of the specification: no supply straps on M3 to M7,
-and each pad its net's 16 um pin on M9 with at least 45% of its area in the
-net's own M9 (slots and straps; at least 47% in run r08). The strap check
-failed on r07's placed database, whose M5 straps over the macros it lists,
-and the pad check on a copy with four slots removed from the VDD pad at
-(125, 25) um, whose own M9 fell to 16%.
+``scripts/check_floorplan.py``, which also runs in CI, holds the starting
+utilization and the floorplan targets. Its supply checks follow the block
+specification (Power grid). No supply strap may lie on M3 to M7, and each
+pad must be its net's 16 um pin on M9 with at least 45% of its area in the
+net's own M9 slots and straps (at least 47% in run r08). The strap check
+failed on the placed database of r07 and listed its M5 straps over the
+macros. The pad check failed on a copy with four slots removed from the VDD
+pad at (125, 25) um, whose own M9 fell to 16%.
 
 The hand-off views and the documents have checks of their own.
 
@@ -186,9 +188,9 @@ Known limits of the bench
   it free.
 * No case has a wrong ``ctu_first`` flag, so the sequence-error flag is never
   set, and ``CTU_COUNT`` never wraps.
-* The settings run writes each later set while no decision can start, because
-  the three registers of a set cross as separate transfers (see the
-  specification's settings section).
+* The settings run writes each later set while no decision can start,
+  because the three registers of a set cross as separate transfers (block
+  specification, Register ring and settings).
 * A core that copied the held settings words without waiting for the
   synchronized request is seen only after a core reset with the ring in
   reset. In simulation the held words change at a single ring edge, so the
@@ -196,20 +198,21 @@ Known limits of the bench
 * Mutant 100 of the draw at commit 7143c95 survives. It holds
   ``run_row < 6`` in ``ilf_ingress`` at 1, which keeps the read enable of
   ``u_left_cols`` asserted in the rows that need no read. The extra reads
-  return words that are never used, so no output changes, but this was not
-  proved and no test yet shows the extra reads.
-* Mutant 94 of the same draw is proved equivalent. Since the luma record
+  return words that are never used and no output changes, but this is not
+  proved and no test shows the extra reads.
+* Mutant 94 of the same draw is proved equivalent. Because the luma record
   select of ``ilf_dbf`` is worked out a cycle ahead, the ``luma_quadrant``
   register is read only on a path that the proof shows is never taken. The
   register is therefore redundant.
-* Mutant 90 of the draw survives (at commits ae54606 and 7143c95), and no port can show it.
-  It holds the load enable of ``luma_masks[0]`` in ``ilf_dbf`` at 1, so the
-  quarter mask of the first luma window of a slot is reloaded in every cycle
-  and not only while the luma entry is empty. Each reload reads the same slot
-  and CTU context as the entry, because the queue does not overwrite a slot
-  before its windows have left the output, and the ingress does not rewrite a
-  CTU's context before the CTU's last slot has left. The mask is therefore
-  unchanged whenever a window loads. The proof of the mutant check does not
-  settle this within its time limit. The masks themselves are well covered,
-  because every run fails at ``dbk`` beat 196 when they are forced to all
-  ones, where stale staged samples left of the picture leave in place of 0.
+* Mutant 90 of the draw survives at commits ae54606 and 7143c95, and no
+  port can show it. It holds the load enable of ``luma_masks[0]`` in
+  ``ilf_dbf`` at 1, so the quarter mask of the first luma window of a slot
+  is reloaded in every cycle and not only while the luma entry is empty.
+  Each reload reads the same slot and CTU context as the entry, because the
+  queue does not overwrite a slot before its windows have left the output,
+  and the ingress does not rewrite a CTU's context before the CTU's last slot
+  has left. The mask is therefore unchanged whenever a window loads. The
+  proof of the mutant check does not settle this within its time limit. The
+  masks themselves are well covered. With the masks forced to all ones,
+  every run fails at ``dbk`` beat 196, where stale staged samples left of the
+  picture leave in place of 0.
