@@ -6,8 +6,8 @@ The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it. Each finding below was worked as a concrete
 case. The fix is in the specification unless a reason for none is given. A
 second review of the plan added findings 13 to 15, the grid's first
-sign-off run (r06) findings 16 to 18, and a review of the grid after the RTL
-freeze findings 19 to 25. The figures of findings 19 to 25 come from run r07
+sign-off run (r06) findings 16 to 18, a review of the grid after the RTL
+freeze findings 19 to 25, and the grid's later runs findings 26 and 27. The figures of findings 19 to 25 come from run r07
 and from rebuilds of r07's database with the new grid, solved with r07's
 instance power by the same solver script as sign-off (run record r08).
 
@@ -179,9 +179,8 @@ instance power by the same solver script as sign-off (run record r08).
        r07's router left 4,774 markers over the macros, 4,626 of them M6
        spacing at the stacks' landings.
      - serious
-     - Each macro gets an M8 strap over each of its M4 supply pins, tied by
-       one stack, and the core's M8 gives way over the macros. M3 to M7 carry
-       no supply straps.
+     - The M5 straps are removed. The macros are fed by stacks alone (see
+       finding 26). M3 to M7 carry no supply straps.
      - The floorplan check (no supply straps on M3 to M7); the router's
        marker map.
    * - 20
@@ -192,11 +191,13 @@ instance power by the same solver script as sign-off (run record r08).
        turn puts 11.8 mV of it in M8, which carries the current sideways, 4.6
        in M9 and 4.2 in the macro feed and stacks.
      - serious
-     - None yet. M9 is at its 2 um maximum, and M8 runs between the rails at
-       0.12 um so that the rail stacks keep their spacing. Halving M8's
-       resistance would pass (15.8 mV in the probe). The remaining remedy is
-       in the floorplan: the band row off the VDD bump, or split.
-     - The ir check and the IR maps (open).
+     - M9 is at its 2 um maximum, and M8 runs between the rails at 0.12 um
+       so that the rail stacks keep their spacing. Halving M8's resistance
+       would pass (15.8 mV in the probe), so the floorplan changes instead.
+       The band regfiles stand in two pairs, each between two bumps of the
+       south row, where no pad cuts either net's M9 over them (run r10).
+     - The ir check and the IR maps (open until a sign-off run on r10's
+       grid).
    * - 21
      - Sign-off feeds each bump at its centre on the first shape found there,
        as a square of that shape's width. Where a strap crossed the centre,
@@ -220,9 +221,9 @@ instance power by the same solver script as sign-off (run record r08).
        its own strap with 95 nm edges, 55 nm from the other net's strap,
        where M8.S.5 needs 80 nm (484 places in r07).
      - moderate
-     - None yet. Moving the stack's V7 onto its own strap with an M7 jog
-       would remove the patch.
-     - The drc check (open).
+     - The stack's V7 stands on its own strap, joined to the stack by an M7
+       patch, so the stack has no M8 patch (run r10).
+     - The drc check (open until a sign-off run on r10's grid).
    * - 24
      - A slot's V8 on an M8 strap 25 nm inside the pad's edge has a plate
        that passes the edge by 15 nm (M9.L.1 at four places in r07).
@@ -236,3 +237,26 @@ instance power by the same solver script as sign-off (run record r08).
      - serious
      - The router runs to its own convergence.
      - The routing and lvs checks.
+   * - 26
+     - One stack a pin from the macros' M4 supply pins to M8 straps over
+       them (run r08) gives one V5 cut between each pin and the grid, and the
+       solver hangs a macro's current on the centre of its pins. Where a pad
+       cuts the M9 straps over a macro, the whole macro draws through one or
+       two pins: 295 mV at ``u_band_stats_0`` on VSS.
+     - serious
+     - No macro grid. The core's M8 runs whole over the macros, and each M4
+       supply pin is tied to the nearest M8 strap of its net by columns of
+       single-cut stacks centred on the pin (4 a pin on the 256x128 macros,
+       12 on the others). Solved with r07's power on r08's placement:
+       18.2 mV on VDD and 21.2 mV on VSS (old M5 feed 18.0 and 22.9).
+     - The ir check and the IR maps (open until a sign-off run on r10's
+       grid).
+   * - 27
+     - With the band pairs moved, the strap pairs near the VSS pads at
+       (125, 75) and (125, 175) left gaps under 2 um beside the straps, so
+       those pads held one slot and 36.7% of their area in M9 (floorplan
+       check on r09's first placement).
+     - moderate
+     - A slot is as wide as the straps where the gap allows and narrower
+       down to 1 um, with fewer cuts in its vias. The least pad holds 58.5%.
+     - The floorplan check.
