@@ -37,6 +37,12 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# Both bits are flops without reset whose next state is the constant 1 at every advance, so synthesis ties
+# them high and they have no partner in the netlist.
+[[retimed]]
+registers = ["u_sao_window.lane_available[4]", "u_sao_window.lane_available[8]"]
+reason = "lane_available[4] and [8] load the constant 1 and have no reset, so synthesis ties them high; what they feed (u_stats.group_hit[16:19] and [32:35]) rests on the random runs"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
