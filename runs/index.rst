@@ -91,6 +91,24 @@ includes the scan-enable pins until the flow buffers that net.
      - 0
      - 44,962 router markers after the first iteration, 8,701 after the second
      - 118,409 instances at global route
+   * - `r09 <r10_stack_feed.rst>`_
+     - 7143c95
+     - global route (pads failed the floorplan check)
+     - -1.6 (tree), -124.1 (global route), -135.9 (after its repair)
+     - -5.9 (after the global-route repair)
+     - -6.1 SS after the tree; 0.0 SS, -20.2 FF at global route; 10,939 buffers
+     - 0
+     - not run
+     - 122,829 instances at global route
+   * - `r10 <r10_stack_feed.rst>`_
+     - 7143c95
+     - detailed routing, stopped after the router's third iteration
+     - as r09
+     - as r09
+     - as r09
+     - 0
+     - 41,816 router markers after the first iteration, 7,605 after the second, 6,049 after the third
+     - 122,829 instances at global route
 
 Clock tree, grid and routing
 ============================
@@ -130,3 +148,10 @@ instance power, since r08 has no sign-off run.
      - 44,962 after the first, 8,701 after the second, then stopped
      - 60.5 and 90.7 min
      - 27.0% / 42.2% (macro feed; 2.57% / 3.27% with r07's)
+   * - r09, r10
+     - 441.2 to 521.6 ps at placement, 473.1 to 571.5 at global route (estimates)
+     - 4,906
+     - 7,840 after the tree, 10,939 after global route
+     - 41,816, 7,605 and 6,049 after the first three, then stopped
+     - 39.2, 44.6 and 41.6 min
+     - not solved (new feed 2.60% / 3.03% in a probe on r08 with r07's power)
