@@ -200,7 +200,7 @@ lies within 0.032 um, and the V4 may move 0.036 um), with a one-track M6
 patch of 0.070 x 0.032 um.
 
 The third iteration took 41.6 minutes, peaked at 45.4 GB and left 6,049
-markers, 1,611 of them on M6:
+markers, 1,696 of them on M6 (1,463 metal spacing):
 
 .. code-block:: text
 

@@ -48,10 +48,10 @@ detailed routing, where its router left 41,816, 7,605 and 6,049 markers after it
 
 | Class | Figure | Cause and next step |
 |---|---|---|
-| Routing, LVS, DRC | r07: 34,484 router markers, 1,722 LVS shorts, 1,348 DRC markers; r10: 41,816, 7,605 and 6,049 markers after three iterations (39.2, 44.6 and 41.6 minutes), then stopped | r07's router stopped after one iteration and r10's after three. M6 spacing at the macro feed's stacks (1,611 of r10's 6,049) falls slowly: each stack's 0.054 um M6 patch takes three tracks, and the next grid puts each stack on an M6 track with a one-track patch |
+| Routing, LVS, DRC | r07: 34,484 router markers, 1,722 LVS shorts, 1,348 DRC markers; r10: 41,816, 7,605 and 6,049 markers after three iterations (39.2, 44.6 and 41.6 minutes), then stopped | r07's router stopped after one iteration and r10's after three. M6 markers at the macro feed's stacks (1,696 of r10's 6,049) fall slowly: each stack's 0.054 um M6 patch takes three tracks, and the next grid puts each stack on an M6 track with a one-track patch |
 | Static drop | r07: 3.01% VDD, 3.74% VSS at the workload's power (limit 2.4%) | r07's cause, sideways current in M8 under the band row at the VDD bump (125, 25), is taken away in r10's floorplan, and its macro feed read 2.60% and 3.03% in a probe; r10 needs its sign-off run |
 | Clock tree | r07: 479.0 ps insertion, 88.9 ps skew (limits 300 and 30) | four attempts, the last a trunk to the flop centroid (412.5 to 485.9 ps at placement); the 167 um from the west `clk` pin to the flops costs about 140 ps, so 300 ps needs the clock to enter nearer the flop mass |
-| Setup, hold, slew | r07: -152 ps setup, -33.8 ps hold, 622 pins over slew; r10: -135.9 ps setup at global route after its hold repair | the global-route capacities of r10 lengthen the clock leaves on M4 (1,450 more hold endpoints in an A/B on one tree); the route repair takes the rest |
+| Setup, hold, slew | r07: -152 ps setup, -33.8 ps hold, 622 pins over slew; r10: -135.9 ps setup at global route after its hold repair | the global-route capacities of r10 lengthen the clock leaves on M4 to M7 (1,450 more hold endpoints in an A/B on one tree); next, M4 to M7 get back r08's share while M2 and M3 keep r10's, judged at global routing |
 | DRC of the grid | M9.W.5 at the pads; M8.S.5 at 484 pad stacks in r07 | sign-off draws the 16 um pad pin as M9; r10's pad stacks have no M8 patch, not yet through the deck |
 
 ## Use
