@@ -95,10 +95,12 @@ final: route
 		-- $(REPORT) RUN_LOG_NAME_STEM=report_6_final ILF_STAGE=6_final ILF_STAGE_SDC=6_final.sdc
 
 # The whole sign-off: the command on the final database, then the project's own checks. Every check runs,
-# and any failure fails the target.
+# and any failure fails the target. SIGNOFF_FLAGS passes --record or --release to the command.
+SIGNOFF_CORES ?= $(NUM_CORES)
+SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
-	signoff run signoff/ilf.toml -D flow=$(FLOW_DIR) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/ilf.toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan || status=1; \
 	python3 scripts/check_vt_mix.py $(RESULTS)/6_final.v || status=1; \
