@@ -7,7 +7,7 @@ reviewers who had no part in it. Each finding below was worked as a concrete
 case. The fix is in the specification unless a reason for none is given. A
 second review of the plan added findings 13 to 15, the grid's first
 sign-off run (r06) findings 16 to 18, a review of the grid after the RTL
-freeze findings 19 to 25, and the grid's later runs findings 26 and 27. The figures of findings 19 to 25 come from run r07
+freeze findings 19 to 25, and the grid's later runs findings 26 to 28. The figures of findings 19 to 25 come from run r07
 and from rebuilds of r07's database with the new grid, solved with r07's
 instance power by the same solver script as sign-off (run record r08).
 
@@ -260,3 +260,21 @@ instance power by the same solver script as sign-off (run record r08).
      - A slot is as wide as the straps where the gap allows and narrower
        down to 1 um, with fewer cuts in its vias. The least pad holds 58.5%.
      - The floorplan check.
+   * - 28
+     - M6 takes widths of 0.032 um or 0.16 um and more (its width table),
+       and a shape wider than 0.032 um needs 0.072 um of spacing. The macro
+       feed's M6 patches are 0.054 um squares off the track grid, and the
+       rail stacks under the M9 straps carry 0.054 um M6 plates (14,488
+       stacks, one where each rail passes under a strap of its net). Each such shape shuts
+       three or four of the 0.064 um tracks around it. M6 spacing is the one
+       class that the router clears slowly: 1,463 of r10's 6,049 markers
+       after three iterations, and 979 of the 1,174 in r11's report after six, each
+       a signal wire on M6 beside a row of the macro feed's patches.
+     - serious
+     - For the macro feed: each column on the M6 track nearest its pin's
+       centre, which the pin always allows (the track lies within 0.032 um,
+       VIA45 may move 0.036 um), with a one-track M6 patch of 0.070 x
+       0.032 um, over M6's minimum area (run r12). For the rail stacks:
+       none yet; their plates come from the grid generator's via rules, and
+       r11's router left no marker at them after six iterations.
+     - The router's M6 markers by iteration (open).
