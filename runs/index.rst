@@ -109,6 +109,15 @@ includes the scan-enable pins until the flow buffers that net.
      - 0
      - 41,816 router markers after the first iteration, 7,605 after the second, 6,049 after the third
      - 122,829 instances at global route
+   * - `r11 <r11_m4_capacity.rst>`_
+     - 7143c95
+     - detailed routing, stopped in the router's ninth iteration
+     - -122.0 (global route), -21.1 (after its repair)
+     - -0.1 (after the global-route repair)
+     - 0.0 SS, -0.4 FF at global route; 9,997 buffers
+     - 0
+     - 41,563 router markers after the first iteration, 1,014 after the eighth, nearly all M6 spacing at the macro feed's patches
+     - 121,105 instances at global route
 
 Clock tree, grid and routing
 ============================
@@ -155,3 +164,10 @@ instance power, since r08 has no sign-off run.
      - 41,816, 7,605 and 6,049 after the first three, then stopped
      - 39.2, 44.6 and 41.6 min
      - not solved (new feed 2.60% / 3.03% in a probe on r08 with r07's power)
+   * - r11
+     - r10's tree; 466.7 to 539.8 ps at global route (estimate)
+     - 4,906
+     - 7,840 after the tree, 9,997 after global route
+     - 41,563, 7,847, 6,233, 1,414, 1,186, 1,174, 1,155, 1,014, then stopped
+     - 31.8, 48.4, 34.8, 22.0, 9.3, 6.9, 2.0, 1.9 min
+     - not solved

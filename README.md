@@ -15,11 +15,15 @@ The block is not signed off. The RTL is frozen at commit 7143c95. Run
 command, on a detailed route stopped after its first iteration and without
 its route repair, and `signoff/pending` lists every miss of that run with
 its figure, the attempts since and the cause. Run
-[r10](runs/r10_stack_feed.rst) took the flow of commit 02f67a2 (macros fed
-by stacks from every supply pin to the core's M8, band regfiles in two pairs
-between bumps, pad stacks without M8 patches, more global-route capacity
-left to the upper layers) through global routing at -135.9 ps and into
-detailed routing, where its router left 41,816, 7,605 and 6,049 markers after its first three iterations (39.2, 44.6 and 41.6 minutes) and was stopped short of convergence, so it has no sign-off run.
+[r11](runs/r11_m4_capacity.rst) (flow of commit 622f078: macros fed by
+stacks from every supply pin to the core's M8, band regfiles in two pairs
+between bumps, M2 and M3 giving more of their global-route capacity to the
+layers above while M4 keeps its share for the clock) entered detailed
+routing at -21.1 ps, and its router fell from 41,563 to 1,014 markers in
+eight iterations (2.6 hours), nearly all of the rest on M6 beside the macro
+feed's patches, which were too wide for M6's spacing. It was stopped there.
+Commit 416c150 puts each feed column on an M6 track with a one-track patch;
+run r12 takes it and has no routed result yet.
 
 ## Targets
 
@@ -37,10 +41,10 @@ detailed routing, where its router left 41,816, 7,605 and 6,049 markers after it
 | Scan | 8 balanced chains | 8 chains of 2,863 or 2,864 flip-flops, one lockup latch | [r07](runs/r07_frozen_rtl.rst) |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | pass; 99.8% lines, 99.5% branches; 30 of 30 and 18 of 20 caught, one proved equivalent, survivors listed in the verification document | sign-off function checks, RTL of commit 7143c95 |
 | Static IR drop at 1.25 times power | under 3% per rail | 3.76% VDD, 4.67% VSS (sign-off: 3.01% and 3.74% at the workload's power, against 2.4); r10's grid not yet solved (its macro feed read 3.25% and 3.79% at 1.25 times in a probe on r08 with r07's power) | [r07](runs/r07_frozen_rtl.rst), [r08](runs/r08_grid_and_repair.rst) |
-| Setup after routing, `func`, SS | no violation | -152 ps, 278 endpoints, TNS -10.59 ns, without route repair; r10 -135.9 ps at global route after its repair | [r07](runs/r07_frozen_rtl.rst), [r10](runs/r10_stack_feed.rst) |
+| Setup after routing, `func`, SS | no violation | -152 ps, 278 endpoints, TNS -10.59 ns, without route repair; r11 -21.1 ps at global route after its repair | [r07](runs/r07_frozen_rtl.rst), [r11](runs/r11_m4_capacity.rst) |
 | Hold after routing, both modes | no violation | -33.0 ps SS, -24.2 ps TT, -33.8 ps FF, without route repair | [r07](runs/r07_frozen_rtl.rst) |
-| Clock insertion and skew at SS | at most 300 ps and 30 ps | 479.0 ps and 88.9 ps on the routed tree; r10 473.1 to 571.5 ps on global-route parasitics | [r07](runs/r07_frozen_rtl.rst), [r10](runs/r10_stack_feed.rst) |
-| Detailed routing | no violation | 50,867 markers after one iteration, 1,722 shorts in LVS; r10 41,816, 7,605 and 6,049 markers after three iterations (39.2, 44.6 and 41.6 minutes), then stopped | [r07](runs/r07_frozen_rtl.rst), [r10](runs/r10_stack_feed.rst) |
+| Clock insertion and skew at SS | at most 300 ps and 30 ps | 479.0 ps and 88.9 ps on the routed tree; r11 466.7 to 539.8 ps on global-route parasitics | [r07](runs/r07_frozen_rtl.rst), [r11](runs/r11_m4_capacity.rst) |
+| Detailed routing | no violation | 50,867 markers after one iteration, 1,722 shorts in LVS; r11 41,563 after one iteration and 1,014 after eight (2.6 hours), then stopped | [r07](runs/r07_frozen_rtl.rst), [r11](runs/r11_m4_capacity.rst) |
 | Scan on the final netlist | every chain shifts | 8 chains of 2,863 or 2,864, one lockup latch, all shift | [r07](runs/r07_frozen_rtl.rst) |
 | No unknown control output after reset (four-state) | all 6 known | 6 of 6 | [r07](runs/r07_frozen_rtl.rst) |
 
@@ -48,10 +52,10 @@ detailed routing, where its router left 41,816, 7,605 and 6,049 markers after it
 
 | Class | Figure | Cause and next step |
 |---|---|---|
-| Routing, LVS, DRC | r07: 34,484 router markers, 1,722 LVS shorts, 1,348 DRC markers; r10: 41,816, 7,605 and 6,049 markers after three iterations (39.2, 44.6 and 41.6 minutes), then stopped | r07's router stopped after one iteration and r10's after three. M6 markers at the macro feed's stacks (1,696 of r10's 6,049) fall slowly: each stack's 0.054 um M6 patch takes three tracks, and the next grid puts each stack on an M6 track with a one-track patch |
+| Routing, LVS, DRC | r07: 34,484 router markers, 1,722 LVS shorts, 1,348 DRC markers; r11: 1,014 markers after eight iterations, then stopped | M6 spacing at the macro feed's patches: 979 of the 1,174 markers after r11's sixth iteration, on signal wires beside 0.054 um patches that need 0.072 um of spacing. The feed now puts each column on an M6 track with a one-track patch (416c150, run r12) |
 | Static drop | r07: 3.01% VDD, 3.74% VSS at the workload's power (limit 2.4%) | r07's cause, sideways current in M8 under the band row at the VDD bump (125, 25), is taken away in r10's floorplan, and its macro feed read 2.60% and 3.03% in a probe; r10 needs its sign-off run |
 | Clock tree | r07: 479.0 ps insertion, 88.9 ps skew (limits 300 and 30) | four attempts, the last a trunk to the flop centroid (412.5 to 485.9 ps at placement); the 167 um from the west `clk` pin to the flops costs about 140 ps, so 300 ps needs the clock to enter nearer the flop mass |
-| Setup, hold, slew | r07: -152 ps setup, -33.8 ps hold, 622 pins over slew; r10: -135.9 ps setup at global route after its hold repair | the global-route capacities of r10 lengthen the clock leaves on M4 to M7 (1,450 more hold endpoints in an A/B on one tree); next, M4 to M7 get back r08's share while M2 and M3 keep r10's, judged at global routing |
+| Setup, hold, slew | r07: -152 ps setup, -33.8 ps hold, 622 pins over slew; r11: -21.1 ps setup at global route after its hold repair | with M4 back at an adjustment of 0.20, r11's hold repair found 2,439 endpoints against r10's 3,281 and left -21.1 ps against -135.9; the route repair takes the rest and has not run on a converged route |
 | DRC of the grid | M9.W.5 at the pads; M8.S.5 at 484 pad stacks in r07 | sign-off draws the 16 um pad pin as M9; r10's pad stacks have no M8 patch, not yet through the deck |
 
 ## Use
