@@ -118,6 +118,15 @@ includes the scan-enable pins until the flow buffers that net.
      - 0
      - 41,563 router markers after the first iteration, 1,014 after the eighth, nearly all M6 spacing at the macro feed's patches
      - 121,105 instances at global route
+   * - `r12 <r12_m6_track_feed.rst>`_
+     - 7143c95
+     - detailed routing
+     - 0.0 (tree), -80.0 (global route), -6.2 (after its repair)
+     - -0.0 (after the global-route repair)
+     - -3.4 FF after the tree; 0.0 SS, -5.6 FF at global route; 8,536 buffers
+     - 0
+     - 39,374 router markers after the first iteration (815 M6 spacing, against r11's 2,437)
+     - 119,084 instances at global route
 
 Clock tree, grid and routing
 ============================
@@ -170,4 +179,11 @@ instance power, since r08 has no sign-off run.
      - 7,840 after the tree, 9,997 after global route
      - 41,563, 7,847, 6,233, 1,414, 1,186, 1,174, 1,155, 1,014, then stopped
      - 31.8, 48.4, 34.8, 22.0, 9.3, 6.9, 2.0, 1.9 min
+     - not solved
+   * - r12
+     - 441.0 to 520.5 ps at placement, 459.7 to 550.4 at global route (estimates)
+     - 4,883
+     - 7,097 after the tree, 8,536 after global route
+     - 39,374 after the first
+     - 29.7 min
      - not solved

@@ -1,0 +1,91 @@
+=====================================================================
+r12: macro feed on the M6 tracks
+=====================================================================
+
+r12 takes the frozen RTL (commit 7143c95) through the flow of commit
+416c150, which differs from r11's only in the macro feed: each column of
+stacks stands on the M6 track nearest its pin's centre, with a one-track
+M6 patch of 0.070 x 0.032 um in place of a 0.054 um square at the pin's
+centre (run record r11, design review finding 28). Synthesis and the
+floorplan were kept from r10, whose keys they share. The grid, placement
+and clock tree ran from a working copy holding the new feed before its
+commit; at commit 416c150 every one of those stages reads "inputs
+unchanged, kept", so the run is the committed flow's. Every stage ran at
+the committed thread counts.
+
+Grid and clock tree
+===================
+
+.. code-block:: text
+
+   macro feed: 6688 VDD stacks on 1066 pins, 5744 with V7 moved onto the strap
+   macro feed: 6716 VSS stacks on 1073 pins, 5736 with V7 moved onto the strap
+   clock trim: 251 leaf buffers, target 459.3 ps
+   clock trim: 65 buffers for far sinks
+   stage report: 4_cts slow setup wns 0.0 ps tns 0.0 ns hold wns 0.0 ps tns 0.0 ns
+   stage report: 4_cts fast setup wns 0.0 ps tns 0.0 ns hold wns -3.4 ps tns -0.0 ns
+   stage report: 4_cts instances 117224 hold_buffers 7097 clock_buffers 4883 fill 6121
+
+The stacks are those of r10 and r11, moved by up to 0.032 um onto the
+tracks. Moving them changed the shapes that the placer sees, so r12's
+placement and tree are its own: the flops' clock arrivals at SS on
+placement parasitics (the project's probe of all 22,778 ``clk`` flops) run
+from 441.0 to 520.5 ps (median 463.4), against r10's 441.2 to 521.6.
+
+Global routing and its repair
+=============================
+
+.. code-block:: text
+
+   M2   57.40%   M3   52.23%   M4   44.63%   M5   24.02%   M6   25.49%   M7    5.59%   overflow 0
+   repair_design: 23 slew, 2 capacitance violations; 42 buffers in 24 nets
+   repair_timing -setup: 393 endpoints from WNS -80.0 ps to +0.2 ps, 35 buffers, 113 resized
+   repair_timing -hold: 1,722 endpoints from -25.7 ps, RSZ-0066 (not all repaired), 13.5 minutes
+   stage report: 5_1_grt slow setup wns -6.2 ps tns -0.0 ns hold wns 0.0 ps tns 0.0 ns
+   stage report: 5_1_grt fast setup wns 0.0 ps tns 0.0 ns hold wns -5.6 ps tns -0.0 ns
+   stage report: 5_1_grt instances 119084 hold_buffers 8536 clock_buffers 4883 fill 6121
+
+==============================  ===============  ===============  ===============
+After the global-route repair   r10              r11              r12
+==============================  ===============  ===============  ===============
+Setup at SS, before repair      -124.1 ps        -122.0 ps        -80.0 ps
+Setup at SS, after              -135.9 ps (268)  -21.1 ps (16)    -6.2 ps
+Hold at FF, after               -20.2 ps         -0.4 ps          -5.6 ps
+Hold endpoints found            3,281            2,439            1,722
+Hold buffers in all             10,939           9,997            8,536
+Instances                       122,829          121,105          119,084
+==============================  ===============  ===============  ===============
+
+The hold repair left ``u_dbf/luma_window[490]``'s scan input at -5.6 ps at
+FF, for the route repair. On global-route parasitics the flops' clock
+arrivals at SS run from 459.7 to 550.4 ps (1st to 99th percentile 465.4
+to 516.0, median 485.1), against r11's 466.7 to 539.8.
+
+Detailed routing
+================
+
+The router runs at 14 threads. Its first iteration took 29.7 minutes,
+peaked at 41.8 GB and left 39,374 markers:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      0      2      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    638      0    479      0     98      0     40      0
+   EOL                  0   1363      0    198      0    375      0     59      0     51      0     12
+   Metal Spacing      145    650      0   1171      0   1004      0    545      0    815      0     35
+   Recheck             38   7107      0   4899      0   1395      0    273      0     96      0      2
+   Short                0   1713     56   1283      9    767     44    360      5    135      2      8
+   eolKeepOut           0  10284      0    774      0   1738      0    436      0    186      0     84
+
+=======================  ========  ========  ========
+First iteration          r10       r11       r12
+=======================  ========  ========  ========
+Markers                  41,816    41,563    39,374
+Minutes                  39.2      31.8      29.7
+M6 metal spacing         2,934     2,437     815
+All M6 markers           3,651     2,974     1,283
+=======================  ========  ========  ========
+
+M6 spacing fell to a third with the patches on the tracks; the other
+layers are where r11 left them.

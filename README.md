@@ -22,8 +22,11 @@ layers above while M4 keeps its share for the clock) entered detailed
 routing at -21.1 ps, and its router fell from 41,563 to 1,014 markers in
 eight iterations (2.6 hours), nearly all of the rest on M6 beside the macro
 feed's patches, which were too wide for M6's spacing. It was stopped there.
-Commit 416c150 puts each feed column on an M6 track with a one-track patch;
-run r12 takes it and has no routed result yet.
+Commit 416c150 puts each feed column on an M6 track with a one-track patch.
+Run [r12](runs/r12_m6_track_feed.rst) takes it: -6.2 ps at global route
+with 8,536 hold buffers, and its router's first iteration left 39,374
+markers with M6 spacing down to 815 from r11's 2,437. Its route has not
+converged yet, so it has no sign-off run.
 
 ## Targets
 
