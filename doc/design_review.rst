@@ -196,8 +196,8 @@ instance power by the same solver script as sign-off (run record r08).
        would pass (15.8 mV in the probe), so the floorplan changes instead.
        The band regfiles stand in two pairs, each between two bumps of the
        south row, where no pad cuts either net's M9 over them (run r10).
-     - The ir check and the IR maps (open until a sign-off run on r10's
-       grid).
+     - The ir check and the IR maps (open until a sign-off run on the
+       grid of runs r10 to r12).
    * - 21
      - Sign-off feeds each bump at its centre on the first shape found there,
        as a square of that shape's width. Where a strap crossed the centre,
@@ -223,7 +223,8 @@ instance power by the same solver script as sign-off (run record r08).
      - moderate
      - The stack's V7 stands on its own strap, joined to the stack by an M7
        patch, so the stack has no M8 patch (run r10).
-     - The drc check (open until a sign-off run on r10's grid).
+     - The drc check (open until a sign-off run on the grid of runs r10 to
+       r12).
    * - 24
      - A slot's V8 on an M8 strap 25 nm inside the pad's edge has a plate
        that passes the edge by 15 nm (M9.L.1 at four places in r07).
@@ -249,8 +250,8 @@ instance power by the same solver script as sign-off (run record r08).
        single-cut stacks centred on the pin (4 a pin on the 256x128 macros,
        12 on the others). Solved with r07's power on r08's placement:
        18.2 mV on VDD and 21.2 mV on VSS (old M5 feed 18.0 and 22.9).
-     - The ir check and the IR maps (open until a sign-off run on r10's
-       grid).
+     - The ir check and the IR maps (open until a sign-off run on the
+       grid of runs r10 to r12).
    * - 27
      - With the band pairs moved, the strap pairs near the VSS pads at
        (125, 75) and (125, 175) left gaps under 2 um beside the straps, so

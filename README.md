@@ -78,7 +78,7 @@ which judges every result. Only a run of `signoff` that ends in
 | `make cases` | regenerates the test cases from the reference model |
 | `make place` | synthesis, floorplan, grid and global placement |
 | `make final` | the whole flow to the final database and GDS, each stage kept until its inputs change |
-| `make signoff` | `make final`, then the sign-off command and the project's own checks; every check runs and any miss fails the target |
+| `make signoff` | `make final`, then the sign-off command and the project's own checks; every check runs and any miss fails the target. `SIGNOFF_FLAGS=--record` or `--release` is passed on to the command |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty models at SS, TT and FF, netlists, SPEF, SDC and IR maps in `build/handoff/`, with the checks of the LEF and the models |
 | `make docs` | builds every document with docutils; part of `make test` |
 
