@@ -88,4 +88,26 @@ All M6 markers           3,651     2,974     1,283
 =======================  ========  ========  ========
 
 M6 spacing fell to a third with the patches on the tracks; the other
-layers are where r11 left them.
+layers are where r11 left them. The second iteration took 40.0 minutes,
+peaked at 46.2 GB of the machine's 47 and left 6,201 markers, with M6
+spacing at 103 against r11's 1,319:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      3      0      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    181      0    101      0     13      0      9      0
+   EOL                  0    339      0     34      0    122      0     14      0      4      0      0
+   Metal Spacing       58     98      0    460      0    174      0     51      0    103      0      2
+   Recheck             20    561      0    373      0     36      0      0      0      0      0      0
+   Short                0    174      3    579      1     82      1     13      0      8      0      1
+   eolKeepOut           0   1782      0    147      0    551      0     78      0     25      0      0
+
+=========  ==============  ==============
+Iteration  r11             r12
+=========  ==============  ==============
+First      41,563, 31.8    39,374, 29.7
+Second     7,847, 48.4     6,201, 40.0
+=========  ==============  ==============
+
+Markers, then minutes at 14 threads.

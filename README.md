@@ -24,8 +24,9 @@ eight iterations (2.6 hours), nearly all of the rest on M6 beside the macro
 feed's patches, which were too wide for M6's spacing. It was stopped there.
 Commit 416c150 puts each feed column on an M6 track with a one-track patch.
 Run [r12](runs/r12_m6_track_feed.rst) takes it: -6.2 ps at global route
-with 8,536 hold buffers, and its router's first iteration left 39,374
-markers with M6 spacing down to 815 from r11's 2,437. Its route has not
+with 8,536 hold buffers, and its router's first two iterations left 39,374
+and 6,201 markers, with M6 spacing down to 815 and 103 from r11's 2,437 and
+1,319. Its route has not
 converged yet, so it has no sign-off run.
 
 ## Targets
