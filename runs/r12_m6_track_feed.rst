@@ -106,8 +106,37 @@ spacing at 103 against r11's 1,319:
 =========  ==============  ==============
 Iteration  r11             r12
 =========  ==============  ==============
-First      41,563, 31.8    39,374, 29.7
-Second     7,847, 48.4     6,201, 40.0
+1          41,563, 31.8    39,374, 29.7
+2          7,847, 48.4     6,201, 40.0
+3          6,233, 34.8     5,180, 33.0
+4          1,414, 22.0     191, 22.0
+5          1,186, 9.3      4, 8.6
+6          1,174, 6.9      3, 3.8
+7          1,155, 2.0      3, 1.8
+8          1,014, 1.9      running
 =========  ==============  ==============
 
-Markers, then minutes at 14 threads.
+Markers, then minutes at 14 threads. From its sixth iteration the router
+works only on the tiles around the markers (its "guides tiles" and then
+"stubborn tiles" iterations), with one thread busy. After the fourth
+no M6 marker was left, and after the fifth three markers remain, all on M3
+at supply shapes of the rail stacks (the router's report after its sixth
+iteration):
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:net15161 net:VSS
+           bbox = (117.0710, 31.3360) - (117.0720, 31.3370) on Layer M3
+   violation type: Metal Spacing
+           srcs: net:net15091 net:VSS
+           bbox = (234.5760, 78.8090) - (234.5940, 78.8230) on Layer M3
+   violation type: Short
+           srcs: net:VDD net:u_sao_window/g_chroma_line\[1\].g_column\[3\].line_clock
+           bbox = (164.5920, 84.4930) - (164.6100, 84.5270) on Layer M3
+
+.. image:: r12_placed.png
+   :width: 600
+
+r12's placement at global routing, M9 hidden: macros light green, cells
+dark green.
