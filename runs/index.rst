@@ -120,12 +120,12 @@ includes the scan-enable pins until the flow buffers that net.
      - 121,105 instances at global route
    * - `r12 <r12_m6_track_feed.rst>`_
      - 7143c95
-     - detailed routing
+     - detailed routing converged; route repair
      - 0.0 (tree), -80.0 (global route), -6.2 (after its repair)
      - -0.0 (after the global-route repair)
      - -3.4 FF after the tree; 0.0 SS, -5.6 FF at global route; 8,536 buffers
      - 0
-     - 39,374 router markers after the first iteration (815 M6 spacing, against r11's 2,437), 6,201 after the second, 191 after the fourth, 3 after the sixth (M3, at rail stacks)
+     - 39,374 router markers after the first iteration (815 M6 spacing, against r11's 2,437), 6,201 after the second, 191 after the fourth, 0 after the eighth: converged
      - 119,084 instances at global route
 
 Clock tree, grid and routing
@@ -184,6 +184,6 @@ instance power, since r08 has no sign-off run.
      - 441.0 to 520.5 ps at placement, 459.7 to 550.4 at global route (estimates)
      - 4,883
      - 7,097 after the tree, 8,536 after global route
-     - 39,374, 6,201, 5,180, 191, 4, 3, 3, then running
-     - 29.7, 40.0, 33.0, 22.0, 8.6, 3.8, 1.8 min
+     - 39,374, 6,201, 5,180, 191, 4, 3, 3, 0
+     - 29.7, 40.0, 33.0, 22.0, 8.6, 3.8, 1.8, 9.4 min; 2 h 34 min in all
      - not solved

@@ -113,15 +113,27 @@ Iteration  r11             r12
 5          1,186, 9.3      4, 8.6
 6          1,174, 6.9      3, 3.8
 7          1,155, 2.0      3, 1.8
-8          1,014, 1.9      running
+8          1,014, 1.9      0, 9.4
 =========  ==============  ==============
 
 Markers, then minutes at 14 threads. From its sixth iteration the router
 works only on the tiles around the markers (its "guides tiles" and then
-"stubborn tiles" iterations), with one thread busy. After the fourth
-no M6 marker was left, and after the fifth three markers remain, all on M3
-at supply shapes of the rail stacks (the router's report after its sixth
-iteration):
+"stubborn tiles" iterations). After the fourth no M6 marker was left, and
+the three left after the sixth, all on M3 at supply shapes of the rail
+stacks, went in the eighth. The router converged on its own, with no
+marker, in 2 hours 34 minutes from start to end (pin access and track
+assignment included). Its peak was 46,171 MB by its own count, of the
+machine's 48,330 MB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 895888 um.
+   Total number of vias = 1298441.
+   Elapsed time: 2:33:49[h:]min:sec. CPU time: user 111989.30 sys 734.47 (1221%). Peak memory: 47279160KB.
+
+The three markers of the sixth iteration (the router's report):
 
 .. code-block:: text
 

@@ -24,12 +24,10 @@ eight iterations (2.6 hours), nearly all of the rest on M6 beside the macro
 feed's patches, which were too wide for M6's spacing. It was stopped there.
 Commit 416c150 puts each feed column on an M6 track with a one-track patch.
 Run [r12](runs/r12_m6_track_feed.rst) takes it: -6.2 ps at global route
-with 8,536 hold buffers, and its router came down from 39,374 markers
-after the first iteration to 191 after the fourth and 3 after the sixth
-(2.3 hours), with no M6 marker left after the fourth. The three left are
-on M3 at supply shapes of the rail stacks, and the router was still at
-them when this was written, so r12 has no routed database or sign-off run
-yet.
+with 8,536 hold buffers, and its router converged on its own: from 39,374
+markers after the first iteration to 191 after the fourth and none after
+the eighth, in 2 hours 34 minutes at 14 threads. Its route repair, final
+database and sign-off run have not run yet.
 
 ## Targets
 
@@ -50,7 +48,7 @@ yet.
 | Setup after routing, `func`, SS | no violation | -152 ps, 278 endpoints, TNS -10.59 ns, without route repair; r11 -21.1 ps at global route after its repair | [r07](runs/r07_frozen_rtl.rst), [r11](runs/r11_m4_capacity.rst) |
 | Hold after routing, both modes | no violation | -33.0 ps SS, -24.2 ps TT, -33.8 ps FF, without route repair | [r07](runs/r07_frozen_rtl.rst) |
 | Clock insertion and skew at SS | at most 300 ps and 30 ps | 479.0 ps and 88.9 ps on the routed tree; r11 466.7 to 539.8 ps on global-route parasitics | [r07](runs/r07_frozen_rtl.rst), [r11](runs/r11_m4_capacity.rst) |
-| Detailed routing | no violation | 50,867 markers after one iteration, 1,722 shorts in LVS; r11 1,014 after eight iterations, then stopped; r12 3 after six (2.3 hours), M3 at rail stacks | [r07](runs/r07_frozen_rtl.rst), [r11](runs/r11_m4_capacity.rst), [r12](runs/r12_m6_track_feed.rst) |
+| Detailed routing | no violation | 50,867 markers after one iteration, 1,722 shorts in LVS; r11 1,014 after eight iterations, then stopped; r12 none after eight (2 h 34 min), before its route repair | [r07](runs/r07_frozen_rtl.rst), [r11](runs/r11_m4_capacity.rst), [r12](runs/r12_m6_track_feed.rst) |
 | Scan on the final netlist | every chain shifts | 8 chains of 2,863 or 2,864, one lockup latch, all shift | [r07](runs/r07_frozen_rtl.rst) |
 | No unknown control output after reset (four-state) | all 6 known | 6 of 6 | [r07](runs/r07_frozen_rtl.rst) |
 
@@ -58,7 +56,7 @@ yet.
 
 | Class | Figure | Cause and next step |
 |---|---|---|
-| Routing, LVS, DRC | r07: 34,484 router markers, 1,722 LVS shorts, 1,348 DRC markers; r11: 1,014 markers after eight iterations, then stopped; r12: 3 after six | r11's M6 spacing at the macro feed's patches (979 of 1,174 markers after its sixth iteration) is gone in r12, whose feed stands on the M6 tracks (416c150). r12's last three markers are on M3 at supply shapes of the rail stacks; its route repair, DRC and LVS have not run |
+| Routing, LVS, DRC | r07: 34,484 router markers, 1,722 LVS shorts, 1,348 DRC markers; r11: 1,014 markers after eight iterations, then stopped; r12: converged, no marker after eight | r11's M6 spacing at the macro feed's patches (979 of 1,174 markers after its sixth iteration) is gone in r12, whose feed stands on the M6 tracks (416c150), and r12's router converged on its own. Its route repair, DRC and LVS have not run |
 | Static drop | r07: 3.01% VDD, 3.74% VSS at the workload's power (limit 2.4%) | r07's cause, sideways current in M8 under the band row at the VDD bump (125, 25), is taken away in r10's floorplan, and its macro feed read 2.60% and 3.03% in a probe; r10 needs its sign-off run |
 | Clock tree | r07: 479.0 ps insertion, 88.9 ps skew (limits 300 and 30) | four attempts, the last a trunk to the flop centroid (412.5 to 485.9 ps at placement); the 167 um from the west `clk` pin to the flops costs about 140 ps, so 300 ps needs the clock to enter nearer the flop mass |
 | Setup, hold, slew | r07: -152 ps setup, -33.8 ps hold, 622 pins over slew; r11: -21.1 ps setup at global route after its hold repair | with M4 back at an adjustment of 0.20, r11's hold repair found 2,439 endpoints against r10's 3,281 and left -21.1 ps against -135.9; the route repair takes the rest and has not run on a converged route |
