@@ -152,3 +152,32 @@ The three markers of the sixth iteration (the router's report):
 
 r12's placement at global routing, M9 hidden: macros light green, cells
 dark green.
+
+Route repair
+============
+
+The route repair extracts the routed database and repairs on its
+parasitics (``flow/route_repair.tcl``):
+
+.. code-block:: text
+
+   route repair: slow worst setup slack -75.6 ps, hold slack -8.5 ps
+   route repair: fast worst setup slack 117.6 ps, hold slack -13.5 ps
+   repair_design: 25 slew, 1 capacitance violations; 33 buffers in 25 nets
+   repair_timing -setup: 90 endpoints from WNS -49.6 ps to +0.6 ps, 1 buffer, 50 resized
+   repair_timing -hold: 819 endpoints, 823 buffers, to +0.002 ps
+   route repair: 3178 nets to route again
+
+Routed setup at SS read -75.6 ps against -6.2 ps on global-route
+parasitics, the reverse of the gain that other blocks on this kit have
+shown once extracted; the cause is not yet looked into. The repair's own
+router then took the 3,178 nets.
+
+What failed or went unchecked
+=============================
+
+* The repair's router was still running when this record was written, so
+  r12 has no repaired database, final database, GDS or sign-off run, and
+  drop, DRC, LVS and routed timing have no sign-off figure from it.
+* The clock arrivals are the project's probe at placement and global
+  route, not the routed tree.
