@@ -26,8 +26,9 @@ Commit 416c150 puts each feed column on an M6 track with a one-track patch.
 Run [r12](runs/r12_m6_track_feed.rst) takes it: -6.2 ps at global route
 with 8,536 hold buffers, and its router converged on its own: from 39,374
 markers after the first iteration to 191 after the fourth and none after
-the eighth, in 2 hours 34 minutes at 14 threads. Its route repair, final
-database and sign-off run have not run yet.
+the eighth, in 2 hours 34 minutes at 14 threads. Its route repair (823
+hold buffers, 3,178 nets to route again) was still routing when this was
+written, so r12 has no final database or sign-off run yet.
 
 ## Targets
 
