@@ -171,7 +171,9 @@ parasitics (``flow/route_repair.tcl``):
 Routed setup at SS read -75.6 ps against -6.2 ps on global-route
 parasitics, the reverse of the gain that other blocks on this kit have
 shown once extracted; the cause is not yet looked into. The repair's own
-router then took the 3,178 nets.
+router then took the 3,178 nets. Its first iteration went over the whole
+die at about the pace of the first route's (a fifth of it in 5.3 minutes,
+at 33.8 GB), since the touched nets lie everywhere.
 
 What failed or went unchecked
 =============================
