@@ -46,11 +46,13 @@ check_placement -verbose
 # Nets of new, resized or moved cells, and nets whose pins changed, lose their wires, so detailed routing
 # takes them again. The router keeps every other wire.
 set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     continue
   }
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -58,6 +60,58 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A cell beside a new, resized or moved cell can lose the access points that its routed pins used, and the
+# router then stops with DRT-1231 on a net that was not touched (r12: the SE pin of a flop in u_sao_window).
+# The nets of every cell in the same row and within 0.5 um of a changed cell are routed again too.
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {$dbu / 2}]
+set bucket [expr {$dbu * 5}]
+set grid [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [$box yMin]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [$box yMax]
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      dict lappend grid "$bx,$by" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set near 0
+  for {set bx [expr {[$box xMin] / $bucket}]} {!$near && $bx <= [$box xMax] / $bucket} {incr bx} {
+    for {set by [expr {[$box yMin] / $bucket}]} {!$near && $by <= [$box yMax] / $bucket} {incr by} {
+      if {![dict exists $grid "$bx,$by"]} {
+        continue
+      }
+      foreach area [dict get $grid "$bx,$by"] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          set near 1
+          break
+        }
+      }
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "route repair: [llength $changed] cells changed, [expr {$neighbours - [llength $changed]}] more beside them"
 foreach net [$block getNets] {
   set name [$net getName]
   if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]])} {
@@ -77,7 +131,42 @@ dict for {name net} $touched {
 puts "route repair: [dict size $touched] nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# Should a pin still lose its access (DRT-1231), its cell's nets lose their wires and the router runs again,
+# at most five times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+    break
+  }
+  # the error's own text may be the message id alone, so the pin is read from the log
+  set text $message
+  set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {[file exists $log_path]} {
+    set log [open $log_path]
+    append text "\n" [read $log]
+    close $log
+  }
+  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt >= 5 || ![llength $found]} {
+    error $message
+  }
+  set pin_name [lindex $found end]
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "route repair: no cell for $pin_name after: $message"
+  }
+  puts "route repair: attempt $attempt stopped at $pin_name; its cell's nets are routed again"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 if {![design_is_routed]} {
   error "route repair: nets left unrouted"
 }
