@@ -173,13 +173,31 @@ parasitics, the reverse of the gain that other blocks on this kit have
 shown once extracted; the cause is not yet looked into. The repair's own
 router then took the 3,178 nets. Its first iteration went over the whole
 die at about the pace of the first route's (a fifth of it in 5.3 minutes,
-at 33.8 GB), since the touched nets lie everywhere.
+at 33.8 GB), since the touched nets lie everywhere, and then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_sao_window/luma_odd\[165\]$_DFF_P_/SE does not have access point
+   Error: route_repair.tcl, 80 DRT-1231
+   stage route_repair: failed
+
+The SE pin's net (scan enable) was not among the touched nets: the pin
+lost the access point that its routed wire used, most likely to a cell
+placed or moved beside it by the repair's detailed placement. Commit
+d346c22 routes again the nets of every cell in the same row within
+0.5 um of a changed cell (on r12's route, 916 changed cells would bring
+1,902 neighbours and 8,279 nets in 2 seconds), and, should the router
+still stop with DRT-1231, drops the wires of that pin's cell and runs it
+again, at most five times (tried with a stand-in router that always
+fails: it gives up after the fifth). Neither has run through the flow
+yet; the repair was started again with them when this was written.
 
 What failed or went unchecked
 =============================
 
-* The repair's router was still running when this record was written, so
-  r12 has no repaired database, final database, GDS or sign-off run, and
-  drop, DRC, LVS and routed timing have no sign-off figure from it.
+* The route repair stopped with DRT-1231, and its rerun with the fix of
+  commit d346c22 had not ended when this record was written, so r12 has
+  no repaired database, final database, GDS or sign-off run, and drop,
+  DRC, LVS and routed timing have no sign-off figure from it.
 * The clock arrivals are the project's probe at placement and global
   route, not the routed tree.

@@ -27,8 +27,10 @@ Run [r12](runs/r12_m6_track_feed.rst) takes it: -6.2 ps at global route
 with 8,536 hold buffers, and its router converged on its own: from 39,374
 markers after the first iteration to 191 after the fourth and none after
 the eighth, in 2 hours 34 minutes at 14 threads. Its route repair (823
-hold buffers, 3,178 nets to route again) was still routing when this was
-written, so r12 has no final database or sign-off run yet.
+hold buffers, 3,178 nets to route again) stopped in its router with
+DRT-1231 at a pin beside the repair's changes; commit d346c22 routes the
+neighbours' nets again and retries, and has not yet run through. r12 has
+no final database or sign-off run.
 
 ## Targets
 
