@@ -189,8 +189,11 @@ d346c22 routes again the nets of every cell in the same row within
 1,902 neighbours and 8,279 nets in 2 seconds), and, should the router
 still stop with DRT-1231, drops the wires of that pin's cell and runs it
 again, at most five times (tried with a stand-in router that always
-fails: it gives up after the fifth). Neither has run through the flow
-yet; the repair was started again with them when this was written.
+fails: it gives up after the fifth). The repair, started again with
+them, found 1,784 changed cells and 2,564 beside them, took 9,319 nets
+to route again, and passed the point of the first attempt's stop (a fifth
+of its router's first iteration, 5.7 minutes) with no error; it had not
+ended when this was written.
 
 What failed or went unchecked
 =============================
