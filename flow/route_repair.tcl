@@ -40,7 +40,20 @@ global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+# Only new and resized cells are legalized, so that routed cells keep their places and their pins' access.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -max_displacement {1000 400}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets of new, resized or moved cells, and nets whose pins changed, lose their wires, so detailed routing
@@ -62,17 +75,19 @@ foreach inst [$block getInsts] {
 }
 # A cell beside a new, resized or moved cell can lose the access points that its routed pins used, and the
 # router then stops with DRT-1231 on a net that was not touched (r12: the SE pin of a flop in u_sao_window).
-# The nets of every cell in the same row and within 0.5 um of a changed cell are routed again too.
+# The nets of every cell within 0.5 um of a changed cell, in its row or the rows above and below, are routed
+# again too (r12: SI pins of flops lost their access in the router's third iteration with the same row only).
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {$dbu / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set bucket [expr {$dbu * 5}]
 set grid [dict create]
 foreach inst $changed {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $margin}]
-  set y0 [$box yMin]
+  set y0 [expr {[$box yMin] - $row_height}]
   set x1 [expr {[$box xMax] + $margin}]
-  set y1 [$box yMax]
+  set y1 [expr {[$box yMax] + $row_height}]
   for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
     for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
       dict lappend grid "$bx,$by" [list $x0 $y0 $x1 $y1]
@@ -131,41 +146,44 @@ dict for {name net} $touched {
 puts "route repair: [dict size $touched] nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
-# Should a pin still lose its access (DRT-1231), its cell's nets lose their wires and the router runs again,
-# at most five times.
+# Should pins still lose their access (DRT-1231), their cells' nets lose their wires and the router runs
+# again, at most five times. The error's own text may be the message id alone, so the pins are read from the
+# part of the log that this attempt wrote.
+set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 for {set attempt 1} {1} {incr attempt} {
+  set log_start [expr {[file exists $log_path] ? [file size $log_path] : 0}]
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
     break
   }
-  # the error's own text may be the message id alone, so the pin is read from the log
   set text $message
-  set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   if {[file exists $log_path]} {
     set log [open $log_path]
+    seek $log $log_start
     append text "\n" [read $log]
     close $log
   }
-  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt >= 5 || ![llength $found]} {
+  set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]
+  if {$attempt >= 5 || ![llength $pins]} {
     error $message
   }
-  set pin_name [lindex $found end]
-  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "route repair: no cell for $pin_name after: $message"
-  }
-  puts "route repair: attempt $attempt stopped at $pin_name; its cell's nets are routed again"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  foreach pin_name $pins {
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "route repair: no cell for $pin_name after: $message"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
+  puts "route repair: attempt $attempt stopped at [llength $pins] pins ([join $pins {, }]); their cells' nets are routed again"
 }
 if {![design_is_routed]} {
   error "route repair: nets left unrouted"
