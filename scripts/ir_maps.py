@@ -12,6 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCALE = 1.25
 LIMIT_PERCENT = 3.0
 SUPPLY = 0.70
+PAD_UM = 16.0
 BIN_UM = 1.0
 ZOOM = 3
 COLOURS = [(0.0, (20, 40, 140)), (0.25, (30, 140, 220)), (0.5, (60, 190, 90)), (0.75, (240, 200, 40)), (1.0, (220, 40, 30))]
@@ -36,6 +37,38 @@ def read_drops(path, net):
     if not points:
         raise CannotRun(f"{path} holds no voltages")
     return points
+
+
+# A bump's current crosses the edge of its pad on M9, where the sign-off's ir check feeds the net.
+def read_bump_currents(path, bumps):
+    if not os.path.exists(path):
+        raise CannotRun(f"{path} not found; run the sign-off's ir check first")
+    half = PAD_UM / 2
+
+    def pad(layer, x, y):
+        if layer != "M9":
+            return None
+        for bump in bumps:
+            if abs(x - bump[0]) <= half and abs(y - bump[1]) <= half:
+                return bump
+        return None
+
+    currents = {bump: 0.0 for bump in bumps}
+    with open(path) as stream:
+        reader = csv.reader(stream)
+        next(reader, None)
+        for row in reader:
+            try:
+                first = pad(row[0], float(row[1]), float(row[2]))
+                second = pad(row[3], float(row[4]), float(row[5]))
+                amperes = abs(float(row[6]))
+            except (IndexError, ValueError):
+                raise CannotRun(f"{path}: unreadable row {row}")
+            if (first is None) != (second is None):
+                currents[first or second] += amperes
+    if not any(currents.values()):
+        raise CannotRun(f"{path}: no current crosses a bump's pad")
+    return currents
 
 
 def colour(fraction):
@@ -123,16 +156,23 @@ def main():
         for x, y, drop in drops:
             nearest = min(bumps, key=lambda bump: math.hypot(bump[0] - x, bump[1] - y))
             areas[nearest].append(drop)
-        print(f"  {'bump':<14} {'pins':>6} {'worst mV':>9} {'worst %':>8}  result")
+        currents = read_bump_currents(os.path.join(arguments.ir, f"{net}.current.csv"), bumps)
+        table = [f"{net}, 1.25 times the workload's power",
+                 f"  {'bump':<14} {'pins':>6} {'mA':>7} {'worst mV':>9} {'worst %':>8}  result"]
         for bump in bumps:
             values = areas[bump]
+            label = f"({bump[0]:g}, {bump[1]:g})"
+            current = f"{1e3 * SCALE * currents[bump]:>7.1f}"
             if not values:
-                print(f"  ({bump[0]:g}, {bump[1]:g}){'':<4} {0:>6} {'-':>9} {'-':>8}  no pins")
+                table.append(f"  {label:<14} {0:>6} {current} {'-':>9} {'-':>8}  no pins")
                 continue
             highest = max(values)
             verdict = "pass" if highest <= limit_volts else "FAIL"
-            label = f"({bump[0]:g}, {bump[1]:g})"
-            print(f"  {label:<14} {len(values):>6} {1e3 * highest:>9.2f} {100 * highest / arguments.supply:>8.2f}  {verdict}")
+            table.append(f"  {label:<14} {len(values):>6} {current} {1e3 * highest:>9.2f} {100 * highest / arguments.supply:>8.2f}  {verdict}")
+        table.append(f"  {'all bumps':<14} {len(drops):>6} {1e3 * SCALE * sum(currents.values()):>7.1f}")
+        print("\n".join(table[1:]))
+        with open(os.path.join(arguments.out, f"bumps_{net}.txt"), "w") as stream:
+            stream.write("\n".join(table) + "\n")
     print(f"ir maps: colour from 0 (blue) to {LIMIT_PERCENT:g}% of {arguments.supply:g} V (red), magenta above, grey without pins")
     print(f"{2 - failures} passed, {failures} failed")
     return 0 if failures == 0 else 1
