@@ -9,7 +9,9 @@ register ring, and they share the chip's clocks, resets and scan control.
 Each block is a hard macro with its own power grid, which lands on the chip's
 bumps.
 
-Measured figures come from run r07 (run record r07) and are marked with it.
+Measured figures are marked with the run that made them. Run r12n is r12's
+converged route without its route repair (run record r12), and r07 is the
+last run whose whole sign-off ran on a final database.
 The behaviour behind the ports is given in the block specification, and the
 field layouts in the interface description.
 
@@ -38,17 +40,17 @@ between runs and must be taken from the delivered layout. The north edge has
 no pins.
 
 =====  =====  ==================  ==================================  ===================
-Side   Layer  Range (r07)         Ports                               Position (r07)
+Side   Layer  Range               Ports                               Position (r12n)
 =====  =====  ==================  ==================================  ===================
-West   M4     y 2.00 to 99.76     ``org_*``                           y 2.0 to 22.4
+West   M4     y 2.00 to 99.76     ``org_*``                           y 9.3 to 35.0
 West   M4                         ``side_*``                          y 23.5 to 99.6
-West   M4                         ``rec_*``                           y 70.7 to 94.0
+West   M4                         ``rec_*``                           y 60.4 to 88.5
 West   M4                         ``clk``, ``rst_n``                  y 99.66 and 99.76
-East   M4     y 2.00 to 140.32    ``dbk_*``                           y 67.2 to 81.8
-East   M4                         ``sao_*``                           y 126.3 to 140.3
-South  M5     x 2.00 to 117.86    ``scan_in``, ``scan_out``,          x 2.0 to 11.9
+East   M4     y 2.00 to 140.32    ``dbk_*``                           y 76.1 to 88.4
+East   M4                         ``sao_*``                           y 127.9 to 140.3
+South  M5     x 2.00 to 117.86    ``scan_in``, ``scan_out``,          x 2.0 to 6.4
                                   ``scan_en``
-South  M5                         ``ring_*``, ``ring_clk``,           x 111.5 to 117.8
+South  M5                         ``ring_*``, ``ring_clk``,           x 77.7 to 84.1
                                   ``ring_rst_n``
 =====  =====  ==================  ==================================  ===================
 
@@ -61,7 +63,7 @@ Keep-out and routing over the block
 The monitor keep-out holds no cells and no shapes on M1 to M7, and its rows
 are cut. Because it touches the north and east edges of the die, the chip can
 reach whatever it places there on M1 to M7 from outside the block. The
-block's M8 and M9 grid passes over the keep-out (r07).
+block's M8 and M9 grid passes over the keep-out.
 
 The chip must not route over the rest of the block. M1 to M7 carry the
 block's signals and M8 and M9 carry its grid over the whole die, which leaves
@@ -78,27 +80,29 @@ The bumps lie on a 50 um grid from (25, 25) um. A bump at
 ``(25 + 50i, 25 + 50j)`` is VDD where ``i + j`` is even. A bump counts only
 where its whole 16 x 16 um pad lies in the die, which gives 10 pads of each
 net. The table gives the net of each bump and its static current at the
-workload power (r07).
+workload power (r12n).
 
 ==========  ==============  ==============  ==============  ==============  ==============
 y \\ x      25              75              125             175             225
 ==========  ==============  ==============  ==============  ==============  ==============
-175         VSS 17.2 mA     VDD 23.1 mA     VSS 24.7 mA     VDD 13.5 mA     VSS 8.3 mA
-125         VDD 26.9 mA     VSS 25.1 mA     VDD 18.9 mA     VSS 8.5 mA      VDD 8.8 mA
-75          VSS 20.4 mA     VDD 14.6 mA     VSS 21.1 mA     VDD 16.3 mA     VSS 8.0 mA
-25          VDD 11.5 mA     VSS 17.3 mA     VDD 34.1 mA     VSS 27.1 mA     VDD 10.0 mA
+175         VSS 17.8 mA     VDD 20.1 mA     VSS 21.9 mA     VDD 10.5 mA     VSS 8.2 mA
+125         VDD 27.2 mA     VSS 22.9 mA     VDD 23.9 mA     VSS 10.4 mA     VDD 8.1 mA
+75          VSS 22.8 mA     VDD 19.0 mA     VSS 17.0 mA     VDD 10.8 mA     VSS 4.9 mA
+25          VDD 14.0 mA     VSS 28.1 mA     VDD 36.8 mA     VSS 23.5 mA     VDD 7.2 mA
 ==========  ==============  ==============  ==============  ==============  ==============
 
-The currents are taken from the sign-off drop analysis as the current
-through each bump's source area. At 1.25 times the workload power each
-current is 1.25 times the figure above.
+Each current is the current that crosses the edge of the bump's 16 um pad
+on M9 in the sign-off drop analysis. ``make handoff`` writes the same table
+at 1.25 times the workload power (``ir_maps/bumps_VDD.txt`` and
+``bumps_VSS.txt``), with the worst drop in each bump's area.
 
 ================================  ==============================================================
 Figure                            Value
 ================================  ==============================================================
-Power at the workload activity    124.3 mW at TT (r07), of which 33.0 mW is the macros' estimate
-Supply current at that power      177.5 mA on each net (r07)
-Static drop at that power         3.01% on VDD (21.0 mV) and 3.74% on VSS (26.2 mV) (r07)
+Power at the workload activity    124.4 mW at TT (r12n), of which 33.0 mW is the macros' estimate
+Supply current at that power      177.7 mA on each net (r12n)
+Static drop at that power         2.56% on VDD (17.9 mV) and 3.06% on VSS (21.4 mV) (r12n)
+Static drop at 1.25 times         3.20% on VDD (22.4 mV) and 3.83% on VSS (26.8 mV) (r12n)
 ================================  ==============================================================
 
 The macros' share counts each of the eight 256-word macros at 3.0 mW and
@@ -109,7 +113,7 @@ Its sign-off limit is 2.4% of 0.7 V at the workload power. The requirements
 allow 3% at 1.25 times that power, which is the same limit because static
 drop scales with current. The block uses the whole of this figure below its
 bumps, and the block specification (Power grid) divides it among the layers.
-Run r07 is over the limit on both nets, and the miss is on the pending list.
+Run r12n is over the limit on both nets, and the miss is on the pending list.
 The chip's own drop from its supply down to the bumps is not part of the
 block's limit and must be budgeted on top of it.
 
@@ -124,17 +128,25 @@ Period in ``func``               833.33 ps (1.2 GHz)               5 ns (200 MHz
                                                                    ``clk``
 Period in ``shift``              10 ns                             10 ns, in phase with ``clk``
 Uncertainty, setup and hold      25 ps and 8 ps                    150 ps and 8 ps
-Insertion delay at SS            390.2 to 479.0 ps at the          not measured (r07)
-                                 flip-flops, 130.7 to 395.9 ps at
-                                 the SRAM clock pins (r07)
-Insertion delay at TT            not measured (r07)                not measured (r07)
-Insertion delay at FF            not measured (r07)                not measured (r07)
-Latency to use at the ports      not measured (r07)                not measured (r07)
+Insertion delay at SS            401.8 to 501.4 ps at the          64.1 to 68.2 ps (r12n)
+                                 flip-flops, 316.4 to 407.5 ps at
+                                 the SRAM clock pins (r12n)
+Insertion delay at TT            302.7 to 384.1 ps and 242.9 to    48.0 to 52.0 ps (r12n)
+                                 309.1 ps (r12n)
+Insertion delay at FF            245.5 to 316.6 ps and 200.5 to    39.1 to 43.1 ps (r12n)
+                                 254.9 ps (r12n)
+Latency to use at the ports      432.6 ps SS, 328.3 ps TT,         66.2 ps SS, 50.0 ps TT,
+                                 268.6 ps FF (r12n)                41.1 ps FF (r12n)
 ===============================  ================================  ================================
 
 The insertion delay target at SS is at most 300 ps, with at most 30 ps of
-skew. Run r07 misses both (479.0 ps and 88.9 ps), and the misses are on the
-pending list.
+skew. Run r12n misses both, and the misses are on the pending list. The
+figures are the clock arrivals at every register's clock pin on the routed
+parasitics from the ``clk`` port with no driver, one corner loaded at a
+time, midway between early and late so that the derates cancel, as
+``make handoff`` writes them. The project's clock-tree check times the same
+tree behind the board driver of the constraints and reads 410.3 to 509.9 ps
+(99.6 ps of skew) at SS.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, so the latency to use at the ports is that mean at each corner.
@@ -261,8 +273,8 @@ south edge.
 =====================  =====================================================
 Item                   Value
 =====================  =====================================================
-Scan flip-flops        22,907 (r07)
-Chain lengths          2,863 or 2,864 (r07)
+Scan flip-flops        22,907 (r12)
+Chain lengths          2,863 or 2,864 (r12)
 Lockup latches         one, ``scan_lockup_0_0`` in chain 0
 Inverted chains        0, 4, 5, 6 and 7, the others true (r07)
 =====================  =====================================================
@@ -296,12 +308,16 @@ View                         Contents
                              the three files are identical.
 ``ilf_func.sdc``,            each mode's constraints as read on the routed block, with
 ``ilf_shift.sdc``            port delays against the mean clock arrival at SS
+``clock_arrivals_SS.txt``,   each clock's arrivals at the flip-flops and the SRAM clock
+TT, FF                       pins, with their mean, in the session of that corner's model
+``ir_maps/``                 drop maps of VDD and VSS at 1.25 times the workload power,
+                             with the current and worst drop of each bump
 ===========================  ==========================================================
 
 The models are written without the board driver and without derates, and
 the chip applies its own. A model has one clock-to-output arc for each
 output, the late one, which also serves early timing. Hold at a receiver of a
-block output is therefore up to 249.9 ps (SS, r07) optimistic in the model
+block output is therefore up to 267.0 ps (SS, r12n) optimistic in the model
 and must be taken from flat timing of the block at the chip. The models leave
 out the resets' one-period bound, because a model cannot carry
 ``-ignore_clock_latency``, and the chip must bound the resets itself.
