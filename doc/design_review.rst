@@ -196,8 +196,9 @@ instance power by the same solver script as sign-off (run record r08).
        would pass (15.8 mV in the probe), so the floorplan changes instead.
        The band regfiles stand in two pairs, each between two bumps of the
        south row, where no pad cuts either net's M9 over them (run r10).
-     - The ir check and the IR maps (open until a sign-off run on the
-       grid of runs r10 to r12).
+     - The ir check and the IR maps, open: run r12n drops 2.56% on VDD and
+       3.06% on VSS (r07: 3.01% and 3.74%), still at the south row, now in
+       the channel between the pairs and the strips beside the regfiles.
    * - 21
      - Sign-off feeds each bump at its centre on the first shape found there,
        as a square of that shape's width. Where a strap crossed the centre,
@@ -215,7 +216,8 @@ instance power by the same solver script as sign-off (run record r08).
      - None yet. One pin box a slot left the rows of a channel between two
        macros with no path in the solver's model (PSM-0038 on 1,848 rails),
        and fed each bump on one 2 um strap. The pin stays the bump landing.
-     - The drc check (open).
+     - The drc check, open: 13 markers at the pads in run r12n, its only
+       failing rule.
    * - 23
      - The landing patch of a stack beside a pad joins the stack's M8 plate to
        its own strap with 95 nm edges, 55 nm from the other net's strap,
@@ -223,21 +225,20 @@ instance power by the same solver script as sign-off (run record r08).
      - moderate
      - The stack's V7 stands on its own strap, joined to the stack by an M7
        patch, so the stack has no M8 patch (run r10).
-     - The drc check (open until a sign-off run on the grid of runs r10 to
-       r12).
+     - The drc check: no M8.S.5 marker in run r12n.
    * - 24
      - A slot's V8 on an M8 strap 25 nm inside the pad's edge has a plate
        that passes the edge by 15 nm (M9.L.1 at four places in r07).
      - minor
      - Slot vias whose plate would cross the pad's edge are left out.
-     - The drc check.
+     - The drc check: no M9.L.1 marker in run r12n.
    * - 25
      - r07's stopped route left 1,880 shorts between supply stacks and
        signal wires, 31 signal nets touching both supplies, which LVS reads
        as VDD shorted to VSS.
      - serious
      - The router runs to its own convergence.
-     - The routing and lvs checks.
+     - The routing and lvs checks, both passing in run r12n.
    * - 26
      - One stack a pin from the macros' M4 supply pins to M8 straps over
        them (run r08) gives one V5 cut between each pin and the grid, and the
@@ -250,8 +251,8 @@ instance power by the same solver script as sign-off (run record r08).
        single-cut stacks centred on the pin (4 a pin on the 256x128 macros,
        12 on the others). Solved with r07's power on r08's placement:
        18.2 mV on VDD and 21.2 mV on VSS (old M5 feed 18.0 and 22.9).
-     - The ir check and the IR maps (open until a sign-off run on the
-       grid of runs r10 to r12).
+     - The ir check and the IR maps, open (run r12n: 17.9 mV and 21.4 mV,
+       worst not at a macro but in the cells of the south row).
    * - 27
      - With the band pairs moved, the strap pairs near the VSS pads at
        (125, 75) and (125, 175) left gaps under 2 um beside the straps, so
@@ -278,4 +279,5 @@ instance power by the same solver script as sign-off (run record r08).
        0.032 um, over M6's minimum area (run r12). For the rail stacks:
        none yet; their plates come from the grid generator's via rules, and
        r11's router left no marker at them after six iterations.
-     - The router's M6 markers by iteration (open).
+     - The router's M6 markers by iteration: none after r12's fourth, and
+       the router converged; the routing check passes in run r12n.

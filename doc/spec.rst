@@ -741,14 +741,14 @@ RTL freeze
 
 The RTL is frozen at commit 7143c95. Run r07 took it from synthesis to the
 final database and GDS with the committed flow, and through the sign-off
-command in both modes (run record r07). Every miss of that run stands in
-``signoff/pending`` with its figure. None of them is a functional failure.
-The bench passes on the RTL and on the synthesized and the final netlist,
-and the final netlist is proved equal to the synthesized one. The eight
-registers that the comparison with the RTL finds different
-(``u_stats.group_hit``) differ only through two flip-flops of
-``u_sao_window`` without a reset whose input is the constant 1, which
-synthesis ties high. From the freeze on, the RTL changes only to mend a
+command in both modes (run record r07). Run r12n, r12's converged route
+without its route repair, is the latest through the sign-off command (run
+record r12), and every miss of it stands in ``signoff/pending`` with its
+figure. None of them is a functional failure. The bench passes on the RTL
+and on the synthesized and the final netlist, the final netlist is proved
+equal to the synthesized one, and the comparison with the RTL passes. Two
+flip-flops of ``u_sao_window`` without a reset, whose input is the
+constant 1, are tied high by synthesis and are listed as retimed. From the freeze on, the RTL changes only to mend a
 functional fault, and each such change is followed by a full run from
 synthesis.
 
