@@ -125,8 +125,17 @@ includes the scan-enable pins until the flow buffers that net.
      - -0.0 (after the global-route repair)
      - -3.4 FF after the tree; 0.0 SS, -5.6 FF at global route; 8,536 buffers
      - 0
-     - 39,374 router markers after the first iteration (815 M6 spacing, against r11's 2,437), 6,201 after the second, 191 after the fourth, 0 after the eighth: converged
+     - 39,374 router markers after the first iteration (815 M6 spacing, against r11's 2,437), 6,201 after the second, 191 after the fourth, 0 after the eighth: converged. Route repair stopped three times by DRT-1231
      - 119,084 instances at global route
+   * - `r12n <r12_m6_track_feed.rst>`_
+     - 7143c95
+     - final database and GDS from r12's router database without the route repair; sign-off run
+     - -75.6 (sign-off, SS)
+     - -1.69
+     - -8.5 SS, -10.3 TT, -13.5 FF (819 endpoints)
+     - 0
+     - routing and LVS pass; 13 DRC markers (M9.W.5 at the pads)
+     - 112,949 instances in the netlist, cell area 17,581 um2
 
 Clock tree, grid and routing
 ============================
@@ -186,4 +195,11 @@ instance power, since r08 has no sign-off run.
      - 7,097 after the tree, 8,536 after global route
      - 39,374, 6,201, 5,180, 191, 4, 3, 3, 0
      - 29.7, 40.0, 33.0, 22.0, 8.6, 3.8, 1.8, 9.4 min; 2 h 34 min in all
-     - not solved
+     - see r12n
+   * - r12n
+     - 509.9 / 99.6 (routed)
+     - 4,883
+     - 8,536
+     - r12's route; the route repair's router 29,581 and 4,269 (second attempt), 36,506 and 5,040 (third), each then stopped by DRT-1231
+     - repair's iterations 37.8, 37.6, 38.0 and 48.1 min
+     - 2.56% / 3.06% (3.20% / 3.83% at 1.25 times)

@@ -181,26 +181,171 @@ at 33.8 GB), since the touched nets lie everywhere, and then stopped:
    Error: route_repair.tcl, 80 DRT-1231
    stage route_repair: failed
 
-The SE pin's net (scan enable) was not among the touched nets: the pin
-lost the access point that its routed wire used, most likely to a cell
+The SE pin's net (scan enable) was not among the touched nets. The pin
+had lost the access point that its routed wire used, most likely to a cell
 placed or moved beside it by the repair's detailed placement. Commit
-d346c22 routes again the nets of every cell in the same row within
-0.5 um of a changed cell (on r12's route, 916 changed cells would bring
-1,902 neighbours and 8,279 nets in 2 seconds), and, should the router
-still stop with DRT-1231, drops the wires of that pin's cell and runs it
-again, at most five times (tried with a stand-in router that always
-fails: it gives up after the fifth). The repair, started again with
-them, found 1,784 changed cells and 2,564 beside them, took 9,319 nets
-to route again, and passed the point of the first attempt's stop (a fifth
-of its router's first iteration, 5.7 minutes) with no error; it had not
-ended when this was written.
+d346c22 routes again the nets of every cell in the same row within 0.5 um
+of a changed cell and, should the router still stop with DRT-1231, drops
+the wires of that pin's cell and runs it again, at most five times. With
+it the repair changed 1,784 cells, found 2,564 beside them and routed
+9,319 nets again. Its router passed two iterations and then stopped in the
+third, at two scan inputs outside the changed cells' row:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29581.     (37.8 min)
+   [INFO DRT-0199]   Number of violations = 4269.      (37.6 min)
+   [ERROR DRT-1231] Pin u_dbf/win_data\[617\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_sao_window/luma_even\[195\]$_DFF_P_/SI does not have access point
+   route repair: attempt 1 stopped at u_sao_window/luma_even\[195\]$_DFF_P_/SI; its cell's nets are routed again
+
+The retry took only the last pin named, so the first would have stopped
+the second attempt at the same place after another 75 minutes, and the
+attempt was stopped. Of the 1,784 changed cells, about 900 were routed
+cells that the legalizer had moved to make room for 857 new ones. Commit
+fbca70b locks every cell that the repair neither added nor resized while
+it legalizes, takes the cells beside a changed one in the rows above and
+below as well, and drops the nets of every pin that an attempt names. On
+r12's route the repair then changed 901 cells, moved none of the others
+(6.5 um at most for a new cell) and took 13,624 nets to route again, with
+5,589 cells beside the changed ones.
+
+The router's first two iterations went as in the attempt before, with
+more nets, and it stopped again in the third, now at a data input:
+
+.. code-block:: text
+
+   route repair: 901 cells changed, 5589 more beside them
+   route repair: 13624 nets to route again
+   [INFO DRT-0199]   Number of violations = 36506.     (38.0 min)
+   [INFO DRT-0199]   Number of violations = 5040.      (48.1 min)
+   [ERROR DRT-1231] Pin u_ingress/fill_component$_SDFFE_PP0P_/D does not have access point
+
+Each of the three stops came at a pin whose net had not been touched, the
+last two in the router's third iteration, which also rips up wires of
+untouched nets next to the markers left by the second. The pin's cell was
+neither new nor moved, so the access points that it lost were taken by a
+new cell beside it that lies outside the rows and distance searched (not
+yet confirmed on the database). The retry would have dropped that cell's
+nets and started over, which costs the whole die's first two iterations
+again (86 minutes), and it was stopped to leave the machine to r12n's
+sign-off run below. M1 spacing stays at about 1,180 markers after both
+iterations of every attempt, against 145 after the first route's first
+iteration, which points at the new cells' M1 pins against their
+neighbours' (not yet looked at). The machine was given 16 GB of swap for
+these attempts, since the repair's router peaked at 47.7 GB of 48.3 GB.
+
+Sign-off run on the router's database
+=====================================
+
+Run r12n finishes r12's converged router database without the route
+repair (fill, final report and GDS run by hand from the ORFS targets of
+``make final``), so that the grid, DRC, LVS and the tree could be judged
+while the repair ran. Its timing is the router's: -75.6 ps of setup at SS
+on 96 endpoints in ``u_dbf``, and hold -8.5 ps at SS and -13.5 ps at FF.
+The worst path leaves ``u_dbf/u_luma_filter/out_tag[1]`` at 484.8 ps and
+is captured at 389.8 ps, so 95 ps of the tree's skew fall against it, and
+an AND3x1 on it drives 22.3 fF with a slew of 346 ps after detailed
+routing (``u_dbf/_27594_``). The route repair takes both the slew and the
+setup (to +0.6 ps on its own estimate).
+
+``signoff run signoff/ilf.toml -D flow=build/r12n -j 7 --record`` ran on
+r12n in 49 minutes, with a ``--release`` run beside it, and the project's
+own checks of ``make signoff`` after it (script of that target's recipe,
+since make would have rerun the repair first). Its first run read the
+pending list of r07's run, on which the routing, LVS and clock rows no
+longer had anything to hold:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed       fail pending/shorts: nothing fails under the pending row
+   OPEN  electrical   5 of 13 items passed      slew/func/SS: 90 pins over; worst u_dbf/place13651/A 0.3902 ns
+   FAIL  slack        28 of 36 items passed     output_setup/func/SS: -0.008778 ns, u_reset_sync/stage2 to sao_valid
+                                                setup/func/SS: -0.075625 ns, 100 of 47851 endpoints
+                                                hold/func/FF: -0.013537 ns, 819 of 47848 endpoints
+   OPEN  ir           0 of 2 items passed       drop/VDD: 2.5611 %, drop/VSS: 3.0603 % (at most 2.4)
+   FAIL  clocks       16 of 17 items passed     fail pending/*: nothing fails under the pending row
+   FAIL  routing      6 of 7 items passed       fail pending/*: nothing fails under the pending row
+   OPEN  drc          3 of 4 items passed       rule/M9.W.5: 13 of 'Max. width of M9 : 2000nm'
+   PASS  rtl          7 of 7 items passed
+   SIGNOFF FAIL ilf (not signed off): 21 passed; failed: routing, lvs, slack, clocks; open: ir, drc, electrical
+
+The converged route takes away every class that r07's stopped route left:
+
+=====================================  ==========================  ==========================
+Class                                  r07                         r12n
+=====================================  ==========================  ==========================
+Router markers at sign-off             34,484                      none, routing passes
+LVS                                    1,722 shorts                passes
+DRC (rules judged)                     1,348 markers in 20 rules   13 M9.W.5 at the pads
+Clock slew at TT                       73.4 ps at 12 pins          clocks passes
+Drop VDD / VSS, workload               3.01% / 3.74%               2.56% / 3.06%
+Drop VDD / VSS, 1.25 times             3.76% / 4.67%               3.20% / 3.83%
+Setup at SS                            -152 ps, 278 endpoints      -75.6 ps, 100 endpoints
+Hold at SS / TT / FF                   -33.0 / -24.2 / -33.8 ps    -8.5 / -10.3 / -13.5 ps
+Pins over slew at SS                   622                         90
+Insertion / skew at SS (own check)     479.0 / 88.9 ps             509.9 / 99.6 ps
+=====================================  ==========================  ==========================
+
+The route repair would take the rest of setup, hold, slew and the one port
+budget, but it is not in this database. The drop is left in the south row
+(maps below), in the channel between the two band regfile pairs and the
+narrow strips of cells beside the regfiles, where the SRAM clock buffers
+stand; on VSS that channel lies under the VDD bump (125, 25), 50 um from
+the VSS bumps on either side. Its cause below the maps is not yet traced.
+The M9.W.5 markers are the bumps' block pins, each one 16 um square on M9
+over the pad's slotted straps.
+
+.. image:: r12n_ir_vdd.png
+   :width: 360
+
+.. image:: r12n_ir_vss.png
+   :width: 360
+
+Drop at 1.25 times the workload's power on VDD and VSS (``scripts/ir_maps.py``),
+from blue (0) to red (3% of 0.7 V), magenta above.
+
+The own checks: the floorplan check, the Vt mix (SLVT 13.55% of 112,949
+instances), the four-state reset simulation (6 of 6 outputs known) and the
+scan shift simulation pass. The clock-tree check fails (509.9 ps insertion
+and 99.6 ps skew at SS, SRAM clock pins 324.9 to 416.0 ps) and the IR maps
+fail at three bumps. ``make handoff``'s recipe on r12n wrote every view,
+and the abstract check and the models' check pass (port timing within
+1.62 ps of flat timing at every corner, 5 ps allowed).
+
+.. image:: r12n_routed.png
+   :width: 600
+
+r12n's final layout, with M1, V1, the M8 and M9 grid and the cells'
+outlines hidden.
+
+With the pending list of commit 47a308a, which drops the routing, LVS and
+clock rows and adds the port budget's, the same command ran again on r12n
+(48 minutes), with ``--release`` beside it:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ilf (not signed off): 24 passed; open: ir, drc, slack, electrical
+   SIGNOFF FAIL ilf (not signed off): 25 passed; failed: ir, drc, slack, electrical      (--release)
+
+Under the release bars every open item fails, so the release run fails on
+the four classes that the pending list holds, and on nothing else. Its
+``record`` check passes (17 of 17 figures equal to ``runs/signoff.csv``).
+The first release run, beside the first record run, had compared against
+r07's recorded figures and failed ``record`` on setup and hold slack and
+the exception counts. No release is marked, since r12n's final database
+was not built by ``make final`` on its own.
 
 What failed or went unchecked
 =============================
 
-* The route repair stopped with DRT-1231, and its rerun with the fix of
-  commit d346c22 had not ended when this record was written, so r12 has
-  no repaired database, final database, GDS or sign-off run, and drop,
-  DRC, LVS and routed timing have no sign-off figure from it.
-* The clock arrivals are the project's probe at placement and global
-  route, not the routed tree.
+* No route repair has finished on r12, so neither r12n nor any other
+  database of the flow as committed has the repair, and ``make final``
+  does not yet run unattended to a final database.
+* r12n's fill, final report and GDS were run from the ORFS targets of
+  ``make final`` by hand, and its sign-off and hand-off from scripts of
+  those targets' recipes.
+* The cause of the M1 spacing markers in the repair's router and of the
+  lost access points is reasoned from the log, not looked at on the
+  database.
+* The drop's cause in the south row is read from the maps only.

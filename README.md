@@ -8,62 +8,62 @@ samples, and sends back the deblocked samples and one set of SAO parameters
 per CTU. It is one flat ASAP7 block at 1.2 GHz with 14 SRAM macros. The chip
 holds two.
 
-![routed layout, run r07](runs/r07_routed.png)
+![routed layout, run r12n](runs/r12n_routed.png)
 
-The block is not signed off. The RTL is frozen at commit 7143c95. Run
-[r07](runs/r07_frozen_rtl.rst) is the last that went through the sign-off
-command, on a detailed route stopped after its first iteration and without
-its route repair, and `signoff/pending` lists every miss of that run with
-its figure, the attempts since and the cause. Run
-[r11](runs/r11_m4_capacity.rst) (flow of commit 622f078: macros fed by
-stacks from every supply pin to the core's M8, band regfiles in two pairs
-between bumps, M2 and M3 giving more of their global-route capacity to the
-layers above while M4 keeps its share for the clock) entered detailed
-routing at -21.1 ps, and its router fell from 41,563 to 1,014 markers in
-eight iterations (2.6 hours), nearly all of the rest on M6 beside the macro
-feed's patches, which were too wide for M6's spacing. It was stopped there.
-Commit 416c150 puts each feed column on an M6 track with a one-track patch.
-Run [r12](runs/r12_m6_track_feed.rst) takes it: -6.2 ps at global route
-with 8,536 hold buffers, and its router converged on its own: from 39,374
-markers after the first iteration to 191 after the fourth and none after
-the eighth, in 2 hours 34 minutes at 14 threads. Its route repair (823
-hold buffers, 3,178 nets to route again) stopped in its router with
-DRT-1231 at a pin beside the repair's changes; commit d346c22 routes the
-neighbours' nets again and retries, and has not yet run through. r12 has
-no final database or sign-off run.
+The block is not signed off. The RTL is frozen at commit 7143c95. The best
+routed database is run r12n ([record](runs/r12_m6_track_feed.rst)): the
+route of run r12, whose router converged on its own in the flow of commit
+416c150 (no marker after eight iterations, 2 h 34 min at 14 threads),
+taken to a final database and GDS without the route repair. Its sign-off
+run ends in `SIGNOFF OPEN` (24 checks passed; ir, drc, slack and electrical
+open), and its `--release` run in `SIGNOFF FAIL` on those four. Routing, LVS, the clock
+checks, the function checks, equivalence, crossings and constraints pass.
+Setup, hold, slew, one port budget, the static drop, the clock tree's
+insertion and skew, and 13 DRC markers at the pads miss, and
+`signoff/pending` lists each with its figure and cause. The route repair,
+which takes setup, hold and slew on the extracted route, stopped three
+times with DRT-1231 at a pin that it had not touched, so no database of
+the committed flow has it yet, and `make final` does not yet end in a
+final database unattended. No release is marked: it waits for a final
+database that `make final` builds on its own.
 
 ## Targets
 
+Figures are those of run r12n (layout from the flow of commit 416c150, judged with the sign-off configuration and pending list of commit 47a308a) unless another run is named.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| CTU interval, sustained all-intra | at most 2,400 cycles | 2,022 | workload bench run, commit ae54606 |
-| Decision time per CTU | at most 2,400 cycles | 1,018 (upper bound from the ports) | workload bench run, commit ae54606 |
+| CTU interval, sustained all-intra | at most 2,400 cycles | 2,022 | workload bench run, commit ae54606; r12n's sign-off bench |
+| Decision time per CTU | at most 2,400 cycles | 1,018 (upper bound from the ports) | workload bench run, commit ae54606; r12n's sign-off bench |
 | Same at four decision lanes | at most 2,400 cycles | 2,027 and 483 | `make lanes`, commit ae54606 |
-| Instances | planned size at most 210,000 cells (twice the corrected estimate of 105,000; first estimate 50,000 instances) | 102,256 cells after synthesis (14 macros among them); 112,343 instances in the final netlist | [r07](runs/r07_frozen_rtl.rst) |
+| Instances | planned size at most 210,000 cells (twice the corrected estimate of 105,000; first estimate 50,000 instances) | 102,256 cells after synthesis (14 macros among them); 112,949 instances in the final netlist | r12n |
 | Decision lanes | 1 to 4 | 1 | [r01](runs/r01_first_synthesis.rst) |
 | Core clock 1.2 GHz at SS, `func`, after placement | WNS at least -42 ps | WNS -13.3 ps, TNS -0.023 ns | [r03](runs/r03_timing_fixes.rst) |
-| Outline | die at most 45,432 um2 (241.76 x 187.92 um, fixed at RTL freeze), about 1.3:1, 52% starting utilization | die 241.76 x 187.92 um, core 237.44 x 183.60 um, 1.29, 51.6% | [r07](runs/r07_frozen_rtl.rst) |
-| Keep-out, pins, layers | 20 x 24 um NE free of cells and M1 to M7; pin sides; signals M1 to M7 | held by the floorplan check | [r03](runs/r03_timing_fixes.rst) |
-| SLVT share | at most 25% of instances | 13.57% of the final netlist's 112,329 standard cells | [r07](runs/r07_frozen_rtl.rst) |
-| Scan | 8 balanced chains | 8 chains of 2,863 or 2,864 flip-flops, one lockup latch | [r07](runs/r07_frozen_rtl.rst) |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | pass; 99.8% lines, 99.5% branches; 30 of 30 and 18 of 20 caught, one proved equivalent, survivors listed in the verification document | sign-off function checks, RTL of commit 7143c95 |
-| Static IR drop at 1.25 times power | under 3% per rail | 3.76% VDD, 4.67% VSS (sign-off: 3.01% and 3.74% at the workload's power, against 2.4); r10's grid not yet solved (its macro feed read 3.25% and 3.79% at 1.25 times in a probe on r08 with r07's power) | [r07](runs/r07_frozen_rtl.rst), [r08](runs/r08_grid_and_repair.rst) |
-| Setup after routing, `func`, SS | no violation | -152 ps, 278 endpoints, TNS -10.59 ns, without route repair; r11 -21.1 ps at global route after its repair | [r07](runs/r07_frozen_rtl.rst), [r11](runs/r11_m4_capacity.rst) |
-| Hold after routing, both modes | no violation | -33.0 ps SS, -24.2 ps TT, -33.8 ps FF, without route repair | [r07](runs/r07_frozen_rtl.rst) |
-| Clock insertion and skew at SS | at most 300 ps and 30 ps | 479.0 ps and 88.9 ps on the routed tree; r11 466.7 to 539.8 ps on global-route parasitics | [r07](runs/r07_frozen_rtl.rst), [r11](runs/r11_m4_capacity.rst) |
-| Detailed routing | no violation | 50,867 markers after one iteration, 1,722 shorts in LVS; r11 1,014 after eight iterations, then stopped; r12 none after eight (2 h 34 min), before its route repair | [r07](runs/r07_frozen_rtl.rst), [r11](runs/r11_m4_capacity.rst), [r12](runs/r12_m6_track_feed.rst) |
-| Scan on the final netlist | every chain shifts | 8 chains of 2,863 or 2,864, one lockup latch, all shift | [r07](runs/r07_frozen_rtl.rst) |
-| No unknown control output after reset (four-state) | all 6 known | 6 of 6 | [r07](runs/r07_frozen_rtl.rst) |
+| Outline | die at most 45,432 um2 (241.76 x 187.92 um, fixed at RTL freeze), about 1.3:1, 52% starting utilization | die 241.76 x 187.92 um, core 237.44 x 183.60 um, 1.29, 51.6% | r12n |
+| Keep-out, pins, layers | 20 x 24 um NE free of cells and M1 to M7; pin sides; signals M1 to M7 | held by the floorplan check | r12n |
+| SLVT share | at most 25% of instances | 13.55% of 112,949 instances | r12n |
+| Scan | 8 balanced chains | 8 chains of 2,863 or 2,864 flip-flops, one lockup latch | r12n |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | pass; 99.8% lines, 99.5% branches; 30 of 30 and 18 of 20 caught, one proved equivalent, survivors listed in the verification document | pass in r12n's sign-off run; figures from the function checks, RTL of commit 7143c95 |
+| Static IR drop at the workload's power (sign-off) | at most 2.4% per rail | 2.56% VDD, 3.06% VSS | r12n |
+| Static IR drop at 1.25 times power | under 3% per rail at every bump | 3.20% VDD at (125, 25), 3.83% VSS at (175, 25) and 3.32% at (75, 25); every other bump under 3% | r12n |
+| Setup after routing, `func`, SS | no violation | -75.6 ps, 100 endpoints, TNS -1.69 ns, without route repair | r12n |
+| Hold after routing, both modes | no violation | -8.5 ps SS, -10.3 ps TT, -13.5 ps FF, without route repair | r12n |
+| Port budgets | every port within its budget | one miss: `sao_valid` -8.8 ps at SS | r12n |
+| Clock insertion and skew at SS | at most 300 ps and 30 ps | 509.9 ps and 99.6 ps on the routed tree (project's clock-tree check); clock slew and the sign-off clock checks pass | r12n |
+| Detailed routing, LVS | no violation | router converged (0 markers after eight iterations); routing and LVS pass | [r12](runs/r12_m6_track_feed.rst), r12n |
+| DRC | no class beyond a stock block's | 13 markers of M9.W.5 at the bump pads' pins | r12n |
+| Scan on the final netlist | every chain shifts | 8 chains of 2,863 or 2,864 flip-flops and the lockup latch shift, 8 of 8 | r12n |
+| No unknown control output after reset (four-state) | all 6 known | 6 of 6 | r12n |
+| Hand-off views | LEF and Liberty agree with the routed block | LEF check passes; models within 1.62 ps of flat timing at SS, TT and FF (5 ps allowed) | r12n |
 
 ## Open items
 
-| Class | Figure | Cause and next step |
+| Class | Figure (r12n) | Cause and next step |
 |---|---|---|
-| Routing, LVS, DRC | r07: 34,484 router markers, 1,722 LVS shorts, 1,348 DRC markers; r11: 1,014 markers after eight iterations, then stopped; r12: converged, no marker after eight | r11's M6 spacing at the macro feed's patches (979 of 1,174 markers after its sixth iteration) is gone in r12, whose feed stands on the M6 tracks (416c150), and r12's router converged on its own. Its route repair, DRC and LVS have not run |
-| Static drop | r07: 3.01% VDD, 3.74% VSS at the workload's power (limit 2.4%) | r07's cause, sideways current in M8 under the band row at the VDD bump (125, 25), is taken away in r10's floorplan, and its macro feed read 2.60% and 3.03% in a probe; r10 needs its sign-off run |
-| Clock tree | r07: 479.0 ps insertion, 88.9 ps skew (limits 300 and 30) | four attempts, the last a trunk to the flop centroid (412.5 to 485.9 ps at placement); the 167 um from the west `clk` pin to the flops costs about 140 ps, so 300 ps needs the clock to enter nearer the flop mass |
-| Setup, hold, slew | r07: -152 ps setup, -33.8 ps hold, 622 pins over slew; r11: -21.1 ps setup at global route after its hold repair | with M4 back at an adjustment of 0.20, r11's hold repair found 2,439 endpoints against r10's 3,281 and left -21.1 ps against -135.9; the route repair takes the rest and has not run on a converged route |
-| DRC of the grid | M9.W.5 at the pads; M8.S.5 at 484 pad stacks in r07 | sign-off draws the 16 um pad pin as M9; r10's pad stacks have no M8 patch, not yet through the deck |
+| Setup, hold, slew, port budget | -75.6 ps setup at SS; hold -8.5, -10.3 and -13.5 ps at SS, TT and FF; 90 pins over slew at SS; `sao_valid` -8.8 ps | r12n has no route repair. Its three attempts on r12 each stopped with DRT-1231 at a pin of an untouched net, the last two in the router's third iteration (commit fbca70b locks routed cells and reroutes the neighbours of new cells in three rows, and still stopped). Next: find which new cell takes the access points, and keep new cells off routed cells' pins |
+| Static drop | 2.56% VDD and 3.06% VSS at the workload's power (limit 2.4%); 3.20% and 3.83% at 1.25 times (limit 3%) | three grids tried (record of r08 and r10); the rest lies in the south row, in the channel between the band regfile pairs and the strips beside the regfiles, under and between the bumps at (75, 25), (125, 25) and (175, 25). Not yet traced below the maps |
+| Clock tree | 509.9 ps insertion and 99.6 ps skew at SS (limits 300 and 30) | four attempts (pending list); 167 um from the west `clk` pin to the flop mass costs about 140 ps, so 300 ps needs the clock to enter nearer the flop mass |
+| DRC | 13 M9.W.5 markers at the pads | each bump's block pin is one 16 um M9 square over the pad's slotted straps; drawing the pin as the straps would remove it |
 
 ## Use
 
