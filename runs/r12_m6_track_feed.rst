@@ -223,10 +223,15 @@ more nets, and it stopped again in the third, now at a data input:
 
 Each of the three stops came at a pin whose net had not been touched, the
 last two in the router's third iteration, which also rips up wires of
-untouched nets next to the markers left by the second. The pin's cell was
-neither new nor moved, so the access points that it lost were taken by a
-new cell beside it that lies outside the rows and distance searched (not
-yet confirmed on the database). The retry would have dropped that cell's
+untouched nets next to the markers left by the second. A probe that runs
+the repair of commit fbca70b on r12's router database as far as its
+legalization (at 7 threads, not the stage's 14, with the same slack
+before the repair) finds ``u_ingress/fill_component`` unchanged, and no new,
+resized or moved cell beside it in its own row or the rows next to it. The
+nearest new cells are two hold buffers two and three rows away, over the
+same x span. A neighbour's shapes are therefore unlikely to have taken the
+pin's access (reasoned, not traced in the router), and the cause of the
+lost access point is still open. The retry would have dropped that cell's
 nets and started over, which costs the whole die's first two iterations
 again (86 minutes), and it was stopped to leave the machine to r12n's
 sign-off run below. M1 spacing stays at about 1,180 markers after both
@@ -345,7 +350,7 @@ What failed or went unchecked
 * r12n's fill, final report and GDS were run from the ORFS targets of
   ``make final`` by hand, and its sign-off and hand-off from scripts of
   those targets' recipes.
-* The cause of the M1 spacing markers in the repair's router and of the
-  lost access points is reasoned from the log, not looked at on the
-  database.
+* The cause of the M1 spacing markers in the repair's router is not looked
+  at, and that of the lost access points is not found: the probe only
+  rules out a changed cell beside the last pin.
 * The drop's cause in the south row is read from the maps only.
