@@ -67,11 +67,13 @@ global_route: clock_tree
 	@$(STAGE) report_global_route --after global_route --files flow/report_stage.tcl \
 		-- $(REPORT) RUN_LOG_NAME_STEM=report_5_1_grt ILF_STAGE=5_1_grt ILF_STAGE_SDC=5_1_grt.sdc
 
-# ORFS writes 5_2_route.odb, which the repair stage replaces, so the router's own result is kept under another name.
-# The router and the repair after it may take more threads than the stages before them, whose results stay
+# ORFS writes 5_2_route.odb, which the reroute stage replaces, so the router's own result is kept under another name.
+# The router and the stages after it may take more threads than the stages before them, whose results stay
 # keyed to NUM_CORES.
-# The router and the repair's router run to their own convergence (ORFS's limit of 64 iterations). At 14 threads
-# the router's first iteration took 75 minutes and peaked at 40 GB in run r07, so nothing else large runs beside it.
+# The routers run to their own convergence (ORFS's limit of 64 iterations). At 14 threads the router peaked
+# at 46 GB of 48 in run r12, so nothing else large runs beside it.
+# The route repair repairs the extracted route and legalizes the new and resized cells; the reroute routes
+# that placement again from global routing.
 ROUTE_CORES ?= 14
 ROUTE_ITERATIONS ?= 64
 ROUTE_REPAIR_ITERATIONS ?= 64
@@ -81,10 +83,13 @@ route: global_route
 		--result $(RESULTS)/5_2_detail_route.odb \
 		-- $(ROUTE) do-5_2_route -- cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail_route.odb
 	@$(STAGE) route_repair --after detail_route --files flow/route_repair.tcl flow/extract_spef.tcl \
-		--setting '$(ROUTE_REPAIR_ITERATIONS)' --result $(RESULTS)/5_2_route.odb \
+		--setting '$(ROUTE_CORES)' --result $(RESULTS)/5_2_repaired.odb \
+		-- $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
+	@$(STAGE) reroute --after route_repair --files flow/reroute.tcl flow/pre_global_route.tcl \
+		--setting '$(ROUTE_CORES) $(ROUTE_REPAIR_ITERATIONS)' --result $(RESULTS)/5_2_route.odb \
 		-- $(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_REPAIR_ITERATIONS) \
-		run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
-	@$(STAGE) fill --after route_repair --section finishing --result $(RESULTS)/5_route.odb \
+		run RUN_SCRIPT=$(CURDIR)/flow/reroute.tcl RUN_LOG_NAME_STEM=5_2_reroute
+	@$(STAGE) fill --after reroute --section finishing --result $(RESULTS)/5_route.odb \
 		-- $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
