@@ -136,6 +136,15 @@ includes the scan-enable pins until the flow buffers that net.
      - 0
      - routing and LVS pass; 13 DRC markers (M9.W.5 at the pads)
      - 112,949 instances in the netlist, cell area 17,581 um2
+   * - `r13 <r13_reroute.rst>`_
+     - 7143c95
+     - r12's route, route repair with margins and a second route from global routing (flow of commit f92f425), final database by ``make final``
+     - -73.6 (final report, SS)
+     - -1.6
+     - -3.9 SS, -31.2 FF (TNS -13.4 ns)
+     - 0
+     - router converged (0 markers after nine iterations); routing and LVS pass; 13 DRC markers (M9.W.5 at the pads)
+     - 330,788 instances with 176,374 fill cells
 
 Clock tree, grid and routing
 ============================
@@ -203,3 +212,10 @@ instance power, since r08 has no sign-off run.
      - r12's route; the route repair's router 29,581 and 4,269 (second attempt), 36,506 and 5,040 (third), each then stopped by DRT-1231
      - repair's iterations 37.8, 37.6, 38.0 and 48.1 min
      - 2.56% / 3.06% (3.20% / 3.83% at 1.25 times)
+   * - r13
+     - 514.0 / 104.2 (routed)
+     - 4,883
+     - 13,223 (5,437 from the route repair)
+     - r12's route; the second route 40,354, 6,350, 5,247, 176, 31, 11, 4, 4, 0
+     - 24.6, 36.3, 30.1, 20.1, 9.0, 4.5, 3.6, 2.5, 17.6 min; 2 h 28 min in all
+     - 2.57% / 3.07% (3.21% / 3.83% at 1.25 times)

@@ -110,3 +110,12 @@ scheme = "qualified"
 from = ["u_config_sync.status_ctu_count", "u_config_sync.held_error"]
 to = ["u_ring_node.status_count", "u_ring_node.status_error"]
 reason = "held status words, still while status_req is high; the ring copies them only on the synchronized request"
+
+# views committed for the chip (make handoff writes them from the final database)
+[[rebuilt]]
+committed = "views/ilf.lef"
+built = "build/handoff/ilf.lef"
+
+[[rebuilt]]
+committed = "views/ilf_func_*.lib"
+built = "build/handoff/ilf_func_*.lib"
