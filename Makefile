@@ -67,29 +67,24 @@ global_route: clock_tree
 	@$(STAGE) report_global_route --after global_route --files flow/report_stage.tcl \
 		-- $(REPORT) RUN_LOG_NAME_STEM=report_5_1_grt ILF_STAGE=5_1_grt ILF_STAGE_SDC=5_1_grt.sdc
 
-# ORFS writes 5_2_route.odb, which the reroute stage replaces, so the router's own result is kept under another name.
+# ORFS writes 5_2_route.odb, which the route ECO replaces, so the router's own result is kept under another name.
 # The router and the stages after it may take more threads than the stages before them, whose results stay
 # keyed to NUM_CORES.
-# The routers run to their own convergence (ORFS's limit of 64 iterations). At 14 threads the router peaked
-# at 46 GB of 48 in run r12, so nothing else large runs beside it.
-# The route repair repairs the extracted route and legalizes the new and resized cells; the reroute routes
-# that placement again from global routing.
+# The router runs to its own convergence (ORFS's limit of 64 iterations). At 14 threads it peaked at 46 GB
+# of 48 in run r12, so nothing else large runs beside it.
+# The route ECO swaps threshold voltages for setup on the extracted route and changes nothing else, so no
+# wire moves. A repair that added and moved cells and routed again (run r13) lost its gains in the new route.
 ROUTE_CORES ?= 14
 ROUTE_ITERATIONS ?= 64
-ROUTE_REPAIR_ITERATIONS ?= 64
 ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
 route: global_route
 	@$(STAGE) detail_route --after global_route --setting '$(ROUTE_CORES) $(ROUTE_ITERATIONS)' \
 		--result $(RESULTS)/5_2_detail_route.odb \
 		-- $(ROUTE) do-5_2_route -- cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail_route.odb
-	@$(STAGE) route_repair --after detail_route --files flow/route_repair.tcl flow/extract_spef.tcl \
-		--setting '$(ROUTE_CORES)' --result $(RESULTS)/5_2_repaired.odb \
-		-- $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
-	@$(STAGE) reroute --after route_repair --files flow/reroute.tcl flow/pre_global_route.tcl \
-		--setting '$(ROUTE_CORES) $(ROUTE_REPAIR_ITERATIONS)' --result $(RESULTS)/5_2_route.odb \
-		-- $(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_REPAIR_ITERATIONS) \
-		run RUN_SCRIPT=$(CURDIR)/flow/reroute.tcl RUN_LOG_NAME_STEM=5_2_reroute
-	@$(STAGE) fill --after reroute --section finishing --result $(RESULTS)/5_route.odb \
+	@$(STAGE) route_eco --after detail_route --files flow/route_eco.tcl flow/extract_spef.tcl \
+		--setting '$(ROUTE_CORES)' --result $(RESULTS)/5_2_route.odb \
+		-- $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	@$(STAGE) fill --after route_eco --section finishing --result $(RESULTS)/5_route.odb \
 		-- $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route

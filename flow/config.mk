@@ -61,14 +61,14 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ILF_FLOW)/post_cts.tcl
 # Hold is repaired to zero slack. A 10 ps margin took 16,000 buffers after the tree, mostly on scan inputs,
-# and the placer could not fit them below the luma row. The post-route repair fixes what extraction moves.
+# and the placer could not fit them below the luma row. The repair after global routing adds the margin.
 export HOLD_SLACK_MARGIN = 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(ILF_FLOW)/pre_global_route.tcl
 # The stage's own repairs are legalized within the stock 27 um, which finds no room in the ingress below the
-# luma row, so flow/post_global_route.tcl repairs with a wider legalizer, and flow/route_repair.tcl repairs again
-# after routing on extracted parasitics.
+# luma row, so flow/post_global_route.tcl repairs with margins and a wider legalizer, and flow/route_eco.tcl
+# swaps threshold voltages for setup after routing on extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(ILF_FLOW)/post_global_route.tcl
 
