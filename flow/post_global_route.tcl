@@ -2,7 +2,7 @@
 # routing adds. Run r12 lost 69 ps of setup at SS and 8 ps of hold at FF between this repair's estimate and
 # the routed extraction, and its worst routed path had a 346 ps slew on a net that the estimate had passed.
 set ::env(SETUP_SLACK_MARGIN) 30
-set ::env(HOLD_SLACK_MARGIN) 10
+set ::env(HOLD_SLACK_MARGIN) 5
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 global_route -start_incremental

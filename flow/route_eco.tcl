@@ -60,8 +60,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# 20 ps of margin, as the route repair of run r13 used, against the sign-off's own extraction
-repair_timing -setup -sequence vt_swap -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_size_down \
+# 20 ps of margin by default, as the route repair of run r13 used, against the sign-off's own extraction
+set margin [expr {[info exists ::env(ILF_ECO_SETUP_MARGIN)] ? $::env(ILF_ECO_SETUP_MARGIN) : 20}]
+repair_timing -setup -sequence vt_swap -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_size_down \
   -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
 report_slack after
 
