@@ -145,6 +145,24 @@ includes the scan-enable pins until the flow buffers that net.
      - 0
      - router converged (0 markers after nine iterations); routing and LVS pass; 13 DRC markers (M9.W.5 at the pads)
      - 330,788 instances with 176,374 fill cells
+   * - `r14b <r14_grt_margins.rst>`_
+     - 7143c95
+     - global route, hold repair with a 10 ps margin stopped unfinished (flow of commit 886ca80)
+     - 
+     - 
+     - 13,698 hold endpoints found
+     - 0
+     - not run
+     - 
+   * - `r14 <r14_grt_margins.rst>`_
+     - 7143c95
+     - rebuilt from synthesis (flow of commit 434312d): global route with repair margins of 30 ps setup, 5 ps hold, 20% slew and capacitance; detailed route started
+     - -4.2 (stage report at global route)
+     - -0.0
+     - 0.0 SS, -9.4 FF at global route; 12,533 buffers
+     - 0
+     - 41,030 router markers after the first iteration (69 min)
+     - 123,581 instances at global route
 
 Clock tree, grid and routing
 ============================
@@ -219,3 +237,10 @@ instance power, since r08 has no sign-off run.
      - r12's route; the second route 40,354, 6,350, 5,247, 176, 31, 11, 4, 4, 0
      - 24.6, 36.3, 30.1, 20.1, 9.0, 4.5, 3.6, 2.5, 17.6 min; 2 h 28 min in all
      - 2.57% / 3.07% (3.21% / 3.83% at 1.25 times)
+   * - r14
+     - r12's tree (identical through the clock tree)
+     - 4,883
+     - 7,097 after the tree, 12,533 after global route
+     - 41,030 after the first
+     - 69 min
+     - not solved; south-row drop traced by a PSM probe (record)

@@ -26,7 +26,11 @@ placement again from global routing; run r13
 ([record](runs/r13_reroute.rst)) took r12's route through it and `make
 final` unattended, with no DRT-1231 stop, but its second route undid the
 repair (setup -73.6 ps at SS, hold -31.2 ps at FF), so r12n stays the
-reference for the figures below. No release is marked.
+reference for the figures below. Run r14
+([record](runs/r14_grt_margins.rst)) rebuilt the block with repair margins at
+global routing and a setup ECO by threshold-voltage swaps after the route
+(commit 434312d); at global routing it gained 2 ps of setup and lost 4 ps
+of hold against r12. No release is marked.
 
 ## Targets
 
@@ -62,7 +66,7 @@ Figures are those of run r12n (layout from the flow of commit 416c150, judged wi
 | Class | Figure (r12n) | Cause and next step |
 |---|---|---|
 | Setup, hold, slew, port budget | -75.6 ps setup at SS; hold -8.5, -10.3 and -13.5 ps at SS, TT and FF; 90 pins over slew at SS; `sao_valid` -8.8 ps | r12n has no route repair. Run r13 (commit f92f425) repairs the extracted route with margins and routes it again from global routing: the second route converges, but ends at -73.6 ps setup at SS and -31.2 ps hold at FF; the cause is not traced. Its three attempts on r12 each stopped with DRT-1231 at a pin of an untouched net, the last two in the router's third iteration (commit fbca70b locks routed cells and reroutes the neighbours of new cells in three rows, and still stopped). A probe finds no changed cell beside the last pin (new hold buffers two and three rows away), so the cause of the lost access points is still open |
-| Static drop | 2.56% VDD and 3.06% VSS at the workload's power (limit 2.4%); 3.20% and 3.83% at 1.25 times (limit 3%) | three grids tried (record of r08 and r10); the rest lies in the south row, in the channel between the band regfile pairs and the strips beside the regfiles, under and between the bumps at (75, 25), (125, 25) and (175, 25). Not yet traced below the maps |
+| Static drop | 2.56% VDD and 3.06% VSS at the workload's power (limit 2.4%); 3.20% and 3.83% at 1.25 times (limit 3%) | three grids tried (record of r08 and r10). Traced on r14's tree ([record](runs/r14_grt_margins.rst)): in the 8 um channel of each band regfile pair every rail has one stack of each net, at one end, and the two SRAM clock buffers share a VDD rail at the far end, which gives 52% of the VDD and 33% of the VSS drop there; the rest of VSS comes from the VDD pads cutting the south row's VSS straps. Next step: a second stack on each channel rail, or the SRAM clock buffers in whole rows one row apart (each about halves the channel's drop in the probe) |
 | Clock tree | 509.9 ps insertion and 99.6 ps skew at SS (limits 300 and 30) | four attempts (pending list); 167 um from the west `clk` pin to the flop mass costs about 140 ps, so 300 ps needs the clock to enter nearer the flop mass |
 | DRC | 13 M9.W.5 markers at the pads | each bump's block pin is one 16 um M9 square over the pad's slotted straps; drawing the pin as the straps would remove it |
 
