@@ -45,6 +45,42 @@ foreach record $::sram_clock_pins {
   dict lappend macro_pins [list $inst_name $port] $pin_name
 }
 
+# A clock pin in the channel between two macros would put its buffer on the channel's short rails, each fed by
+# one stack of a net at one end; two such buffers on one VDD rail made half of the south row's drop (run r14).
+# The buffer goes to the first whole rows past the channel's nearer end instead, two rows apart from the other
+# buffer of the same channel, so that they share no rail.
+proc channel_exit {block inst pin_x pin_y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![[$other getMaster] isBlock]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    set gap [expr {min(abs([$other_box xMin] - $pin_x), abs([$other_box xMax] - $pin_x))}]
+    set low [expr {max([$box yMin], [$other_box yMin])}]
+    set high [expr {min([$box yMax], [$other_box yMax])}]
+    if {$gap > 12 * $dbu || $pin_y < $low || $pin_y > $high} {
+      continue
+    }
+    # only a near end with rows past it; the north channels end at the core's edge
+    set core [$block getCoreArea]
+    set clearance [expr {round(2.2 * $dbu)}]
+    if {$high - $pin_y <= $pin_y - $low} {
+      set exit [list [$other getName] [expr {$high + $clearance}] 1]
+      set room [expr {[$core yMax] - $high - $clearance - $dbu}]
+    } else {
+      set exit [list [$other getName] [expr {$low - $clearance - round(0.27 * $dbu)}] -1]
+      set room [expr {$low - $clearance - $dbu - [$core yMin]}]
+    }
+    if {$room > 0 && abs([lindex $exit 1] - $pin_y) < 10 * $dbu} {
+      return $exit
+    }
+  }
+  return {}
+}
+
+set channel_buffers [dict create]
 set count 0
 dict for {key pin_names} $macro_pins {
   lassign $key inst_name port
@@ -77,6 +113,16 @@ dict for {key pin_names} $macro_pins {
   }
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $output
+  }
+  set exit [channel_exit $block $inst $pin_x $pin_y]
+  if {[llength $exit]} {
+    lassign $exit neighbour exit_y direction
+    set channel [lsort [list $inst_name $neighbour]]
+    dict incr channel_buffers $channel
+    set exit_y [expr {$exit_y + $direction * ([dict get $channel_buffers $channel] - 1) * round(0.54 * [$block getDbUnitsPerMicron])}]
+    puts [format "post cts: sram_clock_buffer_%d out of the channel beside %s, at y %.2f um" $count $neighbour \
+      [expr {$exit_y / double([$block getDbUnitsPerMicron])}]]
+    set pin_y $exit_y
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
