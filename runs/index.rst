@@ -156,13 +156,22 @@ includes the scan-enable pins until the flow buffers that net.
      - 
    * - `r14 <r14_grt_margins.rst>`_
      - 7143c95
-     - rebuilt from synthesis (flow of commit 434312d): global route with repair margins of 30 ps setup, 5 ps hold, 20% slew and capacitance; detailed route started
+     - rebuilt from synthesis (flow of commit 434312d): global route with repair margins of 30 ps setup, 5 ps hold, 20% slew and capacitance; detailed route stopped in its second iteration
      - -4.2 (stage report at global route)
      - -0.0
      - 0.0 SS, -9.4 FF at global route; 12,533 buffers
      - 0
-     - 41,030 router markers after the first iteration (69 min)
+     - 41,030 router markers after the first iteration (69 min), 30,793 when stopped 30% into the second
      - 123,581 instances at global route
+   * - `r15 <r15_channel_buffers.rst>`_
+     - 7143c95
+     - r14's placement, clock tree with the SRAM clock buffers out of the regfile channels, global route with no hold margin (flow of commit ee6bf1d)
+     - 0.0 (after the tree)
+     - 0.0
+     - -0.3 FF after the tree, 7,099 buffers
+     - 
+     - not run
+     - 117,225 instances after the tree
 
 Clock tree, grid and routing
 ============================
@@ -244,3 +253,10 @@ instance power, since r08 has no sign-off run.
      - 41,030 after the first
      - 69 min
      - not solved; south-row drop traced by a PSM probe (record)
+   * - r15
+     - tree of r14's placement, SRAM clock buffers moved
+     - 4,883
+     - 7,099 after the tree
+     - not run
+     - 
+     - not solved; probe on the tree: channel drop 8.82 / 12.29 mV against r14's 15.85 / 18.32

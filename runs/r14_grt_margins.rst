@@ -94,8 +94,10 @@ Detailed routing
 ================
 
 The router's first iteration took 69 minutes at 14 threads (r12: 29.7) and
-left 41,030 markers (r12: 39,374), with a peak of 41.4 GB. The route was
-still running when this record was written.
+left 41,030 markers (r12: 39,374), with a peak of 41.4 GB. The second
+iteration had reached 30% after 26 minutes, with 30,793 markers; at that
+pace the route would not have ended within the session, so it was stopped
+there and the machine given to run r15 (run record r15).
 
 Static drop in the south row
 ============================
@@ -145,5 +147,4 @@ What failed or went unchecked
   worse hold figure at the stage report.
 * The hold ECO by Vt swaps gave a timing result that is not explained and
   was dropped untraced.
-* No sign-off run, hand-off or release run was made on r14 in this
-  record.
+* r14 has no detailed route, sign-off run, hand-off or release run.

@@ -30,7 +30,9 @@ reference for the figures below. Run r14
 ([record](runs/r14_grt_margins.rst)) rebuilt the block with repair margins at
 global routing and a setup ECO by threshold-voltage swaps after the route
 (commit 434312d); at global routing it gained 2 ps of setup and lost 4 ps
-of hold against r12. No release is marked.
+of hold against r12, and its route was stopped unfinished. Run r15
+([record](runs/r15_channel_buffers.rst)) moves the SRAM clock buffers out
+of the regfile channels (commit ee6bf1d). No release is marked.
 
 ## Targets
 
@@ -66,7 +68,7 @@ Figures are those of run r12n (layout from the flow of commit 416c150, judged wi
 | Class | Figure (r12n) | Cause and next step |
 |---|---|---|
 | Setup, hold, slew, port budget | -75.6 ps setup at SS; hold -8.5, -10.3 and -13.5 ps at SS, TT and FF; 90 pins over slew at SS; `sao_valid` -8.8 ps | r12n has no route repair. Run r13 (commit f92f425) repairs the extracted route with margins and routes it again from global routing: the second route converges, but ends at -73.6 ps setup at SS and -31.2 ps hold at FF; the cause is not traced. Its three attempts on r12 each stopped with DRT-1231 at a pin of an untouched net, the last two in the router's third iteration (commit fbca70b locks routed cells and reroutes the neighbours of new cells in three rows, and still stopped). A probe finds no changed cell beside the last pin (new hold buffers two and three rows away), so the cause of the lost access points is still open |
-| Static drop | 2.56% VDD and 3.06% VSS at the workload's power (limit 2.4%); 3.20% and 3.83% at 1.25 times (limit 3%) | three grids tried (record of r08 and r10). Traced on r14's tree ([record](runs/r14_grt_margins.rst)): in the 8 um channel of each band regfile pair every rail has one stack of each net, at one end, and the two SRAM clock buffers share a VDD rail at the far end, which gives 52% of the VDD and 33% of the VSS drop there; the rest of VSS comes from the VDD pads cutting the south row's VSS straps. Next step: a second stack on each channel rail, or the SRAM clock buffers in whole rows one row apart (each about halves the channel's drop in the probe) |
+| Static drop | 2.56% VDD and 3.06% VSS at the workload's power (limit 2.4%); 3.20% and 3.83% at 1.25 times (limit 3%) | three grids tried (record of r08 and r10). Traced on r14's tree ([record](runs/r14_grt_margins.rst)): in the 8 um channel of each band regfile pair every rail has one stack of each net, at one end, and the two SRAM clock buffers share a VDD rail at the far end, which gives 52% of the VDD and 33% of the VSS drop there; the rest of VSS comes from the VDD pads cutting the south row's VSS straps. The SRAM clock buffers now leave the channels (commit ee6bf1d; [record](runs/r15_channel_buffers.rst)): on r15's tree the probe's channel drop falls from 15.85 to 8.82 mV on VDD and from 18.32 to 12.29 mV on VSS. Next: the VSS node under the VDD pad (225, 25), which the probe now ranks worst, and a routed run for the sign-off's figure |
 | Clock tree | 509.9 ps insertion and 99.6 ps skew at SS (limits 300 and 30) | four attempts (pending list); 167 um from the west `clk` pin to the flop mass costs about 140 ps, so 300 ps needs the clock to enter nearer the flop mass |
 | DRC | 13 M9.W.5 markers at the pads | each bump's block pin is one 16 um M9 square over the pad's slotted straps; drawing the pin as the straps would remove it |
 
