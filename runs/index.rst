@@ -166,12 +166,12 @@ includes the scan-enable pins until the flow buffers that net.
    * - `r15 <r15_channel_buffers.rst>`_
      - 7143c95
      - r14's placement, clock tree with the SRAM clock buffers out of the regfile channels, global route with no hold margin (flow of commit ee6bf1d)
-     - 0.0 (after the tree)
-     - 0.0
-     - -0.3 FF after the tree, 7,099 buffers
-     - 
+     - -38.1 (stage report at global route)
+     - -0.4
+     - -0.3 FF after the tree; 0.0 SS, -25.5 FF at global route; 9,286 buffers
+     - 0
      - not run
-     - 117,225 instances after the tree
+     - 120,680 instances at global route
 
 Clock tree, grid and routing
 ============================
@@ -256,7 +256,7 @@ instance power, since r08 has no sign-off run.
    * - r15
      - tree of r14's placement, SRAM clock buffers moved
      - 4,883
-     - 7,099 after the tree
+     - 7,099 after the tree, 9,286 after global route
      - not run
      - 
      - not solved; probe on the tree: channel drop 8.82 / 12.29 mV against r14's 15.85 / 18.32

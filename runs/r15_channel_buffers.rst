@@ -68,12 +68,54 @@ until a routed run.
 Global routing
 ==============
 
-The global route was still running when this record was written.
+.. code-block:: text
+
+   repair_design -cap_margin 20 -slew_margin 20: 92 slew, 5 capacitance violations; 147 buffers in 83 nets, 23 resized
+   repair_timing -setup_margin 30: 645 endpoints, from -96.5 ps on the log's first row to +30.1 ps
+     142 buffers, 378 resized (266 of them Vt), 25 pin swaps, 8 clones; 547 s
+   repair_timing -hold: 2,140 endpoints; RSZ-0066 (not all repaired), ends at -26.1 ps at
+     u_dbf/luma_window[511]/D; 2,624 s
+   stage report: 5_1_grt slow setup wns -38.1 ps tns -0.4 ns hold wns 0.0 ps tns 0.0 ns
+   stage report: 5_1_grt fast setup wns 0.0 ps tns 0.0 ns hold wns -25.5 ps tns -0.3 ns
+   stage report: 5_1_grt instances 120680 hold_buffers 9286 clock_buffers 4883 fill 6121
+   stage report: 5_1_grt setup endpoints failing in u_dbf: 35, worst -38.1 ps
+
+Global routing had no overflow, with 1,114,811 um of wire. The stage took
+1 h 24 min.
+
+=================================  ============  ============  ============
+Stage report at global route       r12           r14           r15
+=================================  ============  ============  ============
+Hold margin of the repair          0             5 ps          0
+Setup at SS                        -6.2 ps       -4.2 ps       -38.1 ps
+Hold at FF                         -5.6 ps       -9.4 ps       -25.5 ps
+Hold buffers                       8,536         12,533        9,286
+=================================  ============  ============  ============
+
+r15 is worse than both on setup and on hold. The worst setup endpoints
+(``u_dbf/luma_window[600]``, ``[522]``, ``[386]`` and 32 more) are D pins
+of the same register array at whose D pins the hold repair stopped short
+(``luma_window[511]``, -26.1 ps). Pins that miss setup and hold together
+are set by the tree's skew between their launching and capturing flops,
+which no data-path repair removes; run r12's worst routed path had 95 ps
+of that skew against it. r15 changes two things at once (the SRAM buffers
+and the hold margin), and the record does not separate them: the tree
+itself reads -0.3 ps of hold at FF, better than r14's, so the loss comes
+in the repair after global routing.
+
+.. image:: r15_placed.png
+   :width: 600
+
+r15's placement at global routing (``scripts/layout_picture.py`` on the
+database written as DEF, with the cells' outlines, Vt layers, M1, V1 and
+the M8 and M9 grid hidden).
 
 What failed or went unchecked
 =============================
 
-* No detailed route, sign-off run or IR maps on r15.
+* No detailed route, sign-off run or IR maps on r15. Its global-route
+  timing is worse than r14's and r12's, which makes it no candidate for
+  routing as it stands.
 * The probe's activity is one global value; the sign-off's ``ir`` check
   is the judge.
 * The VSS node under the VDD pad (225, 25) is untouched by this change.

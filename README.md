@@ -32,7 +32,10 @@ global routing and a setup ECO by threshold-voltage swaps after the route
 (commit 434312d); at global routing it gained 2 ps of setup and lost 4 ps
 of hold against r12, and its route was stopped unfinished. Run r15
 ([record](runs/r15_channel_buffers.rst)) moves the SRAM clock buffers out
-of the regfile channels (commit ee6bf1d). No release is marked.
+of the regfile channels (commit ee6bf1d), which the drop probe favours,
+but its global route reads -38.1 ps of setup and -25.5 ps of hold at FF, on
+registers of `u_dbf` that miss both, so the tree's skew stays the cause to
+remove first. No release is marked.
 
 ## Targets
 
