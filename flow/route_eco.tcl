@@ -1,8 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Setup ECO on the routed database by threshold-voltage swaps only. An ASAP7 cell and its R, L and SL
-# variants share one footprint and one pin geometry, so a swap leaves every wire where the router put it
-# and needs no routing. The swaps are checked below: a change of any other kind stops the stage.
+# Setup and hold ECO on the routed database by threshold-voltage swaps only. An ASAP7 cell and its R, L
+# and SL variants share one footprint and one pin geometry, so a swap leaves every wire where the router
+# put it and needs no routing. The swaps are checked below: a change of any other kind stops the stage.
 #
 # ILF_ECO_PARASITICS selects the parasitics: spef (default) extracts the routed database; global_route
 # times a global-route database on its estimate, to judge the ECO before detailed routing.
@@ -18,17 +18,28 @@ if {$parasitics eq "spef"} {
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(ILF_FLOW)/extract_spef.tcl >@ stdout 2>@ stderr
   load_design $input 5_1_grt.sdc
   set_propagated_clock [all_clocks]
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
 } elseif {$parasitics eq "global_route"} {
   load_design $input 5_1_grt.sdc
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
 } else {
   utl::error FLW 9201 "route ECO: ILF_ECO_PARASITICS is '$parasitics', not spef or global_route"
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# A swap drops the parasitics of the nets on the swapped cell, and the timer then reads them as bare pins
+# (on r14's global-route database: hold at FF -17.2 ps in the session against -1.5 ps once annotated
+# again), so the parasitics are annotated again after every round of swaps. The wires do not change.
+proc annotate {} {
+  global parasitics spef
+  if {$parasitics eq "spef"} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    estimate_parasitics -global_routing
+  }
+}
+annotate
 
 proc report_slack {when} {
   foreach corner $::env(CORNERS) {
@@ -64,7 +75,99 @@ foreach inst [$block getInsts] {
 set margin [expr {[info exists ::env(ILF_ECO_SETUP_MARGIN)] ? $::env(ILF_ECO_SETUP_MARGIN) : 20}]
 repair_timing -setup -sequence vt_swap -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_size_down \
   -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
-report_slack after
+annotate
+report_slack "after setup"
+
+# Hold: each path that misses hold at the fast corner by less than the margin gets up to three of its
+# cells one step slower (SL to L, L to R), those with the most setup slack first, and only where that
+# slack exceeds the guard. The walk goes from the endpoint back to the launching register, which may be
+# swapped too when the setup slack at its output and at its own data inputs exceeds the guard. Latches,
+# clock gates and the clock network keep their masters.
+proc slower {master} {
+  set name [$master getName]
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match "*$from" $name]} {
+      return [[ord::get_db] findMaster "[string range $name 0 end-[string length $from]]$to"]
+    }
+  }
+  return NULL
+}
+
+# the worst setup slack over a register's data inputs
+proc input_setup_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isClocked]} {
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "NULL" && $pin ne ""} {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+set hold_margin [expr {[info exists ::env(ILF_ECO_HOLD_MARGIN)] ? $::env(ILF_ECO_HOLD_MARGIN) : 2}]
+set setup_guard [expr {[info exists ::env(ILF_ECO_SETUP_GUARD)] ? $::env(ILF_ECO_SETUP_GUARD) : 40}]
+set hold_swaps 0
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set fast [lindex $::env(CORNERS) end]
+  set ends [find_timing_paths -path_delay min -corner $fast -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  # the pins of every path first: a slack query may free the path objects
+  set paths {}
+  foreach path_end $ends {
+    set names {}
+    foreach pin [[$path_end path] pins] {
+      lappend names [get_full_name $pin]
+    }
+    lappend paths $names
+  }
+  set swapped_now [dict create]
+  foreach names $paths {
+    set candidates {}
+    foreach name [lrange $names 1 end] {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        break
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      set register [regexp {^S?DFF|^SDF} [$master getName]]
+      if {!$register && ([regexp {^(DHL|DLL|ICG)} [$master getName]] || [$master isBlock])} {
+        break
+      }
+      if {[get_property $pin direction] eq "output" && ![dict exists $swapped_now [$inst getName]]} {
+        set target [slower $master]
+        set setup [get_property $pin slack_max]
+        if {$register} {
+          set setup [expr {min($setup, [input_setup_slack $inst])}]
+        }
+        if {$target ne "NULL" && $setup > $setup_guard} {
+          lappend candidates [list $setup $inst $target]
+        }
+      }
+      if {$register} {
+        break
+      }
+    }
+    foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 2] {
+      lassign $candidate setup inst target
+      replace_cell [sta::find_instance [$inst getName]] [$target getName]
+      dict set swapped_now [$inst getName] 1
+    }
+  }
+  puts "route ECO: hold pass $pass, [llength $paths] endpoints under $hold_margin ps, [dict size $swapped_now] cells swapped slower"
+  if {[dict size $swapped_now] == 0} {
+    break
+  }
+  incr hold_swaps [dict size $swapped_now]
+  annotate
+}
+report_slack "after hold"
 
 set swapped 0
 set bad {}
