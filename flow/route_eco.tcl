@@ -134,7 +134,11 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       if {$pin eq "NULL" || $pin eq ""} {
         break
       }
+      # a port of the block ends the walk
       set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq ""} {
+        break
+      }
       set master [$inst getMaster]
       set register [regexp {^S?DFF|^SDF} [$master getName]]
       if {!$register && ([regexp {^(DHL|DLL|ICG)} [$master getName]] || [$master isBlock])} {
