@@ -88,7 +88,8 @@ probe that wraps ``repair_timing``), the check stops the stage:
 A hold step by swaps to slower variants was tried as well and dropped. It
 swapped 97 scan flip-flops from SDFHx1 L to R and 3 gates, after which the
 timer read -1,166 ps of setup at SS and -17.2 ps of hold at FF. That result
-is not traced; the committed ECO swaps for setup only.
+was read in a session whose swapped nets had lost their parasitics; run
+record r15 traces it, and the ECO now has its hold step.
 
 Detailed routing
 ================
@@ -145,6 +146,6 @@ What failed or went unchecked
 * The hold margin of 10 ps did not finish within the session's time and
   was stopped; 5 ps cost 92 minutes of hold repair and 4,000 buffers for a
   worse hold figure at the stage report.
-* The hold ECO by Vt swaps gave a timing result that is not explained and
-  was dropped untraced.
+* The hold ECO by Vt swaps gave a timing result that was not explained
+  here; run record r15 traces it to parasitics lost in the session.
 * r14 has no detailed route, sign-off run, hand-off or release run.

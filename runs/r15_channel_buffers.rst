@@ -95,13 +95,34 @@ Hold buffers                       8,536         12,533        9,286
 r15 is worse than both on setup and on hold. The worst setup endpoints
 (``u_dbf/luma_window[600]``, ``[522]``, ``[386]`` and 32 more) are D pins
 of the same register array at whose D pins the hold repair stopped short
-(``luma_window[511]``, -26.1 ps). Pins that miss setup and hold together
-are set by the tree's skew between their launching and capturing flops,
-which no data-path repair removes; run r12's worst routed path had 95 ps
-of that skew against it. r15 changes two things at once (the SRAM buffers
-and the hold margin), and the record does not separate them: the tree
-itself reads -0.3 ps of hold at FF, better than r14's, so the loss comes
-in the repair after global routing.
+(``luma_window[511]``, -26.1 ps). The two paths into ``luma_window[600]``
+and ``[511]`` were read on the global-route database with
+``report_checks -format full_clock_expanded``:
+
+* **Setup, -38.1 ps at SS.** The path starts at ``u_dbk_out/row_ready``,
+  a control register whose net fans out across ``u_dbf`` through a chain of
+  five BUFx5 and BUFx6f, and has 814 ps of data delay in 18 stages. Launch
+  and capture clocks differ by 4.9 ps. The path carries a hold buffer,
+  ``hold23882`` (BUFx2 R, 73.7 ps), which the hold repair put on the D pin
+  for the pin's short paths. The setup miss is the long control path plus
+  that buffer, not skew.
+* **Hold, -25.5 ps at FF.** The path is two registers and three cells from
+  ``u_dbf/g_luma_stage[2].g_row[6].g_half[0].value[31]``. Its launch clock
+  arrives at 265.9 ps (early) and its capture clock at 362.2 ps (late).
+  The two register groups hang on different clock gates, and the
+  ``luma_window`` gate has one more buffer level below it and a leaf net
+  of 61.7 ps at FF, against 18.3 ps for the other group.
+* **The two groups are 60 to 67 ps apart at both corners** (late
+  arrivals: 491.2 against 558.0 ps at SS, 301.8 against 362.2 ps at FF).
+  The rest of the 96 ps is the constraints' on-chip variation of 5% early
+  and late on cell and net delays, taken on about 270 ps of tree below
+  the last common buffer (``clkbuf_0_clk``, at 72 to 81 ps).
+
+So the hold misses come from the tree's skew between gated groups and
+its insertion delay, which sets the variation's share, and the hold
+buffers that fix them cost setup where a pin also ends a long path. Both
+point at the clock tree: less insertion, a longer common trunk, and gated
+groups balanced with like buffer and wire shares.
 
 .. image:: r15_placed.png
    :width: 600
@@ -109,6 +130,44 @@ in the repair after global routing.
 r15's placement at global routing (``scripts/layout_picture.py`` on the
 database written as DEF, with the cells' outlines, Vt layers, M1, V1 and
 the M8 and M9 grid hidden).
+
+Route ECO on the global-route estimate
+======================================
+
+The route ECO of commit cd27426 (``flow/route_eco.tcl``: setup by
+threshold-voltage swaps, then hold by swaps to slower variants, with the
+parasitics annotated again after each round) ran on r15's global-route
+database with ``ILF_ECO_PARASITICS=global_route`` at two threads:
+
+.. code-block:: text
+
+   route ECO: before slow worst setup slack -38.1 ps, hold slack 1.3 ps
+   route ECO: before fast worst setup slack 147.8 ps, hold slack -25.5 ps
+   [INFO RSZ-0094] Found 155 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 62 instances: 0 up, 0 up match, 0 down, 62 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   route ECO: after setup slow worst setup slack -14.5 ps, hold slack 1.3 ps
+   route ECO: hold pass 1, 1395 endpoints under 2 ps, 1510 cells swapped slower
+   route ECO: hold pass 2, 105 endpoints under 2 ps, 119 cells swapped slower
+   route ECO: hold pass 3, 34 endpoints under 2 ps, 18 cells swapped slower
+   route ECO: hold pass 4, 21 endpoints under 2 ps, 0 cells swapped slower
+   route ECO: after hold slow worst setup slack -14.5 ps, hold slack 3.8 ps
+   route ECO: after hold fast worst setup slack 147.8 ps, hold slack -12.8 ps
+   route ECO: 1675 cells swapped to another threshold voltage, no other change
+
+On r14's global-route database the same script took hold at FF from -9.4
+to -1.5 ps with 95 swaps, and setup at SS from -4.2 to +23.3 ps. The hold
+step swaps no cell whose setup slack is under 40 ps, so the 21 endpoints
+left are those whose every cell, launching register included, is already
+RVT or within 40 ps of setup.
+
+The hold attempt of run record r14, whose session read -1,166 ps of setup
+after its swaps, was a misreading: a swap drops the parasitics of the nets
+on the swapped cell, and its saved database, loaded again and estimated,
+reads +17.1 ps setup at SS and -1.5 ps hold at FF. The 910 cells in which
+that database differs from the setup-only probe's, swapped into the
+latter in one session, read -17.2 ps hold at FF before the estimate is
+made again and -1.5 ps after it.
 
 What failed or went unchecked
 =============================
