@@ -32,10 +32,17 @@ global routing and a setup ECO by threshold-voltage swaps after the route
 (commit 434312d); at global routing it gained 2 ps of setup and lost 4 ps
 of hold against r12, and its route was stopped unfinished. Run r15
 ([record](runs/r15_channel_buffers.rst)) moves the SRAM clock buffers out
-of the regfile channels (commit ee6bf1d), which the drop probe favours,
-but its global route reads -38.1 ps of setup and -25.5 ps of hold at FF, on
-registers of `u_dbf` that miss both, so the tree's skew stays the cause to
-remove first. No release is marked.
+of the regfile channels (commit ee6bf1d), which the drop probe favours;
+its global route reads -38.1 ps of setup and -25.5 ps of hold at FF. Read
+path by path, the setup miss is a long control path that also carries a
+hold buffer, and the hold misses are 60 to 67 ps of skew between gated
+register groups plus the constraints' 5% on-chip variation on the
+unshared part of a 500 ps tree, so the clock tree stays the cause to
+remove first. The route ECO now also repairs hold by swaps to slower
+threshold voltages (commit cd27426); on r15's global-route estimate it
+reaches -14.5 ps of setup and -12.8 ps of hold. r15's detailed route runs
+in the committed flow, at about two and a half times r12's minutes per
+iteration on this machine, with r12's marker counts so far. No release is marked.
 
 ## Targets
 
