@@ -131,6 +131,33 @@ r15's placement at global routing (``scripts/layout_picture.py`` on the
 database written as DEF, with the cells' outlines, Vt layers, M1, V1 and
 the M8 and M9 grid hidden).
 
+Detailed route
+==============
+
+The global-route database went to detailed routing as it stood: the
+session had room for one route, r15 has 3,247 fewer hold buffers than r14
+and carries the channel fix, and its setup and hold misses at global
+routing total -0.4 and -0.3 ns, which the route ECO is for. ``make route
+FLOW_DIR=build/r15`` ran the committed flow (stage keys unchanged up to
+global routing; router at 14 threads, its own convergence).
+
+=========  ===========  ==========  ===========
+Iteration  r15 markers  r15 (min)   r12 markers
+=========  ===========  ==========  ===========
+0          41,152       73.9        39,374
+1          6,193        102.7       6,201
+2          5,445        84.1        5,180
+3          225          54.8        191
+=========  ===========  ==========  ===========
+
+The markers follow r12's. Each iteration takes 2.5 times r12's minutes
+(29.7, 40.0, 33.0 and 22.0). r12 ran on an earlier machine, and CI's
+runs went from 27.5 minutes there to 45 on this one (a 15-core 2.0 GHz
+Xeon), so the machine is the likely cause; it was not measured further.
+The ECO probes and path reports of this record ran beside the first
+iteration at one or two threads. The router's peak was 47.7 GB of 48, and
+nothing ran beside it after its first iteration.
+
 Route ECO on the global-route estimate
 ======================================
 
@@ -172,9 +199,8 @@ made again and -1.5 ps after it.
 What failed or went unchecked
 =============================
 
-* No detailed route, sign-off run or IR maps on r15. Its global-route
-  timing is worse than r14's and r12's, which makes it no candidate for
-  routing as it stands.
+* The route had not ended when this record was written: no route ECO on
+  the extracted route, final database, sign-off run or IR maps on r15 yet.
 * The probe's activity is one global value; the sign-off's ``ir`` check
   is the judge.
 * The VSS node under the VDD pad (225, 25) is untouched by this change.
