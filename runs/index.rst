@@ -170,7 +170,7 @@ includes the scan-enable pins until the flow buffers that net.
      - -0.4
      - -0.3 FF after the tree; 0.0 SS, -25.5 FF at global route; 9,286 buffers
      - 0
-     - router: 225 markers after four iterations, route going on
+     - router: 4 markers after seven iterations, route going on
      - 120,680 instances at global route
 
 Clock tree, grid and routing
@@ -257,6 +257,6 @@ instance power, since r08 has no sign-off run.
      - tree of r14's placement, SRAM clock buffers moved
      - 4,883
      - 7,099 after the tree, 9,286 after global route
-     - 41,152, 6,193, 5,445, 225 (route going on)
-     - 73.9, 102.7, 84.1, 54.8 min
+     - 41,152, 6,193, 5,445, 225, 35, 4, 4 (route going on)
+     - 73.9, 102.7, 84.1, 54.8, 21.2, 2.6, 0.0 min
      - not solved; probe on the tree: channel drop 8.82 / 12.29 mV against r14's 15.85 / 18.32
