@@ -73,9 +73,76 @@ foreach inst [$block getInsts] {
 
 # 20 ps of margin by default, as the route repair of run r13 used, against the sign-off's own extraction
 set margin [expr {[info exists ::env(ILF_ECO_SETUP_MARGIN)] ? $::env(ILF_ECO_SETUP_MARGIN) : 20}]
-repair_timing -setup -sequence vt_swap -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_size_down \
-  -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
-annotate
+
+# Setup: the resizer's own Vt swap (repair_timing -sequence vt_swap) crashes on a detail-routed database
+# (signal 11 in grt::GlobalRouter::addDirtyNet from dbInst::swapMaster, run r15), so the swaps are made
+# here. Each path that misses setup at the slow corner by less than the margin gets up to four of its
+# combinational cells one step faster (R to L, L to SL), those with the most hold slack first, and only
+# where that slack exceeds the guard.
+proc faster {master} {
+  set name [$master getName]
+  foreach {from to} {_R _L _L _SL} {
+    if {[string match "*$from" $name]} {
+      return [[ord::get_db] findMaster "[string range $name 0 end-[string length $from]]$to"]
+    }
+  }
+  return NULL
+}
+
+# the pins of each path, from the endpoint back, read before any slack query, which may free the paths
+proc path_pins {ends} {
+  set paths {}
+  foreach path_end $ends {
+    set names {}
+    foreach pin [[$path_end path] pins] {
+      lappend names [get_full_name $pin]
+    }
+    lappend paths $names
+  }
+  return $paths
+}
+
+set hold_guard [expr {[info exists ::env(ILF_ECO_HOLD_GUARD)] ? $::env(ILF_ECO_HOLD_GUARD) : 10}]
+set slow [lindex $::env(CORNERS) 0]
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set paths [path_pins [find_timing_paths -path_delay max -corner $slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $margin]]
+  set swapped_now [dict create]
+  foreach names $paths {
+    set candidates {}
+    foreach name [lrange $names 1 end] {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        break
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq ""} {
+        break
+      }
+      set master [$inst getMaster]
+      if {[regexp {^(S?DFF|SDF|DHL|DLL|ICG)} [$master getName]] || [$master isBlock]} {
+        break
+      }
+      if {[get_property $pin direction] eq "output" && ![dict exists $swapped_now [$inst getName]]} {
+        set target [faster $master]
+        set hold [get_property $pin slack_min]
+        if {$target ne "NULL" && $hold > $hold_guard} {
+          lappend candidates [list $hold $inst $target]
+        }
+      }
+    }
+    foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 3] {
+      lassign $candidate hold inst target
+      replace_cell [sta::find_instance [$inst getName]] [$target getName]
+      dict set swapped_now [$inst getName] 1
+    }
+  }
+  puts "route ECO: setup pass $pass, [llength $paths] endpoints under $margin ps, [dict size $swapped_now] cells swapped faster"
+  if {[dict size $swapped_now] == 0} {
+    break
+  }
+  annotate
+}
 report_slack "after setup"
 
 # Hold: each path that misses hold at the fast corner by less than the margin gets up to three of its
@@ -115,17 +182,8 @@ set setup_guard [expr {[info exists ::env(ILF_ECO_SETUP_GUARD)] ? $::env(ILF_ECO
 set hold_swaps 0
 for {set pass 1} {$pass <= 10} {incr pass} {
   set fast [lindex $::env(CORNERS) end]
-  set ends [find_timing_paths -path_delay min -corner $fast -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $hold_margin]
-  # the pins of every path first: a slack query may free the path objects
-  set paths {}
-  foreach path_end $ends {
-    set names {}
-    foreach pin [[$path_end path] pins] {
-      lappend names [get_full_name $pin]
-    }
-    lappend paths $names
-  }
+  set paths [path_pins [find_timing_paths -path_delay min -corner $fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $hold_margin]]
   set swapped_now [dict create]
   foreach names $paths {
     set candidates {}
