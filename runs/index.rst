@@ -165,12 +165,12 @@ includes the scan-enable pins until the flow buffers that net.
      - 123,581 instances at global route
    * - `r15 <r15_channel_buffers.rst>`_
      - 7143c95
-     - r14's placement, clock tree with the SRAM clock buffers out of the regfile channels, global route with no hold margin (flow of commit ee6bf1d)
-     - -38.1 (stage report at global route)
+     - r14's placement, clock tree with the SRAM clock buffers out of the regfile channels, global route with no hold margin (flow of commit ee6bf1d); detailed route and route ECO in the flow of commit e574f36
+     - -38.1 (stage report at global route); -26.2 after the route ECO (its own extraction)
      - -0.4
      - -0.3 FF after the tree; 0.0 SS, -25.5 FF at global route; 9,286 buffers
      - 0
-     - router: 4 markers after seven iterations, route going on
+     - router converged (0 markers after eight iterations); route ECO by Vt swaps (commit e574f36), on its own extraction -26.2 ps setup at SS, +7.7 ps hold at SS and -18.0 ps at FF (from -74.7, -5.3 and -30.1); no sign-off run yet
      - 120,680 instances at global route
 
 Clock tree, grid and routing
@@ -257,6 +257,6 @@ instance power, since r08 has no sign-off run.
      - tree of r14's placement, SRAM clock buffers moved
      - 4,883
      - 7,099 after the tree, 9,286 after global route
-     - 41,152, 6,193, 5,445, 225, 35, 4, 4 (route going on)
-     - 73.9, 102.7, 84.1, 54.8, 21.2, 2.6, 0.0 min
+     - 41,152, 6,193, 5,445, 225, 35, 4, 4, 0
+     - 73.9, 102.7, 84.1, 54.8, 21.2, 2.6, 0.0, 6.0 min; 5 h 45 min in all
      - not solved; probe on the tree: channel drop 8.82 / 12.29 mV against r14's 15.85 / 18.32

@@ -151,16 +151,65 @@ Iteration  r15 markers  r15 (min)   r12 markers
 4          35           21.2        4
 5          4            2.6         3
 6          4            0.0         3
+7          0            6.0         0
 =========  ===========  ==========  ===========
 
-The markers follow r12's to the fourth iteration, and then sit a little
-above them. Each of the first four iterations took 2.5 times r12's minutes
+The router converged on its own: no marker after its eighth iteration,
+in 5 h 45 min (r12: eight iterations, 2 h 34 min). The markers follow
+r12's to the fourth iteration and then sit a little above them. Each of the first four iterations took 2.5 times r12's minutes
 (29.7, 40.0, 33.0 and 22.0). r12 ran on an earlier machine, and CI's
 runs went from 27.5 minutes there to 45 on this one (a 15-core 2.0 GHz
 Xeon), so the machine is the likely cause; it was not measured further.
 The ECO probes and path reports of this record ran beside the first
 iteration at one or two threads. The router's peak was 47.7 GB of 48, and
 nothing ran beside it after its first iteration.
+
+Route ECO on the extracted route
+================================
+
+The route ECO's first run on the routed database stopped with signal 11
+in ``grt::GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``
+inside the resizer's Vt swap (``repair_timing -sequence vt_swap``), at its
+first move. Commit e574f36 makes the setup swaps the script's own, like the
+hold swaps: up to four combinational cells a path one step faster, none
+within 10 ps of hold. ``make route`` then ran the stage again (detailed
+route kept by its key):
+
+.. code-block:: text
+
+   route ECO: before slow worst setup slack -74.7 ps, hold slack -5.3 ps
+   route ECO: before fast worst setup slack 132.0 ps, hold slack -30.1 ps
+   route ECO: setup pass 1, 323 endpoints under 20 ps, 434 cells swapped faster
+   route ECO: setup pass 2, 38 endpoints under 20 ps, 66 cells swapped faster
+   route ECO: setup pass 3, 31 endpoints under 20 ps, 32 cells swapped faster
+   route ECO: setup pass 4, 21 endpoints under 20 ps, 0 cells swapped faster
+   route ECO: after setup slow worst setup slack -26.2 ps, hold slack -5.3 ps
+   route ECO: after setup fast worst setup slack 136.6 ps, hold slack -30.1 ps
+   route ECO: hold pass 1, 2642 endpoints under 2 ps, 3101 cells swapped slower
+   route ECO: hold pass 2, 584 endpoints under 2 ps, 700 cells swapped slower
+   route ECO: hold pass 3, 375 endpoints under 2 ps, 161 cells swapped slower
+   route ECO: hold pass 4, 329 endpoints under 2 ps, 67 cells swapped slower
+   route ECO: hold pass 5, 304 endpoints under 2 ps, 3 cells swapped slower
+   route ECO: hold pass 6, 302 endpoints under 2 ps, 2 cells swapped slower
+   route ECO: hold pass 7, 301 endpoints under 2 ps, 0 cells swapped slower
+   route ECO: after hold slow worst setup slack -26.2 ps, hold slack 7.7 ps
+   route ECO: after hold fast worst setup slack 136.6 ps, hold slack -18.0 ps
+   route ECO: 4186 cells swapped to another threshold voltage, no other change
+
+The figures are the ECO's own, on OpenRCX's extraction of the routed
+database at the flow's two corners (SS and FF); the sign-off's are not yet
+known. The extracted route reads -74.7 ps of setup at SS where the
+global-route estimate read -38.1, as r12n's did (-75.6 ps). The swaps
+recover 48.5 ps of setup and 12.1 ps of hold at FF without moving a wire;
+what is left (21 setup endpoints, 301 hold endpoints under 2 ps) has no
+candidate cell within the guards, which leaves the skew of the tree.
+
+.. image:: r15_routed.png
+   :width: 600
+
+r15's detailed route (``scripts/layout_picture.py`` on the router's
+database written as DEF, with M1, V1, the M8 and M9 grid, cell outlines
+and Vt layers hidden).
 
 Route ECO on the global-route estimate
 ======================================
@@ -203,8 +252,12 @@ made again and -1.5 ps after it.
 What failed or went unchecked
 =============================
 
-* The route had not ended when this record was written: no route ECO on
-  the extracted route, final database, sign-off run or IR maps on r15 yet.
+* No final database, sign-off run, IR maps, hand-off or release run on
+  r15 yet: the time left after the route ECO did not hold the final stages
+  and a sign-off run. The build folder holds the ECO's database
+  (``5_2_route.odb``) for the next ``make final``.
+* The setup and hold figures above are the ECO's own, at SS and FF only;
+  TT is not among the flow's corners.
 * The probe's activity is one global value; the sign-off's ``ir`` check
   is the judge.
 * The VSS node under the VDD pad (225, 25) is untouched by this change.
