@@ -40,9 +40,13 @@ register groups plus the constraints' 5% on-chip variation on the
 unshared part of a 500 ps tree, so the clock tree stays the cause to
 remove first. The route ECO now also repairs hold by swaps to slower
 threshold voltages (commit cd27426); on r15's global-route estimate it
-reaches -14.5 ps of setup and -12.8 ps of hold. r15's detailed route runs
-in the committed flow, at about two and a half times r12's minutes per
-iteration on this machine, with r12's marker counts so far. No release is marked.
+reaches -14.5 ps of setup and -12.8 ps of hold. r15's detailed route converged
+in the committed flow (no marker after eight iterations, 5 h 45 min at 14
+threads, about two and a half times r12's minutes per iteration on this
+machine), and the route ECO (commit e574f36) took its extracted route from
+-74.7 to -26.2 ps of setup at SS and from -30.1 to -18.0 ps of hold at FF
+by 4,186 Vt swaps, on the ECO's own extraction; r15 has no final database
+or sign-off run yet. No release is marked.
 
 ## Targets
 
