@@ -252,10 +252,17 @@ made again and -1.5 ps after it.
 What failed or went unchecked
 =============================
 
-* No final database, sign-off run, IR maps, hand-off or release run on
-  r15 yet: the time left after the route ECO did not hold the final stages
-  and a sign-off run. The build folder holds the ECO's database
-  (``5_2_route.odb``) for the next ``make final``.
+* No sign-off run, IR maps, hand-off or release run on r15 yet. ``make
+  final`` ran after the route ECO; its stage report (the flow's own timing
+  on the final database) reads:
+
+  .. code-block:: text
+
+     stage report: 6_final slow setup wns -26.2 ps tns -0.0 ns hold wns 0.0 ps tns 0.0 ns
+     stage report: 6_final fast setup wns 0.0 ps tns 0.0 ns hold wns -18.0 ps tns -0.6 ns
+     stage report: 6_final instances 331179 hold_buffers 9286 clock_buffers 4883 fill 180113
+     stage report: 6_final setup endpoints failing in u_dbf: 2, worst -26.2 ps
+
 * The setup and hold figures above are the ECO's own, at SS and FF only;
   TT is not among the flow's corners.
 * The probe's activity is one global value; the sign-off's ``ir`` check

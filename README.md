@@ -45,8 +45,9 @@ in the committed flow (no marker after eight iterations, 5 h 45 min at 14
 threads, about two and a half times r12's minutes per iteration on this
 machine), and the route ECO (commit e574f36) took its extracted route from
 -74.7 to -26.2 ps of setup at SS and from -30.1 to -18.0 ps of hold at FF
-by 4,186 Vt swaps, on the ECO's own extraction; r15 has no final database
-or sign-off run yet. No release is marked.
+by 4,186 Vt swaps, on the ECO's own extraction; `make final` repeats those
+figures on the final database (2 setup endpoints, hold TNS -0.6 ns at FF),
+and r15 has no sign-off run yet. No release is marked.
 
 ## Targets
 
