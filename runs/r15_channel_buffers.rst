@@ -263,6 +263,14 @@ What failed or went unchecked
      stage report: 6_final instances 331179 hold_buffers 9286 clock_buffers 4883 fill 180113
      stage report: 6_final setup endpoints failing in u_dbf: 2, worst -26.2 ps
 
+* The sign-off command's slack check alone (``signoff run --only slack``,
+  its own extraction, a partial run and no sign-off) on the final
+  database: setup in ``func`` at SS -26.2 ps (2 of 47,851 endpoints, 0.036
+  ns in all, ``u_dbf/u_luma_filter/out_tag[3]`` to
+  ``u_dbf/luma_in_line[65]``); hold at TT -1.2 ps (1 endpoint) and at FF
+  -18.0 ps (185 endpoints, 0.62 ns in all, ``value[30]`` to
+  ``luma_window[510]``), in ``func`` and ``shift`` alike; every other
+  corner and mode passes.
 * The setup and hold figures above are the ECO's own, at SS and FF only;
   TT is not among the flow's corners.
 * The probe's activity is one global value; the sign-off's ``ir`` check

@@ -47,7 +47,9 @@ machine), and the route ECO (commit e574f36) took its extracted route from
 -74.7 to -26.2 ps of setup at SS and from -30.1 to -18.0 ps of hold at FF
 by 4,186 Vt swaps, on the ECO's own extraction; `make final` repeats those
 figures on the final database (2 setup endpoints, hold TNS -0.6 ns at FF),
-and r15 has no sign-off run yet. No release is marked.
+and the sign-off's slack check alone reads -26.2 ps setup at SS (2
+endpoints) and -18.0 ps hold at FF (185 endpoints); r15 has no whole
+sign-off run yet. No release is marked.
 
 ## Targets
 
