@@ -55,35 +55,36 @@ module ilf_ingress (
   localparam logic [2:0] RIGHT_LUMA = 3'd6;
   localparam logic [2:0] RIGHT_CHROMA = 3'd7;
 
-  // reconstructed beats, two entries so rec_ready can come from a flop at full rate
-  logic [79:0] rec_entry [2];
-  logic [1:0]  rec_count;
-  logic        rec_read;
-  logic        rec_write;
+  // reconstructed beats, eight entries: a whole luma block, so the first block of a ctu can be taken while its
+  // header, which may come with the block's last sample beat, is still on the way; rec_ready comes from a flop
+  logic [79:0] rec_entry [8];
+  logic [3:0]  rec_count;
+  logic [2:0]  rec_read;
+  logic [2:0]  rec_write;
   logic        rec_ready_flop;
   logic        rec_push;
   logic        rec_pop;
-  logic [1:0]  rec_count_next;
+  logic [3:0]  rec_count_next;
   logic [79:0] head;
 
   assign rec_ready = rec_ready_flop & ~reset;
   assign rec_push = rec_valid & rec_ready;
-  assign rec_count_next = rec_count + {1'b0, rec_push} - {1'b0, rec_pop};
+  assign rec_count_next = rec_count + {3'd0, rec_push} - {3'd0, rec_pop};
   assign head = rec_entry[rec_read];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      rec_count <= 2'd0;
-      rec_read <= 1'b0;
-      rec_write <= 1'b0;
+      rec_count <= 4'd0;
+      rec_read <= 3'd0;
+      rec_write <= 3'd0;
       rec_ready_flop <= 1'b0;
     end else begin
       rec_count <= rec_count_next;
       if (rec_push)
-        rec_write <= ~rec_write;
+        rec_write <= rec_write + 3'd1;
       if (rec_pop)
-        rec_read <= ~rec_read;
-      rec_ready_flop <= core_ready & (rec_count_next != 2'd2);
+        rec_read <= rec_read + 3'd1;
+      rec_ready_flop <= core_ready & (rec_count_next != 4'd8);
     end
   end
 
@@ -571,7 +572,7 @@ module ilf_ingress (
     endcase
   end
 
-  assign rec_pop = fill_active && area && rec_count != 2'd0 && beat_count != 6'd48 && beat_ready;
+  assign rec_pop = fill_active && area && rec_count != 4'd0 && beat_count != 6'd48 && beat_ready;
 
   // memory operations this cycle
   logic [1:0] luma_operation;
