@@ -187,13 +187,13 @@ register with a buffer, so the budgets hold for any wiring within them.
 
 The neighbors must follow the protocol of the interface description. The
 reconstruction stage sends each CTU's beats in the order of the block
-specification, and the side information of a block no later than its last
-sample beat. The data for an original-sample request accepted at edge ``n``
-must be stable at edge ``n + 3``. The source buffer keeps two CTU slots and
-must not reuse a slot until the block has requested the last word of the
-CTU in it. Deblocked beats come in window order, so the picture buffer
-needs the window geometry of the specification to place them. The entropy
-coder receives one word per CTU.
+specification, and the side information of a block at the latest at the edge
+that takes the block's last sample beat. The data for an original-sample
+request accepted at edge ``n`` must be stable at edge ``n + 3``. The source
+buffer keeps two CTU slots and must not reuse a slot until the block has
+requested the last word of the CTU in it. Deblocked beats come in window
+order, so the picture buffer needs the window geometry of the specification
+to place them. The entropy coder receives one word per CTU.
 
 Resets and start-up
 ===================

@@ -3,8 +3,10 @@ ilf interface
 =============
 
 Every data port is registered at the block edge. A transfer on a valid/ready
-port completes at a rising edge of ``clk`` at which both are 1. The behaviour
-behind the ports is given in the block specification.
+port completes at a rising edge of ``clk`` at which both are 1. An output
+keeps its valid and data from the edge at which valid rises until the
+transfer. An input's valid may fall before it is taken. The behaviour behind
+the ports is given in the block specification.
 
 Ports
 =====
@@ -60,8 +62,10 @@ Bits     Field                       Meaning
 6        ``intra``                   the block is intra coded
 10:7     ``beta_offset_div2``        signed, -6 to 6, of the block's slice
 14:11    ``tc_offset_div2``          signed, -6 to 6, of the block's slice
-19:15    ``cb_qp_offset``            signed, -12 to 12 (``pps_cb_qp_offset``)
-24:20    ``cr_qp_offset``            signed, -12 to 12 (``pps_cr_qp_offset``)
+19:15    ``cb_qp_offset``            signed, -12 to 12 (``pps_cb_qp_offset``), the
+                                     same in every block of a picture
+24:20    ``cr_qp_offset``            signed, -12 to 12 (``pps_cr_qp_offset``), the
+                                     same in every block of a picture
 25       ``ctu_first``               first block of a CTU, and bits 44:26 are valid
 31:26    ``ctu_col``                 CTU column, 0 to 59
 38:32    ``ctu_row``                 CTU row, 0 to 67
@@ -157,8 +161,8 @@ Bits       Field                 Meaning
                                  ``p`` to ``p+3``)
 49:48      ``chroma_type``       0 off, 1 band, 2 edge (Cb and Cr)
 51:50      ``chroma_class``      edge class, 0 when not edge
-56:52      ``cb_band``           Cb band position
-61:57      ``cr_band``           Cr band position
+56:52      ``cb_band``           Cb band position, 0 when not band
+61:57      ``cr_band``           Cr band position, 0 when not band
 85:62      ``cb_offset``         four signed 6-bit offsets
 109:86     ``cr_offset``         four signed 6-bit offsets
 127:110    reserved              0
@@ -186,7 +190,8 @@ Address  Name                 Reset     Access  Function
 =======  ===================  ========  ======  ==========================================
 0x00     ``LAMBDA_LUMA``      0x0640    rw      luma lambda, unsigned, 4 fraction bits
 0x01     ``LAMBDA_CHROMA``    0x0640    rw      chroma lambda, unsigned, 4 fraction bits
-0x02     ``SAO_ENABLE``       0x0003    rw      bit 0 luma, bit 1 chroma
+0x02     ``SAO_ENABLE``       0x0003    rw      bit 0 luma, bit 1 chroma, bits 15:2 are
+                                                ignored and read 0
 0x10     ``CTU_COUNT``        0x0000    ro      SAO words sent since core reset, modulo
                                                 65,536, as last transferred
 0x11     ``STATUS``           0x0000    ro      bit 0 is the side-information sequence
@@ -219,6 +224,7 @@ Settings transfer against a CTU boundary           The pending copy becomes acti
                                                    all new settings.
 Core reset against a status transfer               The ring reads the old status whole.
 Reset against a transfer                           Lost if it completes after the reset input falls.
-``sao_ready`` low                                  The decision of the next CTU waits for the word
-                                                   to leave, and statistics gathering continues.
+``sao_ready`` low                                  The next CTU is decided and its word waits in the
+                                                   unit. The decision after it waits for the first
+                                                   word to leave, and statistics gathering continues.
 =================================================  ==================================================

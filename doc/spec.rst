@@ -26,7 +26,8 @@ Geometry and terms
 
 Coordinates are in luma samples of the tile column unless chroma is named.
 ``W`` is the tile width (a multiple of 64, at most 3,840) and ``H`` the
-picture height (a multiple of 16). A CTU has its origin at ``(X, Y)``, is
+picture height (a multiple of 16). Each picture may have its own width and
+height, without a reset between them. A CTU has its origin at ``(X, Y)``, is
 64 samples wide and ``h`` rows high, where ``h`` is 64 except in the bottom
 CTU row, where it is ``H - Y`` (16, 32, 48 or 64). The chroma origin is
 ``(X/2, Y/2)`` and the chroma CTU is 32 by ``h/2``.
@@ -66,7 +67,8 @@ Side information arrives on its own port, three beats per luma 8x8 block, in
 the order of the luma blocks. The ingress takes a block's side information
 before it uses the block's samples, and it never needs more than the side
 information of the current area and the next one, so the upstream can send
-each block's three beats at any time before the block's last sample beat.
+each block's three beats at any time, at the latest at the edge that takes
+the block's last sample beat.
 
 The first block of a CTU carries the CTU position, the edge flags of the tile
 and the picture, the CTU height and the SAO merge permissions (field layout in
@@ -309,8 +311,8 @@ share their type and edge class, with ``LC`` the chroma lambda:
 Type        Cost
 ==========  ===============================================================
 off         ``LC * 1``
-band        best band cost of Cb + best band cost of Cr (each its own
-            ``p``) + ``LC*12``
+band        ``min over p of sum(Jb of Cb bands (p+k) mod 32, k = 0..3)``,
+            plus the same for Cr (each its own ``p``), plus ``LC*12``
 edge ``d``  sum of Cb's and Cr's class ``d`` bins + ``LC*4``
 ==========  ===============================================================
 
@@ -349,7 +351,8 @@ Original samples
 ================
 
 The unit reads each original 8-sample word of a CTU exactly once, through
-``org_req_addr``. The order of requests is free. The slot bit is the parity
+``org_req_addr``. The order of requests is free. The first request of a CTU
+comes after its first sample beat has been taken. The slot bit is the parity
 of the CTU's count since the last core reset (0 for the first CTU). All
 requests of a CTU are issued before any of the CTU two places later. Data for
 a request accepted at rising edge ``n`` is sampled at edge ``n + 3``. The
@@ -423,7 +426,8 @@ and releases it on a clock edge. All registers reset synchronously from the
 synchronizer output. The clock must run for at least three cycles while its
 reset is low. A domain is in reset from the second rising edge at which the
 synchronizer has sampled its reset low, and leaves it at the second rising
-edge at which it has sampled it high.
+edge at which it has sampled it high. The edge at which a domain leaves reset
+takes no transfer, and the next edge is the first that can.
 
 =====================  ==================================================================
 Event                  Behaviour
@@ -435,9 +439,10 @@ Event                  Behaviour
                        from the ring, then raises ``rec_ready`` and ``side_ready``. The
                        next CTU must start a picture. The ring keeps its registers.
 ``ring_rst_n`` alone   ``ring_out_valid`` is 0 while the ring is in reset, and the ring
-                       accepts nothing. The ring registers return to their defaults. A
-                       settings transfer in flight is dropped without a copy, so the
-                       core's settings do not change. The core runs on.
+                       accepts nothing. The ring registers return to their defaults.
+                       ``CTU_COUNT`` and ``STATUS`` read 0 until the core's next status
+                       update. A settings transfer in flight is dropped without a copy,
+                       so the core's settings do not change. The core runs on.
 =====================  ==================================================================
 
 A transfer that completes after a reset input falls is lost. No port accepts a
@@ -460,9 +465,10 @@ Hop count         Node action
 
 Settings cross to the core by a four-phase handshake. The ring node keeps a
 *staged* copy, which writes update, and a *held* copy, which the core reads.
-When a write has arrived since the last transfer, or the core asks for a
-fresh copy, and the request and the synchronized acknowledge are both low, the
-node loads the held copy and raises the request at the same ring edge. A write
+When a write to a settings register has arrived since the held copy was
+last loaded, or the core asks for a fresh copy, and the request and the
+synchronized acknowledge are both low, the node loads the held copy and
+raises the request at the same ring edge. A write
 of a value equal to the held one is sent too, because after a ring reset the
 staged copy holds the reset values while the core keeps its own. The node
 keeps the held copy unchanged while the request is high. The core
@@ -488,7 +494,8 @@ status registers. The core's held status words are not reset by a core reset,
 so a ring copy that is under way at a core reset reads them whole. After a
 reset the core reloads them and raises a new request only when the band clear
 has ended and its synchronized acknowledge is low. The core sends an update
-whenever the CTU count has changed and no transfer is in flight.
+whenever the CTU count or the error flag has changed and no transfer is in
+flight.
 
 Every crossing is bounded by ``set_max_delay`` of one core period with
 ``set_false_path -hold``.

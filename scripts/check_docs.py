@@ -13,7 +13,7 @@ except ImportError as error:
     sys.exit(2)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-FOLDERS = ("doc", "runs")
+FOLDERS = ("doc", "runs", "model")
 MESSAGE = re.compile(r":\d*:? \((INFO|WARNING|ERROR|SEVERE)/\d\) ")
 
 
@@ -54,7 +54,7 @@ def check(path, name):
 def main():
     parser = argparse.ArgumentParser(description="Parse reStructuredText documents with docutils and fail on any warning or error.")
     parser.add_argument("paths", nargs="*", type=pathlib.Path,
-                        help="documents to check (default: every .rst file in doc/ and runs/)")
+                        help="documents to check (default: every .rst file in doc/, runs/ and model/)")
     arguments = parser.parse_args()
 
     paths = arguments.paths or sorted(path for folder in FOLDERS for path in (ROOT / folder).glob("*.rst"))
