@@ -147,14 +147,20 @@ clean-flow:
 
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -j $(NUM_CORES)
 BENCH_RUNS = "+test=workload" "+test=inter" "+test=stalls +seed=1" "+test=stalls +seed=2" "+test=edges" \
-	"+test=reset" "+test=ringreset" "+test=settings" "+test=wrongsign" "+test=merge"
+	"+test=reset" "+test=ringreset" "+test=settings" "+test=wrongsign" "+test=merge" "+test=lateside" "+test=sameedge"
 
 .PHONY: test docs bench lanes cases model-check signoff-function signoff-early
 
+BENCH_DIR ?= build/bench
 bench:
-	mkdir -p build/bench
-	verilator $(VERILATOR_FLAGS) --top-module ilf_tb -Mdir build/bench/obj -o bench tb/models/*.sv rtl/*.sv tb/ilf_tb.sv > build/bench/build.log
-	for run in $(BENCH_RUNS); do build/bench/obj/bench $$run +period_ns=0.83333 | grep -E "^BENCH (PASS|FAIL)" | tail -n 1 | grep -q "^BENCH PASS" || { echo "FAIL $$run"; exit 1; }; echo "pass $$run"; done
+	mkdir -p $(BENCH_DIR)
+	verilator $(VERILATOR_FLAGS) --top-module ilf_tb -Mdir $(BENCH_DIR)/obj -o bench tb/models/*.sv rtl/*.sv tb/ilf_tb.sv > $(BENCH_DIR)/build.log
+	@# a run passes on a last line of BENCH PASS with no BENCH FAIL before it
+	for run in $(BENCH_RUNS); do \
+		verdicts=$$($(BENCH_DIR)/obj/bench $$run +period_ns=0.83333 | grep -E "^BENCH (PASS|FAIL)"); \
+		if grep -q "^BENCH FAIL" <<< "$$verdicts" || [ "$$(tail -n 1 <<< "$$verdicts")" != "BENCH PASS" ]; then echo "FAIL $$run"; exit 1; fi; \
+		echo "pass $$run"; \
+	done
 
 # the bench cannot override parameters, so each lane count builds a copy of the top
 lanes:

@@ -49,7 +49,9 @@
       "+test=ringreset",
       "+test=settings",
       "+test=wrongsign",
-      "+test=merge"
+      "+test=merge",
+      "+test=lateside",
+      "+test=sameedge"
     ]
   },
   "spec": "doc/spec.rst",

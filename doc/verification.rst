@@ -81,11 +81,17 @@ Run (plusargs)                     Checks
 ``+test=settings``                 settings written back to back during traffic
 ``+test=wrongsign``                edge categories whose means have the wrong sign
 ``+test=merge``                    merge candidates decided on band statistics
+``+test=lateside``                 late side information. Each luma block's three side
+                                   beats are offered only after its sample beat 6 is taken,
+                                   and beat 7 only after its third side beat is taken.
+``+test=sameedge``                 as ``lateside``, but beat 7 is offered while the third
+                                   side beat waits with ``side_ready`` at 1, so both are
+                                   taken at one edge. The run fails if no block does so.
 =================================  ==========================================================
 
-The stalls, reset and ringreset runs use the ``inter`` case, whose settings
-set 0 differs from the ring's reset values. The other runs use the case of
-their own name.
+The stalls, reset, ringreset and lateside runs use the ``inter`` case, whose
+settings set 0 differs from the ring's reset values. The sameedge run uses the
+``edges`` picture alone. The other runs use the case of their own name.
 
 ``ctu_interval_cycles`` is the mean interval between SAO words after the
 first, taken as the offer time of the last SAO word less that of the second,

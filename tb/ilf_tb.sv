@@ -103,6 +103,9 @@ module ilf_tb;
   real clk_low_ns = 0.416;
   bit clocks_on = 1'b0;
   bit stalls = 1'b0;
+  // 1: side beats of a luma block follow its sample beat 6, and beat 7 waits for them. 2: as 1, but beat 7 joins
+  // the third side beat, so both are taken at one edge
+  int late_side = 0;
 
   // case contents
   logic [31:0] meta [META_DEPTH];
@@ -260,6 +263,24 @@ module ilf_tb;
 
   function automatic bit pass_done();
     return rec_index == rec_total && side_index == side_total && dbk_index == dbk_total && sao_index == ctu_total;
+  endfunction
+
+  // late side information
+  int late_blocks = 0;
+  int same_edge_blocks = 0;
+
+  function automatic bit rec_may_offer();
+    int block = 4 * (rec_index / 48) + rec_index % 48 / 8;
+    if (late_side == 0 || rec_index % 48 >= 32 || rec_index % 8 != 7)
+      return 1'b1;
+    if (late_side == 2 && side_index == 3 * block + 2)
+      return side_offered && side_ready;
+    return side_index >= 3 * block + 3;
+  endfunction
+
+  function automatic bit side_may_offer();
+    int block = side_index / 3;
+    return late_side == 0 || rec_index >= 48 * (block / 4) + 8 * (block % 4) + 7;
   endfunction
 
   function automatic bit chance(int percent, int port);
@@ -426,12 +447,12 @@ module ilf_tb;
     end
 
     // input beats
-    if (!rec_offered && traffic_on && rec_index < rec_total && (valid_through_reset || !core_in_reset) && chance(rec_percent, 0))
+    if (!rec_offered && traffic_on && rec_index < rec_total && (valid_through_reset || !core_in_reset) && rec_may_offer() && chance(rec_percent, 0))
       rec_offered = 1'b1;
     rec_valid = rec_offered;
     rec_data = rec_offered ? rec_beats[rec_index] : random_beat();
 
-    if (!side_offered && traffic_on && side_index < side_total && (valid_through_reset || !core_in_reset) && chance(side_percent, 1))
+    if (!side_offered && traffic_on && side_index < side_total && (valid_through_reset || !core_in_reset) && side_may_offer() && chance(side_percent, 1))
       side_offered = 1'b1;
     side_valid = side_offered;
     side_data = side_offered ? side_beats[side_index] : {random_word(), random_word()};
@@ -450,6 +471,11 @@ module ilf_tb;
     end
     rec_transfer_now = rec_valid && rec_ready;
     org_transfer_now = org_req_valid && org_req_ready;
+    if (late_side != 0 && side_valid && side_ready && side_index % 3 == 2) begin
+      late_blocks++;
+      if (rec_transfer_now && rec_index % 48 < 32 && rec_index % 8 == 7)
+        same_edge_blocks++;
+    end
     if (rec_transfer_now) begin
       rec_index++;
       rec_offered = 1'b0;
@@ -722,12 +748,16 @@ module ilf_tb;
     int rec_expected = 0;
     int side_expected = 0;
 
-    // stalls, reset and ringreset replay the inter picture unless a case of their own exists. a later picture
-    // of a run names its case before loading it.
+    // stalls, reset, ringreset and lateside replay the inter picture and sameedge the edges picture, unless a case
+    // of their own exists. a later picture of a run names its case before loading it.
     if (case_name == "" && !$value$plusargs("case=%s", case_name)) begin
       case_name = test_name;
       if (!case_exists(case_name))
-        case_name = (test_name == "stalls" || test_name == "reset" || test_name == "ringreset") ? "inter" : "workload";
+        case (test_name)
+          "stalls", "reset", "ringreset", "lateside": case_name = "inter";
+          "sameedge": case_name = "edges";
+          default: case_name = "workload";
+        endcase
     end
     if (!case_exists(case_name)) begin
       fail($sformatf("no case files in tests/cases/%s", case_name));
@@ -971,6 +1001,15 @@ module ilf_tb;
     read_settings();
     ring_flush();
 
+    if (late_side != 0) begin
+      $display("late side information: %0d of %0d luma blocks, %0d with the last side beat and the last sample beat at one edge",
+               late_blocks, side_total / 3, same_edge_blocks);
+      if (late_side == 2 && same_edge_blocks == 0) begin
+        fail("no luma block took its last side beat and its last sample beat at one edge");
+        return;
+      end
+    end
+
     if (set_total > 1) begin
       for (int k = 0; k < ctu_total; k++)
         sets = {sets, $sformatf(" %0d", sao_set[k])};
@@ -1018,12 +1057,17 @@ module ilf_tb;
       $display("stall pattern: rec %0d%% side %0d%% org %0d%% dbk %0d%% sao %0d%% offered or ready", rec_percent, side_percent, org_percent, dbk_percent, sao_percent);
     end
 
+    if (test_name == "lateside")
+      late_side = 1;
+    else if (test_name == "sameedge")
+      late_side = 2;
+
     load_case();
     clocks_on = 1'b1;
     power_up();
 
     case (test_name)
-      "workload", "inter", "stalls", "wrongsign", "merge": begin
+      "workload", "inter", "stalls", "wrongsign", "merge", "lateside", "sameedge": begin
         traffic_on = 1'b1;
         wait_pass();
       end
