@@ -4,8 +4,8 @@ import sys
 
 import odb
 
-UTILIZATION = 0.52
-ASPECT = 1.3
+DIE_WIDTH = 241.758
+DIE_HEIGHT = 187.92
 CHANNEL = 8.0
 INGRESS_STRIP = 24.0
 KEEPOUT_WIDTH = 20.0
@@ -128,17 +128,14 @@ def main(database, output):
     north_height = max(size_of(inst, dbu)[1] for inst in north)
     band_width, band_height = size_of(band[0], dbu)
 
-    # Core at the target utilization and aspect, widened or raised only where the macro rows need it.
-    # A strip under 8 um between the north row and the keep-out would hold rows too narrow for both supply straps.
+    # The outline was sized at the first synthesis for the 52% starting utilization and about 1.3:1, and is fixed
+    # since the RTL freeze, so later netlists change the utilization and not the die.
     keepout_in_core = (KEEPOUT_WIDTH - MARGIN) * (KEEPOUT_HEIGHT - MARGIN)
-    core_area = cell_area / UTILIZATION + macro_area + keepout_in_core
-    width = max(math.sqrt(core_area * ASPECT), north_width + KEEPOUT_WIDTH - MARGIN)
+    width = round(DIE_WIDTH - 2 * MARGIN, 3)
+    height = round(DIE_HEIGHT - 2 * MARGIN, 3)
     east_strip = width - north_width - (KEEPOUT_WIDTH - MARGIN)
-    if 0.001 < east_strip < CHANNEL:
-        width += CHANNEL - east_strip
-    height = max(core_area / width, north_height + band_height + CHANNEL)
-    width = snap(width, SITE_WIDTH, up=True)
-    height = snap(height, HEIGHT_STEP, up=True)
+    if east_strip < -0.001 or 0.001 < east_strip < CHANNEL or height < north_height + band_height + CHANNEL:
+        sys.exit(f"floorplan: the macro rows do not fit the core of {width:.3f} x {height:.3f} um")
     free_area = width * height - macro_area - keepout_in_core
 
     left, bottom = MARGIN, MARGIN
