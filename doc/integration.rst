@@ -66,6 +66,11 @@ are cut. Because it touches the north and east edges of the die, the chip can
 reach whatever it places there on M1 to M7 from outside the block. The
 block's M8 and M9 grid passes over the keep-out.
 
+The abstract is L-shaped below the grid. Its obstructions on M1 to M7 and on
+the implant layers cover the outline less the keep-out, and those on M8 and
+M9 cover the whole outline. The abstract committed from r15 still blocks
+every layer over the keep-out and is replaced at the next ``make handoff``.
+
 The chip must not route over the rest of the block. M1 to M7 carry the
 block's signals and M8 and M9 carry its grid over the whole die, which leaves
 the bumps as the only connections from above.
@@ -302,8 +307,9 @@ View                         Contents
 ===========================  ==========================================================
 ``ilf.gds``                  the routed layout
 ``ilf.lef``                  outline, pins with their sides and layers, the 20 M9 pads
-                             as supply pins, and M1 to M9 blocked over the whole
-                             outline, the keep-out included
+                             as supply pins, M8 and M9 blocked over the whole outline,
+                             and M1 to M7 and the implant layers blocked over the
+                             outline less the keep-out
 ``ilf_func_SS.lib``, TT, FF  timing models of ``func``, each corner written in a
                              separate session
 ``ilf.v``, ``ilf_pg.v``      the netlist without and with supply pins
