@@ -138,6 +138,7 @@ ci-flow: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_func ILF_MODE=func || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift ILF_MODE=shift || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan || status=1; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_scan_chains.py RUN_LOG_NAME_STEM=check_scan_chains || status=1; \
 	exit $$status
 
 clean-flow:

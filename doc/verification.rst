@@ -168,20 +168,41 @@ failed on the placed database of r07 and listed its M5 straps over the
 macros. The pad check failed on a copy with four slots removed from the VDD
 pad at (125, 25) um, whose own M9 fell to 16%.
 
+``scripts/check_scan_chains.py`` also runs in CI. It follows every chain of
+the placed database back from ``scan_out[k]`` to ``scan_in[k]`` through
+buffers, the flip-flops' ``SI`` pins and the lockup latch, and holds the
+chains to the block specification (Modes). There must be eight chains whose
+lengths differ by at most one, and every flip-flop must be a scan flip-flop
+in exactly one of them. The ``SE`` pins of the scan flip-flops and clock
+gates must be on ``scan_en``. The design must contain exactly one latch. It
+must lie in chain 0 and be clocked by ``ring_clk``, with all of the chain's
+``ring_clk`` flip-flops before it and only ``clk`` flip-flops after it. The
+chain report of the stitching step must agree with the wiring on each
+chain's length, first and last flip-flop and lockup latch. On run r18's
+placed database the check passed with chains of 2,924 and 2,925 flip-flops
+and 129 ``ring_clk`` flip-flops ahead of the latch. It failed on three
+copies of a placed database of the same netlist: one with the ``SI`` pin of a flip-flop in
+chain 3 left open, which left 1,462 flip-flops in no chain, one with a
+flip-flop moved from chain 1 to chain 2 (lengths 2,923 to 2,925), and one
+with the latch clocked by ``clk``.
+
 The hand-off views and the documents have checks of their own.
 
 ==================================  =================================================  ==================================================
 Script                              Checks                                             Seen to fail on
 ==================================  =================================================  ==================================================
-``scripts/check_lef.py``            the abstract's size, pins (names, directions,      a LEF with one pin deleted, and one with an output
-                                    layers and sides), the 20 M9 pads, M1 to M9        made an input and a pad moved to M8
-                                    blocked and the keep-out free of pins, against
-                                    the final database
+``scripts/check_lef.py``            the abstract's size, pins (names, directions,      a LEF with one pin deleted, one with an output
+                                    layers and sides), the 20 M9 pads, M8 and M9       made an input and a pad moved to M8, the
+                                    blocked over the outline and over the grid's       abstract that blocked every layer over the
+                                    shapes in the keep-out, M1 to M7 blocked over      keep-out, one with an M3 obstruction over the
+                                    the outline less the keep-out, and no M1 to M7     keep-out, one with M8 cut like the signal
+                                    or implant shape in the keep-out, against the      layers, and one with an M5 rectangle removed
+                                    final database
 ``scripts/check_liberty.py``        each model's setup and hold on every input and     a model with one input's setup raised by 10 ps
                                     clock-to-output on every output against flat
                                     timing of the routed block, within 5 ps
-``scripts/check_docs.py``           every document in doc/ and runs/ builds with       a broken table, a short title, and a missing
-                                    docutils, without a warning                        docutils
+``scripts/check_docs.py``           every document in doc/, runs/ and model/ builds    a broken table, a short title, and a missing
+                                    with docutils, without a warning                   docutils
 ==================================  =================================================  ==================================================
 
 Known limits of the bench

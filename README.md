@@ -92,7 +92,7 @@ which judges every result. Only a run of `signoff` that ends in
 
 | Command | Does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutant checks, the model's self-checks and case files, the flow through global placement with its own checks, and `signoff run --early` on the placed database |
+| `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutant checks, the model's self-checks and case files, the flow through global placement with its own checks of the constraints, floorplan and scan chains, and `signoff run --early` on the placed database |
 | `make bench` | the top-level testbench, all runs |
 | `make lanes` | the throughput runs again at one and four decision lanes |
 | `make cases` | regenerates the test cases from the reference model |
