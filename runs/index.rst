@@ -190,6 +190,15 @@ includes the scan-enable pins until the flow buffers that net.
      - 0 and 0
      - 
      - 121,148 and 115,433 instances at global route
+   * - `r18 <r18_late_side.rst>`_
+     - df58054
+     - whole flow from synthesis (flow of commit fef5380: outline fixed, far-sink buffers, SRAM feed window, local scan order)
+     - +19.2 (global route); -32.4 extracted, +6.4 after the route ECO; sign-off +6.4
+     - 0.0
+     - -3.7 FF after the tree; -0.2 FF at global route, 3,640 buffers; sign-off -1.0 TT and -15.8 FF (64)
+     - 0
+     - router converged (0 markers after nine iterations); sign-off SIGNOFF FAIL on slack (hold), ir, drc and electrical (slew), setup and capacitance pass
+     - 116,928 instances at global route; 104,950 cells after synthesis
 
 Clock tree, grid and routing
 ============================
@@ -285,3 +294,10 @@ instance power, since r08 has no sign-off run.
      - 
      - 
      - 
+   * - r18
+     - 486.1 / 86.6 (routed)
+     - 5,061
+     - 3,070 after the tree, 3,640 after global route
+     - 39,849, 5,904, 4,796, 221, 40, 6, 1, 1, 0
+     - 30.8, 44.2, 35.0, 21.5, 7.8, 7.2, 1.3, 0.0, 0.7 min; 2 h 28 min in all
+     - 1.95% / 2.80% (2.44% / 3.50% at 1.25 times)
