@@ -9,10 +9,9 @@ register ring, and they share the chip's clocks, resets and scan control.
 Each block is a hard macro with its own power grid, which lands on the chip's
 bumps.
 
-Measured figures are marked with the run that made them. Run r15 is the
-closing run of release 1.0 (run record r15): its route converged in the
-committed flow, and its final database has had a whole sign-off run and
-``make handoff``.
+Measured figures are marked with the run that made them. Run r18 is the
+current layout (run record r18): its route converged in the committed flow,
+and its final database has had a whole sign-off run and ``make handoff``.
 The behaviour behind the ports is given in the block specification, and the
 field layouts in the interface description.
 
@@ -41,15 +40,15 @@ between runs and must be taken from the delivered layout. The north edge has
 no pins.
 
 =====  =====  ==================  ==================================  ===================
-Side   Layer  Range               Ports                               Position (r15)
+Side   Layer  Range               Ports                               Position (r18)
 =====  =====  ==================  ==================================  ===================
-West   M4     y 2.00 to 99.76     ``org_*``                           y 9.3 to 35.0
-West   M4                         ``side_*``                          y 23.5 to 99.6
-West   M4                         ``rec_*``                           y 60.4 to 88.5
+West   M4     y 2.00 to 99.76     ``org_*``                           y 2.4 to 35.1
+West   M4                         ``side_*``                          y 20.0 to 99.6
+West   M4                         ``rec_*``                           y 48.2 to 74.4
 West   M4                         ``clk``, ``rst_n``                  y 99.66 and 99.76
-East   M4     y 2.00 to 140.32    ``dbk_*``                           y 76.1 to 88.4
+East   M4     y 2.00 to 140.32    ``dbk_*``                           y 101.5 to 117.7
 East   M4                         ``sao_*``                           y 127.9 to 140.3
-South  M5     x 2.00 to 117.86    ``scan_in``, ``scan_out``,          x 2.0 to 6.4
+South  M5     x 2.00 to 117.86    ``scan_in``, ``scan_out``,          x 2.0 to 15.8
                                   ``scan_en``
 South  M5                         ``ring_*``, ``ring_clk``,           x 77.7 to 84.1
                                   ``ring_rst_n``
@@ -68,8 +67,7 @@ block's M8 and M9 grid passes over the keep-out.
 
 The abstract is L-shaped below the grid. Its obstructions on M1 to M7 and on
 the implant layers cover the outline less the keep-out, and those on M8 and
-M9 cover the whole outline. The abstract committed from r15 still blocks
-every layer over the keep-out and is replaced at the next ``make handoff``.
+M9 cover the whole outline.
 
 The chip must not route over the rest of the block. M1 to M7 carry the
 block's signals and M8 and M9 carry its grid over the whole die, which leaves
@@ -86,15 +84,15 @@ The bumps lie on a 50 um grid from (25, 25) um. A bump at
 ``(25 + 50i, 25 + 50j)`` is VDD where ``i + j`` is even. A bump counts only
 where its whole 16 x 16 um pad lies in the die, which gives 10 pads of each
 net. The table gives the net of each bump and its static current at the
-workload power (r15).
+workload power (r18).
 
 ==========  ==============  ==============  ==============  ==============  ==============
 y \\ x      25              75              125             175             225
 ==========  ==============  ==============  ==============  ==============  ==============
-175         VSS 17.8 mA     VDD 20.2 mA     VSS 21.9 mA     VDD 10.5 mA     VSS 8.2 mA
-125         VDD 27.2 mA     VSS 23.0 mA     VDD 23.9 mA     VSS 10.5 mA     VDD 8.2 mA
-75          VSS 22.8 mA     VDD 19.0 mA     VSS 17.1 mA     VDD 10.8 mA     VSS 5.0 mA
-25          VDD 14.0 mA     VSS 28.2 mA     VDD 36.8 mA     VSS 23.5 mA     VDD 7.2 mA
+175         VSS 17.9 mA     VDD 20.2 mA     VSS 22.1 mA     VDD 10.7 mA     VSS 8.2 mA
+125         VDD 27.5 mA     VSS 23.0 mA     VDD 24.3 mA     VSS 10.9 mA     VDD 8.3 mA
+75          VSS 23.6 mA     VDD 19.5 mA     VSS 17.6 mA     VDD 11.1 mA     VSS 5.1 mA
+25          VDD 14.2 mA     VSS 27.9 mA     VDD 36.9 mA     VSS 23.5 mA     VDD 7.2 mA
 ==========  ==============  ==============  ==============  ==============  ==============
 
 Each current is the current that crosses the edge of the bump's 16 um pad
@@ -105,10 +103,10 @@ at 1.25 times the workload power (``ir_maps/bumps_VDD.txt`` and
 ================================  ==============================================================
 Figure                            Value
 ================================  ==============================================================
-Power at the workload activity    124.5 mW at TT (r15), of which 33.0 mW is the macros' estimate
-Supply current at that power      177.8 mA on each net (r15)
-Static drop at that power         1.96% on VDD (13.7 mV) and 2.76% on VSS (19.3 mV) (r15)
-Static drop at 1.25 times         2.45% on VDD (17.2 mV) and 3.45% on VSS (24.2 mV) (r15)
+Power at the workload activity    125.9 mW at TT (r18), of which 33.0 mW is the macros' estimate
+Supply current at that power      179.8 mA on each net (r18)
+Static drop at that power         1.95% on VDD (13.7 mV) and 2.80% on VSS (19.6 mV) (r18)
+Static drop at 1.25 times         2.44% on VDD (17.1 mV) and 3.50% on VSS (24.5 mV) (r18)
 ================================  ==============================================================
 
 The macros' share counts each of the eight 256-word macros at 3.0 mW and
@@ -119,7 +117,7 @@ Its sign-off limit is 2.4% of 0.7 V at the workload power. The requirements
 allow 3% at 1.25 times that power, which is the same limit because static
 drop scales with current. The block uses the whole of this figure below its
 bumps, and the block specification (Power grid) divides it among the layers.
-Run r15 is within the limit on VDD and over it on VSS, where the drop
+Run r18 is within the limit on VDD and over it on VSS, where the drop
 gathers in the south row between the band statistics macros, below the VDD
 bump at (125, 25); the miss is on the pending list.
 The chip's own drop from its supply down to the bumps is not part of the
@@ -136,25 +134,25 @@ Period in ``func``               833.33 ps (1.2 GHz)               5 ns (200 MHz
                                                                    ``clk``
 Period in ``shift``              10 ns                             10 ns, in phase with ``clk``
 Uncertainty, setup and hold      25 ps and 8 ps                    150 ps and 8 ps
-Insertion delay at SS            406.8 to 512.2 ps at the          65.4 to 69.6 ps (r15)
-                                 flip-flops, 330.5 to 419.1 ps at
-                                 the SRAM clock pins (r15)
-Insertion delay at TT            306.4 to 401.6 ps and 255.0 to    49.2 to 53.1 ps (r15)
-                                 318.4 ps (r15)
-Insertion delay at FF            249.5 to 337.9 ps and 211.6 to    40.3 to 44.3 ps (r15)
-                                 265.0 ps (r15)
-Latency to use at the ports      441.3 ps SS, 336.2 ps TT,         67.5 ps SS, 51.2 ps TT,
-                                 276.0 ps FF (r15)                 42.3 ps FF (r15)
+Insertion delay at SS            390.8 to 477.4 ps at the          65.4 to 68.8 ps (r18)
+                                 flip-flops, 348.5 to 401.5 ps at
+                                 the SRAM clock pins (r18)
+Insertion delay at TT            294.8 to 368.6 ps and 270.5 to    49.0 to 52.4 ps (r18)
+                                 310.7 ps (r18)
+Insertion delay at FF            240.3 to 305.6 ps and 225.6 to    39.8 to 43.4 ps (r18)
+                                 258.5 ps (r18)
+Latency to use at the ports      432.3 ps SS, 329.0 ps TT,         67.1 ps SS, 50.6 ps TT,
+                                 269.6 ps FF (r18)                 41.6 ps FF (r18)
 ===============================  ================================  ================================
 
 The insertion delay target at SS is at most 300 ps, with at most 30 ps of
-skew. Run r15 misses both, and the misses are on the pending list. The
+skew. Run r18 misses both, and the misses are on the pending list. The
 figures are the clock arrivals at every register's clock pin on the routed
 parasitics from the ``clk`` port with no driver, one corner loaded at a
 time, midway between early and late so that the derates cancel, as
 ``make handoff`` writes them. The project's clock-tree check times the same
-tree behind the board driver of the constraints and reads 415.2 to 520.7 ps
-(105.5 ps of skew) at SS (r15).
+tree behind the board driver of the constraints and reads 399.6 to 486.1 ps
+(86.6 ps of skew) at SS (r18).
 
 Every port budget counts from the mean clock arrival at the block's
 registers, so the latency to use at the ports is that mean at each corner.
@@ -281,10 +279,10 @@ south edge.
 =====================  =====================================================
 Item                   Value
 =====================  =====================================================
-Scan flip-flops        22,907 (r15)
-Chain lengths          2,863 or 2,864 (r15)
+Scan flip-flops        23,393 (r18)
+Chain lengths          2,924 or 2,925 (r18)
 Lockup latches         one, ``scan_lockup_0_0`` in chain 0
-Inverted chains        2, 4, 5, 6 and 7, the others true (r15)
+Inverted chains        0, the others true (r18)
 =====================  =====================================================
 
 Chain 0 starts in the ring clock's flip-flops and passes to the core
@@ -326,7 +324,7 @@ TT, FF                       pins, with their mean, in the session of that corne
 The models are written without the board driver and without derates, and
 the chip applies its own. A model has one clock-to-output arc for each
 output, the late one, which also serves early timing. Hold at a receiver of a
-block output is therefore up to 249.0 ps (SS, r15) optimistic in the model
+block output is therefore up to 132.5 ps (SS, r18) optimistic in the model
 and must be taken from flat timing of the block at the chip. The models leave
 out the resets' one-period bound, because a model cannot carry
 ``-ignore_clock_latency``, and the chip must bound the resets itself.

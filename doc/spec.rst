@@ -746,19 +746,21 @@ The base Vt is LVT, and SLVT stays at or below 25% of instances.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 7143c95. Run r07 took it from synthesis to the
-final database and GDS with the committed flow, and through the sign-off
-command in both modes (run record r07). Run r12n, r12's converged route
-without its route repair, is the latest through the sign-off command (run
-record r12), and every miss of it stands in ``signoff/pending`` with its
+The RTL was frozen at commit 7143c95. It has changed once since, at commit
+df58054, to mend a functional fault: the ingress holds eight reconstructed
+beats, so that a CTU's first block is taken while its header is still to
+come. Run r18 took that RTL from synthesis to the final database and GDS
+with the committed flow, and through the sign-off command in both modes
+(run record r18). Every miss of it stands in ``signoff/pending`` with its
 figure. None of them is a functional failure. The bench passes on the RTL
 and on the synthesized and the final netlist, the final netlist is proved
 equal to the synthesized one, and the comparison with the RTL passes. Two
 flip-flops of ``u_sao_window`` without a reset, whose input is the
-constant 1, are tied high by synthesis and are listed as retimed. From the freeze on, the RTL changes only to mend a
-functional fault, and each such change is followed by a full run from
-synthesis.
+constant 1, are tied high by synthesis and are listed as retimed. From the
+freeze on, the RTL changes only to mend a functional fault, and each such
+change is followed by a full run from synthesis.
 
 At the freeze the die is 241.76 x 187.92 um and the core 237.44 x 183.60 um,
-with a starting utilization of 51.6%. The 20 bump pads of the power grid
+with a starting utilization of 51.6%. The die stays fixed from the freeze
+on, so r18's netlist fills 52.8%. The 20 bump pads of the power grid
 section lie on that die.

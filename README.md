@@ -8,77 +8,72 @@ samples, and sends back the deblocked samples and one set of SAO parameters
 per CTU. It is one flat ASAP7 block at 1.2 GHz with 14 SRAM macros. The chip
 holds two.
 
-![routed layout, run r15](runs/r15_routed.png)
+![routed layout, run r18](runs/r18_routed.png)
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit 5d60ac9 with closing run r15
-([record](runs/r15_channel_buffers.rst), [release run](runs/release_1_0.rst)).
-The block is not signed off. `signoff run signoff/ilf.toml --release` on
-r15 ends in `SIGNOFF FAIL` with 26 checks passed and four failed, each on
-the pending list with its figure and cause: `slack` (setup -26.2 ps at SS
-on 2 endpoints; hold -1.2 ps at TT and -18.0 ps at FF), `electrical` (slew
-on up to 30 pins and capacitance on 3), `ir` (VSS 2.76% against 2.4%) and
-`drc` (13 markers of M9.W.5 at the pads). The project's own checks miss the
-clock tree's insertion and skew and the VSS IR map at 1.25 times. Routing,
+The current layout is run r18 ([record](runs/r18_late_side.rst)): the RTL
+of commit df58054 through the flow of commit fef5380 from synthesis, with
+the views in `views/` from its `make handoff`. The block is not signed off.
+`make signoff` on r18 ends in `SIGNOFF FAIL`. `slack` misses hold (-1.0 ps
+at TT on 1 endpoint and -15.8 ps at FF on 64), and `ir` (VSS 2.80% against
+2.4%), `drc` (13 markers of M9.W.5 at the pads) and `electrical` (slew on up
+to 26 pins) miss too, each on the pending list. Setup, capacitance, routing,
 LVS, the function checks, equivalence, crossings, constraints, the clock
-checks, the grid, power and the rebuilt views pass.
+checks, the grid and power pass, and `rebuilt` passes on the committed
+views. The project's own checks miss
+the clock tree's insertion and skew and the VSS IR map at 1.25 times.
 
-The RTL is frozen at commit 7143c95. r15 is the flow of commit e574f36 from
-synthesis (the commits after it up to 5d60ac9 change no flow file); its
-route converged on its own (no marker after eight iterations, 5 h 45 min at
-14 threads), and the route ECO swapped 4,186 cells to other threshold
-voltages on the extracted route.
+The router converged on its own (no marker after nine iterations, 2 h 28 min
+at 14 threads), and the route ECO swapped 2,334 cells to other threshold
+voltages on the extracted route. No ECO script or metal patch outside the
+flow applies to r18.
 
-Since the release, the flow hangs far-sink clock buffers beside their
-leaves and orders each scan chain locally by clock gate (run r17b,
-[record](runs/r17_scan_window.rst)): at global routing it reads -10.9 ps of
-setup at SS and -4.1 ps of hold at FF with 4,307 hold buffers, against
-r15's -38.1 ps, -25.5 ps and 9,286. It has no detailed route yet.
+Release 1.0 (tag `v1.0`, commit 5d60ac9) is run r15 with the earlier RTL.
 
 ## Targets
 
-Figures are those of run r15 (flow of commit e574f36; sign-off configuration, pending list and views of commit 5d60ac9) unless another run is named.
+Figures are those of run r18 (RTL of commit df58054, flow of commit fef5380, sign-off configuration and views of the commit that records it) unless another run is named.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| CTU interval, sustained all-intra | at most 2,400 cycles | 2,022 | workload bench run, commit ae54606; r15's sign-off bench |
-| Decision time per CTU | at most 2,400 cycles | 1,018 (upper bound from the ports) | workload bench run, commit ae54606; r15's sign-off bench |
-| Same at four decision lanes | at most 2,400 cycles | 2,027 and 483 | `make lanes`, commit ae54606 |
-| Instances | planned size at most 210,000 cells (twice the corrected estimate of 105,000; first estimate 50,000 instances) | 102,242 cells after synthesis (14 macros among them); 114,545 placed cells in the final database, fill and taps aside | r15 |
+| CTU interval, sustained all-intra | at most 2,400 cycles | 2,022 | r18's sign-off bench |
+| Decision time per CTU | at most 2,400 cycles | 1,018 (upper bound from the ports) | r18's sign-off bench |
+| Same at four decision lanes | at most 2,400 cycles | 2,027 and 483 | `make lanes`, commit 4b01f97 |
+| Instances | planned size at most 210,000 cells (twice the corrected estimate of 105,000; first estimate 50,000 instances) | 104,950 cells after synthesis (14 macros among them); 110,793 placed cells in the final database, fill and taps aside | r18 |
 | Decision lanes | 1 to 4 | 1 | [r01](runs/r01_first_synthesis.rst) |
 | Core clock 1.2 GHz at SS, `func`, after placement | WNS at least -42 ps | WNS -13.3 ps, TNS -0.023 ns | [r03](runs/r03_timing_fixes.rst) |
-| Outline | die at most 45,432 um2 (241.76 x 187.92 um, fixed at RTL freeze), about 1.3:1, 52% starting utilization | die 241.76 x 187.92 um, core 237.44 x 183.60 um, 1.29, 51.6% | r15 |
-| Keep-out, pins, layers | 20 x 24 um NE free of cells and M1 to M7; pin sides; signals M1 to M7 | held by the floorplan check | r15 |
-| SLVT share | at most 25% of instances | 13.07% of 114,545 instances | r15 |
-| Scan | 8 balanced chains | 8 chains of 2,863 or 2,864 flip-flops, one lockup latch | r15 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | pass; 99.8% lines, 99.5% branches; 30 of 30 and 18 of 20 caught, one proved equivalent, survivors listed in the verification document | pass in r15's sign-off run; RTL of commit 7143c95 |
-| Power at the workload | | 124.5 mW at TT, 33.0 mW of it the macros' estimate | r15 |
-| Static IR drop at the workload's power (sign-off) | at most 2.4% per rail | 1.96% VDD, 2.76% VSS | r15 |
-| Static IR drop at 1.25 times power | under 3% per rail at every bump | VDD 2.45% at worst, at (125, 25); VSS 3.45% at (175, 25) and 3.21% at (75, 25); every other bump under 3% | r15 |
-| Setup after routing, `func`, SS | no violation | -26.2 ps, 2 of 47,851 endpoints, TNS -0.036 ns | r15 |
-| Hold after routing, both modes | no violation | SS passes (+7.7 ps); -1.2 ps TT (1 endpoint); -18.0 ps FF (185 endpoints, TNS -0.62 ns) | r15 |
-| Slew, capacitance | within Liberty's limits | 24, 9 and 30 pins over slew at SS, TT and FF (worst 0.406 ns against 0.32); 3 pins over capacitance (worst 27.5 fF against 23.04) | r15 |
-| Port budgets | every port within its budget | all met; least margin `sao_valid` +35.8 ps at SS | r15 |
-| Clock insertion and skew at SS | at most 300 ps and 30 ps | 520.7 ps and 105.5 ps on the routed tree (project's clock-tree check); clock slew (44.7 ps at TT) and the sign-off clock checks pass | r15 |
-| Detailed routing, LVS | no violation | router converged (0 markers after eight iterations); routing and LVS pass | r15 |
-| DRC | no class beyond a stock block's | 13 markers of M9.W.5 at the bump pads' pins | r15 |
-| Scan on the final netlist | every chain shifts | 8 chains of 2,863 or 2,864 flip-flops and the lockup latch shift, 8 of 8 | r15 |
-| No unknown control output after reset (four-state) | all 6 known | 6 of 6 | r15 |
-| Hand-off views | LEF and Liberty agree with the routed block | LEF check passes; models within 1.62 ps of flat timing at SS, TT and FF (5 ps allowed) | r15 |
+| Outline | die at most 45,432 um2 (241.76 x 187.92 um, fixed at RTL freeze), about 1.3:1, 52% starting utilization | die 241.76 x 187.92 um, core 237.44 x 183.60 um, 1.29, 52.8% | r18 |
+| Keep-out, pins, layers | 20 x 24 um NE free of cells and M1 to M7; pin sides; signals M1 to M7 | held by the floorplan check; the abstract leaves the keep-out open on M1 to M7 (LEF check) | r18 |
+| SLVT share | at most 25% of instances | 13.96% of 110,793 instances | r18 |
+| Scan | 8 balanced chains | 8 chains of 2,924 or 2,925 flip-flops, one lockup latch (CI chain check on the placed design) | r18 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | 12 of 12 runs pass; 99.8% lines, 99.5% branches; 30 of 30 and 18 of 20 caught, one proved equivalent, survivors listed in the verification document | r18's sign-off run |
+| Power at the workload | | 125.9 mW at TT | r18 |
+| Static IR drop at the workload's power (sign-off) | at most 2.4% per rail | 1.95% VDD, 2.80% VSS | r18 |
+| Static IR drop at 1.25 times power | under 3% per rail at every bump | VDD 2.44% at worst, at (125, 25); VSS 3.50% at (175, 25) and 3.23% at (75, 25); every other bump under 3% | r18 |
+| Setup after routing, `func`, SS | no violation | +6.4 ps | r18 |
+| Hold after routing, both modes | no violation | SS passes (+2.8 ps); -1.0 ps TT (1 endpoint); -15.8 ps FF (64 endpoints, TNS -0.21 ns) | r18 |
+| Slew, capacitance | within Liberty's limits | 26, 16 and 21 pins over slew at SS, TT and FF (worst 0.359 ns against 0.32); capacitance passes | r18 |
+| Port budgets | every port within its budget | all met; least margin `org_req_ready` +46.5 ps setup at SS, `scan_in[5]` +2.2 ps hold at FF; port-register skew 26.4 ps at SS (41.7 allowed) | r18 |
+| Clock insertion and skew at SS | at most 300 ps and 30 ps | 486.1 ps and 86.6 ps on the routed tree (project's clock-tree check); clock slew (40.0 ps) and the sign-off clock checks pass | r18 |
+| Detailed routing, LVS | no violation | router converged (0 markers after nine iterations); routing and LVS pass | r18 |
+| DRC | no class beyond a stock block's | 13 markers of M9.W.5 at the bump pads' pins | r18 |
+| Scan on the final netlist | every chain shifts | 8 chains of 2,924 or 2,925 flip-flops and the lockup latch shift, 8 of 8 | r18 |
+| No unknown control output after reset (four-state) | all 6 known | 6 of 6 | r18 |
+| Hand-off views | LEF and Liberty agree with the routed block | LEF check passes; Liberty check passes (5 ps allowed) | r18 |
 
-IR maps of r15 at 1.25 times the workload's power, VDD and VSS (`make handoff`):
+IR maps of r18 at 1.25 times the workload's power, VDD and VSS (`make handoff`):
 
-![VDD drop, run r15](runs/r15_ir_vdd.png) ![VSS drop, run r15](runs/r15_ir_vss.png)
+![VDD drop, run r18](runs/r18_ir_vdd.png) ![VSS drop, run r18](runs/r18_ir_vss.png)
 
 ## Open items
 
-| Class | Figure (r15) | Cause and next step |
+| Class | Figure (r18) | Cause and next step |
 |---|---|---|
-| Setup and hold | setup -26.2 ps at SS (2 endpoints); hold -1.2 ps at TT (1) and -18.0 ps at FF (185) | the clock tree: gated register groups 60 to 67 ps apart and the constraints' 5% on-chip variation on about 270 ps of unshared tree; the route ECO's Vt swaps found no further candidate within their guards |
-| Slew and capacitance | up to 30 pins over slew (0.406 ns), 3 over capacitance (27.5 fF) | nets that detailed routing lengthened after the last repair; the route ECO repairs by Vt swaps only, and a repair that adds cells needs a second route, which undid the repair in r13 |
-| Static drop | VSS 2.76% against 2.4%; 3.45% at 1.25 times against 3% | the south row between the band regfile pairs lies under the VDD bump (125, 25), whose pad cuts the VSS M9 straps; the VSS bumps are 50 um away. Next: more VSS feed in that strip, a grid change that needs its own review |
-| Clock tree | 520.7 ps insertion and 105.5 ps skew at SS (limits 300 and 30) | 108 ps from the west `clk` pin to the root, up to three balancing delay buffers, three levels below each gate, and far-sink buffers hung below their leaves after the trims |
+| Hold | -1.0 ps at TT (1 endpoint) and -15.8 ps at FF (64) | the five worst endpoints end in `u_sao_window`, whose flip-flops are the tree's latest; the route ECO's swaps to slower cells found no further candidate within their guards |
+| Slew | up to 26 pins over slew (0.359 ns) | nets that detailed routing lengthened after the last repair; the route ECO repairs by Vt swaps only, and a repair that adds cells needs a second route, which undid the repair in r13 |
+| Static drop | VSS 2.80% against 2.4%; 3.50% at 1.25 times against 3% | the south row between the band regfile pairs lies under the VDD bump (125, 25), whose pad cuts the VSS M9 straps; the VSS bumps are 50 um away. Next: more VSS feed in that strip, a grid change that needs its own review |
+| Clock tree | 486.1 ps insertion and 86.6 ps skew at SS (limits 300 and 30) | 108 ps from the west `clk` pin to the root, balancing delay buffers, and up to three levels below each gate |
 | DRC | 13 M9.W.5 markers at the pads | each bump's block pin is one 16 um M9 square over the pad's slotted straps; drawing the pin as the straps would remove it |
 
 ## Use
