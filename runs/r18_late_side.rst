@@ -144,9 +144,12 @@ power        125.9 mW at TT (r15 124.5 mW)
    fail slew/func/SS: 26 pins over; worst u_ingress/_14581_/Y 0.3591 ns (at most 0.32)
    fail drop/VSS: 2.7977 % (at most 2.4), 19.6 mV at clkbuf_5_17_0_clk_regs (132.3, 25.92)
 
-The five worst hold endpoints at FF all end in ``u_sao_window``, whose
-flip-flops are the latest of the tree. The route ECO had left 147 endpoints
-under its 2 ps guard at FF with no cell left to swap.
+Of the 64 hold endpoints at FF (read from the sign-off's timing table), 37
+end in ``u_sao_window``, whose flip-flops are the latest of the tree, 23 in
+``u_dbf`` (21 of them ``luma_window``), 3 in ``u_stats`` and 1 in
+``u_ingress``. 48 are data paths, nearly all launched in ``u_dbf``, and 16
+are scan paths. The route ECO had left 147 endpoints under its 2 ps guard at
+FF with no cell left to swap.
 
 The project's checks in ``make signoff``: clock tree 486.1 ps insertion and
 86.6 ps skew at SS (fail; flip-flops 399.6 to 486.1 ps, SRAM clock pins
@@ -170,7 +173,8 @@ What failed or went unchecked
 * Hold at TT and FF, slew, the VSS drop, the pads' M9.W.5 markers and the
   clock tree's insertion and skew miss, as in r15. Setup and capacitance,
   which missed in r15, pass.
-* The 64 hold endpoints at FF were not read one by one, nor the slew pins.
+* The 64 hold endpoints at FF were counted by unit only, and the slew pins
+  were not read.
 * The extracted route's loss of 51.6 ps of setup against the global
   route's estimate is not traced.
 * No ``--release`` run was made on r18.

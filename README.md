@@ -70,7 +70,7 @@ IR maps of r18 at 1.25 times the workload's power, VDD and VSS (`make handoff`):
 
 | Class | Figure (r18) | Cause and next step |
 |---|---|---|
-| Hold | -1.0 ps at TT (1 endpoint) and -15.8 ps at FF (64) | the five worst endpoints end in `u_sao_window`, whose flip-flops are the tree's latest; the route ECO's swaps to slower cells found no further candidate within their guards |
+| Hold | -1.0 ps at TT (1 endpoint) and -15.8 ps at FF (64) | 37 of the 64 endpoints end in `u_sao_window`, whose flip-flops are the tree's latest, and 23 in `u_dbf`; the route ECO's swaps to slower cells found no further candidate within their guards |
 | Slew | up to 26 pins over slew (0.359 ns) | nets that detailed routing lengthened after the last repair; the route ECO repairs by Vt swaps only, and a repair that adds cells needs a second route, which undid the repair in r13 |
 | Static drop | VSS 2.80% against 2.4%; 3.50% at 1.25 times against 3% | the south row between the band regfile pairs lies under the VDD bump (125, 25), whose pad cuts the VSS M9 straps; the VSS bumps are 50 um away. Next: more VSS feed in that strip, a grid change that needs its own review |
 | Clock tree | 486.1 ps insertion and 86.6 ps skew at SS (limits 300 and 30) | 108 ps from the west `clk` pin to the root, balancing delay buffers, and up to three levels below each gate |
