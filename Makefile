@@ -104,6 +104,7 @@ signoff: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan || status=1; \
 	python3 scripts/check_vt_mix.py $(RESULTS)/6_final.v || status=1; \
+	python3 scripts/check_short_gaps.py --gds $(RESULTS)/6_final.gds --report build/signoff/short_gaps.rpt || status=1; \
 	python3 scripts/ir_maps.py build/signoff/ilf/ir --out build/signoff/ir_maps || status=1; \
 	python3 scripts/reset_sim.py $(RESULTS)/6_final.v --build build/signoff/reset_sim || status=1; \
 	python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.v --report $(FLOW_DIR)/reports/asap7/ilf/base/scan_chains.rpt \
@@ -139,6 +140,8 @@ ci-flow: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift ILF_MODE=shift || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_scan_chains.py RUN_LOG_NAME_STEM=check_scan_chains || status=1; \
+	openroad -python -exit scripts/check_short_gaps.py --odb $(RESULTS)/3_3_place_gp.odb \
+		--report $(FLOW_DIR)/reports/asap7/ilf/base/short_gaps.rpt || status=1; \
 	exit $$status
 
 clean-flow:
@@ -150,7 +153,7 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 BENCH_RUNS = "+test=workload" "+test=inter" "+test=stalls +seed=1" "+test=stalls +seed=2" "+test=edges" \
 	"+test=reset" "+test=ringreset" "+test=settings" "+test=wrongsign" "+test=merge" "+test=lateside" "+test=sameedge"
 
-.PHONY: test docs bench lanes cases model-check signoff-function signoff-early
+.PHONY: test docs bench lanes cases model-check short-gap-cases signoff-function signoff-early
 
 BENCH_DIR ?= build/bench
 bench:
@@ -182,14 +185,18 @@ model-check:
 	python3 -m model.selftest
 	python3 model/gen_cases.py --check
 
+# the spacing check of M8 and M9 at short edges, on small layouts whose verdicts are known
+short-gap-cases:
+	python3 scripts/short_gap_cases.py --build build/short_gap_cases
+
 signoff-function:
 	signoff run signoff/ilf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
 
 signoff-early: place
 	signoff run signoff/ilf.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-test: docs model-check signoff-function ci-flow signoff-early
-	@echo "test: 5 passed, 0 failed"
+test: docs model-check short-gap-cases signoff-function ci-flow signoff-early
+	@echo "test: 6 passed, 0 failed"
 
 # every document builds without a docutils warning
 docs:

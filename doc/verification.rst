@@ -186,6 +186,19 @@ chain 3 left open, which left 1,462 flip-flops in no chain, one with a
 flip-flop moved from chain 1 to chain 2 (lengths 2,923 to 2,925), and one
 with the latch clocked by ``clk``.
 
+``scripts/check_short_gaps.py`` holds M8 and M9 to the spacing rules that
+depend on the length of an edge (S.1, S.2, S.4 and S.5). The flow's DRC deck
+measures those only between edges that face each other, and the sign-off
+command runs the deck on a sample of the die's windows. A gap at the corner of
+a short edge, or one outside the sample, is therefore not seen there. The
+check measures every gap in every direction over the whole die: on the placed
+database in CI, and on the GDS in ``make signoff``. Its cases in
+tests/cases/short_gaps run in ``make test``; the deck finds nothing in the
+corner case. On the grid database that the flow of commit 2dd37bd builds, it
+found nine pairs of M9 stack plates 55 nm apart above the north row of pads
+(M9.S.5), where a strap piece too short to keep had been removed without its
+stacks.
+
 The hand-off views and the documents have checks of their own.
 
 ==================================  =================================================  ==================================================
@@ -203,6 +216,12 @@ Script                              Checks                                      
                                     timing of the routed block, within 5 ps
 ``scripts/check_docs.py``           every document in doc/, runs/ and model/ builds    a broken table, a short title, and a missing
                                     with docutils, without a warning                   docutils
+``scripts/check_short_gaps.py``     M8 and M9 spacing beside short edges (S.1, S.2,    the cases ``fail_*`` of tests/cases/short_gaps
+                                    S.4 and S.5 of the design rule manual), measured   (stack plates 55 nm apart, two corners 71 nm
+                                    in every direction over the whole die, on the      apart, an M8 landing 50 nm from a strap, no M8);
+                                    placed database in CI and on the GDS in            the grid database of run r18's flow, with nine
+                                    ``make signoff``                                   pairs of stack plates 55 nm apart above the
+                                                                                       north pads
 ==================================  =================================================  ==================================================
 
 Known limits of the bench
