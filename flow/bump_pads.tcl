@@ -6,10 +6,12 @@ set dbu [$block getDbUnitsPerMicron]
 set m9 [$tech findLayer M9]
 set half [expr {round($::floorplan(pad_size) / 2 * $dbu)}]
 
-# Wide M9 keeps 1 um from the other net. A strap piece under 2 um would reach no via, and a stack's
-# vias and landing patches share its centre to within 0.1 um.
+# Wide M9 keeps 1 um from the other net. A strap is at least 2 um long, so a shorter M9 or M3 to M8 shape of
+# the grid is a stack's, and a stack's vias and landing patches share its centre to within 0.1 um. A strap
+# piece that a pad leaves is kept from 0.5 um long, where it holds the stacks of two rails or more.
 set clearance [expr {round(1.0 * $dbu)}]
 set piece [expr {round(2.0 * $dbu)}]
+set shortest [expr {round(0.5 * $dbu)}]
 set near [expr {round(0.1 * $dbu)}]
 
 foreach net_name {VDD VSS} {
@@ -43,16 +45,22 @@ foreach net_name {VDD VSS} {
       if {![llength $gaps]} {
         continue
       }
+      # A piece too short to keep is cut with its stacks: a stack left without its strap keeps V8 plates 80 nm
+      # tall and 55 nm apart on M9 (M9.S.5).
       set from [$box yMin]
       foreach gap [lsort -integer -index 0 $gaps] {
         lassign $gap low high
-        if {$low - $from >= $piece} {
+        if {$low - $from >= $shortest} {
           odb::dbSBox_create $swire $m9 [$box xMin] $from [$box xMax] $low STRIPE
+        } elseif {$low > $from} {
+          lappend cuts [list [$box xMin] $from [$box xMax] $low]
         }
         set from [expr {max($from, $high)}]
       }
-      if {[$box yMax] - $from >= $piece} {
+      if {[$box yMax] - $from >= $shortest} {
         odb::dbSBox_create $swire $m9 [$box xMin] $from [$box xMax] [$box yMax] STRIPE
+      } elseif {[$box yMax] > $from} {
+        lappend cuts [list [$box xMin] $from [$box xMax] [$box yMax]]
       }
       odb::dbSBox_destroy $box
     }
