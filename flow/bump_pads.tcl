@@ -487,6 +487,33 @@ foreach bump $::floorplan(bumps) {
       }
     }
   }
+  # A via on a cut wire goes where it reaches into the opening, though its plate may stop short of the centre:
+  # left there, the plate stands 15 to 65 nm from the cut end of its wire (M9.S.1 and M9.S.5).
+  set spans [lmap item $crossing {
+    lassign $item wire box
+    if {[$box isVia]} continue
+    list [$box xMin] [$box xMax]
+  }]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box yMin] >= $centre_y + $opening || [$box yMax] <= $centre_y - $opening
+          || ([$box xMin] <= $centre_x && [$box xMax] >= $centre_x)} {
+        continue
+      }
+      set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+      if {[[$via getTopLayer] getName] ne "M9"} {
+        continue
+      }
+      set via_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach span $spans {
+        lassign $span x0 x1
+        if {$via_x > $x0 && $via_x < $x1} {
+          lappend crossing [list $wire $box]
+          break
+        }
+      }
+    }
+  }
   foreach item $crossing {
     lassign $item wire box
     if {![$box isVia]} {

@@ -14,16 +14,16 @@
 #   python3 scripts/check_short_gaps.py --gds LAYOUT.gds [--report FILE]
 #   openroad -python scripts/check_short_gaps.py --odb DATABASE.odb [--report FILE]
 #
-# A GDS is read on the platform's layer numbers (M8 80/0, M9 90/0), all cells flattened. A database is read as
-# the stream would draw it: supply wires and their vias, signal wires, block pins, and the masters' shapes of
-# every instance on M8 and M9.
+# A GDS is read on the platform's drawing layers (M8 80/0, M9 90/0), all cells flattened. A database is read as
+# the stream draws it there: supply wires and their vias, signal wires, and the masters' shapes of every
+# instance on M8 and M9. Block pins are left out, as the stream puts them on the pin datatype: the drawn metal
+# of a bump pad has to meet the rules without the pin square over it.
 import argparse
 import sys
 
 import klayout.db as kdb
 
 LAYERS = {"M8": (80, 0), "M9": (90, 0)}
-NM = 1000  # database units per micron, in the GDS and the database alike
 
 # (rule, spacing in nm, lengths in nm of the edges that put a gap under the rule). A gap is under a rule where
 # it touches an edge of those lengths, either one of the two edges that bound it or an edge that meets one of
@@ -40,8 +40,6 @@ RULES = [
 def shapes_from_gds(path):
     layout = kdb.Layout()
     layout.read(path)
-    if layout.dbu * NM != 1:
-        sys.exit(f"FAIL  {path}: database unit {layout.dbu} um, expected 0.001")
     top = layout.top_cell()
     regions = {}
     for name, (number, datatype) in LAYERS.items():
@@ -50,7 +48,7 @@ def shapes_from_gds(path):
         regions[name] = kdb.Region()
         if index is not None:
             regions[name].insert(top.begin_shapes_rec(index))
-    return regions, top.dbbox()
+    return regions, top.dbbox(), round(1 / layout.dbu)
 
 
 def shapes_from_odb(path):
@@ -59,8 +57,7 @@ def shapes_from_odb(path):
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     block = database.getChip().getBlock()
-    if block.getDbUnitsPerMicron() != NM:
-        sys.exit(f"FAIL  {path}: {block.getDbUnitsPerMicron()} database units per micron, expected {NM}")
+    per_micron = block.getDbUnitsPerMicron()
     regions = {name: kdb.Region() for name in LAYERS}
 
     def add(layer, x0, y0, x1, y1):
@@ -83,10 +80,6 @@ def shapes_from_odb(path):
         if wire is not None:
             for shape in wire_shapes(wire):
                 add(shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-    for bterm in block.getBTerms():
-        for bpin in bterm.getBPins():
-            for box in bpin.getBoxes():
-                add(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
     for inst in block.getInsts():
         transform = inst.getTransform()
         master = inst.getMaster()
@@ -100,7 +93,8 @@ def shapes_from_odb(path):
             transform.apply(rect)
             add(layer, rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
     die = block.getDieArea()
-    return regions, kdb.DBox(die.xMin() / NM, die.yMin() / NM, die.xMax() / NM, die.yMax() / NM)
+    return regions, kdb.DBox(die.xMin() / per_micron, die.yMin() / per_micron, die.xMax() / per_micron,
+                             die.yMax() / per_micron), per_micron
 
 
 def wire_shapes(wire):
@@ -123,30 +117,35 @@ def main():
     parser.add_argument("--show", type=int, default=20, help="gaps listed on the terminal")
     arguments = parser.parse_args()
 
-    regions, die = shapes_from_gds(arguments.gds) if arguments.gds else shapes_from_odb(arguments.odb)
+    regions, die, per_micron = shapes_from_gds(arguments.gds) if arguments.gds else shapes_from_odb(arguments.odb)
+    if per_micron % 1000:
+        sys.exit(f"FAIL  {per_micron} database units per micron is no whole number per nm")
+    per_nm = per_micron // 1000
     lines = []
     failures = 0
     for name, region in regions.items():
+        shapes = region.count()
         region.merge()
         if region.is_empty():
             print(f"FAIL  {name}: no shapes read")
             failures += 1
             continue
         for rule, spacing, lengths in RULES:
-            markers = region.space_check(spacing, False, kdb.Metrics.Euclidian)
+            markers = region.space_check(spacing * per_nm, False, kdb.Metrics.Euclidian)
             found = list(markers.each())
             if lengths is not None:
-                touching = markers.polygons(1).interacting(region.edges().with_length(lengths[0], lengths[1], False))
+                touching = markers.polygons(1).interacting(region.edges().with_length(lengths[0] * per_nm, lengths[1] * per_nm, False))
                 centres = {str(polygon.bbox().center()) for polygon in touching.each()}
                 found = [pair for pair in found if str(pair.bbox().center()) in centres]
             found.sort(key=lambda pair: (pair.bbox().center().y, pair.bbox().center().x))
             for pair in found:
                 centre = pair.bbox().center()
-                lines.append(f"{name}.{rule} {centre.x / NM:.3f} {centre.y / NM:.3f} gap {pair.distance()} nm\n")
+                lines.append(f"{name}.{rule} {centre.x / per_micron:.3f} {centre.y / per_micron:.3f} "
+                             f"gap {pair.distance() / per_nm:g} nm\n")
             status = "ok   " if not found else "FAIL "
-            places = "; ".join(f"({pair.bbox().center().x / NM:.3f}, {pair.bbox().center().y / NM:.3f}) "
-                               f"{pair.distance()} nm" for pair in found[: arguments.show])
-            print(f"{status} {name}.{rule} under {spacing} nm: {len(found)} edge pairs ({sum(1 for _ in region.each())} merged polygons)"
+            places = "; ".join(f"({pair.bbox().center().x / per_micron:.3f}, {pair.bbox().center().y / per_micron:.3f}) "
+                               f"{pair.distance() / per_nm:g} nm" for pair in found[: arguments.show])
+            print(f"{status} {name}.{rule} under {spacing} nm: {len(found)} edge pairs ({shapes} shapes read)"
                   + (f": {places}" + (" ..." if len(found) > arguments.show else "") if found else ""))
             failures += bool(found)
     if arguments.report:
