@@ -506,8 +506,8 @@ foreach bump $::floorplan(bumps) {
       }
       set via_x [expr {([$box xMin] + [$box xMax]) / 2}]
       foreach span $spans {
-        lassign $span x0 x1
-        if {$via_x > $x0 && $via_x < $x1} {
+        lassign $span span_x0 span_x1
+        if {$via_x > $span_x0 && $via_x < $span_x1} {
           lappend crossing [list $wire $box]
           break
         }
