@@ -191,13 +191,16 @@ depend on the length of an edge (S.1, S.2, S.4 and S.5). The flow's DRC deck
 measures those only between edges that face each other, and the sign-off
 command runs the deck on a sample of the die's windows. A gap at the corner of
 a short edge, or one outside the sample, is therefore not seen there. The
-check measures every gap in every direction over the whole die: on the placed
-database in CI, and on the GDS in ``make signoff``. Its cases in
-tests/cases/short_gaps run in ``make test``; the deck finds nothing in the
-corner case. On the grid database that the flow of commit 2dd37bd builds, it
-found nine pairs of M9 stack plates 55 nm apart above the north row of pads
-(M9.S.5), where a strap piece too short to keep had been removed without its
-stacks.
+check measures every gap in every direction over the whole die, on drawn
+metal only: block pins are left out, so a pad's 16 um pin square does not
+cover a gap in the pad's own metal. It runs on the placed database in CI and
+on the GDS in ``make signoff``, and its cases in tests/cases/short_gaps run
+in ``make test``; the deck finds nothing in the corner case. On the grid
+database that the flow of commit 2dd37bd builds, it found nine pairs of M9
+stack plates 55 nm apart above the north row of pads (M9.S.5). On run r19's
+GDS it found two gaps at pad centres, 15 nm (M9.S.1) and 65 nm (M9.S.5);
+the database and the GDS of r19 read the same (74,666 M8 and 33,605 M9
+shapes, the same two gaps).
 
 The hand-off views and the documents have checks of their own.
 
@@ -221,7 +224,8 @@ Script                              Checks                                      
                                     in every direction over the whole die, on the      apart, an M8 landing 50 nm from a strap, no M8);
                                     placed database in CI and on the GDS in            the grid database of run r18's flow, with nine
                                     ``make signoff``                                   pairs of stack plates 55 nm apart above the
-                                                                                       north pads
+                                                                                       north pads; run r19's GDS (two gaps at pad
+                                                                                       centres)
 ==================================  =================================================  ==================================================
 
 Known limits of the bench

@@ -1,4 +1,6 @@
 # klayout -zz -r scripts/layout_picture.py -rd layout=FILE [-rd lefs=A.lef,B.lef] [-rd hide=M8,M9] -rd out=FILE.png [-rd width=900]
+#   [-rd show=90/0,85/0] [-rd window=X0,Y0,X1,Y1]
+# show keeps only the layers named (by name or as layer/datatype) visible; window (um) zooms onto a part.
 import pya
 
 layout_path = layout
@@ -19,17 +21,24 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 # supply straps cover everything below them: hide the layers named in "hide"
 hidden = [name for name in globals().get("hide", "").split(",") if name]
+shown = [name for name in globals().get("show", "").split(",") if name]
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    if any(properties.source_name.startswith(name) or str(properties.source).startswith(name) for name in hidden):
+    named = lambda names: any(properties.source_name.startswith(name) or str(properties.source).startswith(name)
+                              for name in names)
+    if named(hidden) or (shown and not named(shown)):
         properties.visible = False
         view.set_layer_properties(layer, properties)
     layer.next()
 
-view.zoom_fit()
-
-cell_box = view.active_cellview().cell.dbbox()
+if "window" in globals():
+    x0, y0, x1, y1 = (float(value) for value in window.split(","))
+    cell_box = pya.DBox(x0, y0, x1, y1)
+    view.zoom_box(cell_box)
+else:
+    view.zoom_fit()
+    cell_box = view.active_cellview().cell.dbbox()
 height_pixels = int(width_pixels * cell_box.height() / cell_box.width())
 view.save_image(out, width_pixels, height_pixels)
 print(f"wrote {out} ({width_pixels} x {height_pixels})")

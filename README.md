@@ -8,32 +8,44 @@ samples, and sends back the deblocked samples and one set of SAO parameters
 per CTU. It is one flat ASAP7 block at 1.2 GHz with 14 SRAM macros. The chip
 holds two.
 
-![routed layout, run r18](runs/r18_routed.png)
+![routed layout, run r19](runs/r19_routed.png)
 
 ## Status
 
-The current layout is run r18 ([record](runs/r18_late_side.rst)): the RTL
-of commit df58054 through the flow of commit fef5380 from synthesis, with
-the views in `views/` from its `make handoff`. The block is not signed off.
-`make signoff` on r18 ends in `SIGNOFF FAIL`. `slack` misses hold (-1.0 ps
+The current layout is run r19 ([record](runs/r19_pad_straps.rst)): the RTL
+of commit df58054 through the flow of commit 88a5501 from synthesis, with
+the views in `views/` from its hand-off. r19 mends the M9 grid above the
+north pads (stack plates 55 nm apart, M9.S.5) and otherwise repeats run r18
+([record](runs/r18_late_side.rst)) at every stage, with the same sign-off
+figures. The block is not signed off.
+`make signoff` on r19 ends in `SIGNOFF FAIL`. `slack` misses hold (-1.0 ps
 at TT on 1 endpoint and -15.8 ps at FF on 64), and `ir` (VSS 2.80% against
 2.4%), `drc` (13 markers of M9.W.5 at the pads) and `electrical` (slew on up
 to 26 pins) miss too, each on the pending list. Setup, capacitance, routing,
 LVS, the function checks, equivalence, crossings, constraints, the clock
 checks, the grid and power pass, and `rebuilt` passes on the committed
-views. The project's own checks miss
-the clock tree's insertion and skew and the VSS IR map at 1.25 times.
+views. The project's own checks miss the clock tree's insertion and skew,
+the VSS IR map at 1.25 times, and the short-gap check: two gaps at pad
+centres (15 and 65 nm) that the flow from commit 2ec790e removes and that
+no layout has yet.
+
+The sign-off's DRC runs the flow's KLayout deck on 95 of the die's 475
+windows, and the deck measures the M8 and M9 spacing rules that depend on
+an edge's length only between edges that face each other. The project's
+`scripts/check_short_gaps.py` stands in for those rules: it measures them
+in every direction over the whole die, on the placed database in CI and on
+the GDS in `make signoff`.
 
 The router converged on its own (no marker after nine iterations, 2 h 28 min
 at 14 threads), and the route ECO swapped 2,334 cells to other threshold
 voltages on the extracted route. No ECO script or metal patch outside the
-flow applies to r18.
+flow applies to r19.
 
 Release 1.0 (tag `v1.0`, commit 5d60ac9) is run r15 with the earlier RTL.
 
 ## Targets
 
-Figures are those of run r18 (RTL of commit df58054, flow of commit fef5380, sign-off configuration and views of the commit that records it) unless another run is named.
+Figures are those of run r18 (RTL of commit df58054, flow of commit fef5380, sign-off configuration and views of the commit that records it) unless another run is named. Run r19, the current layout, read the same figures in its own sign-off run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -57,7 +69,8 @@ Figures are those of run r18 (RTL of commit df58054, flow of commit fef5380, sig
 | Port budgets | every port within its budget | all met; least margin `org_req_ready` +46.5 ps setup at SS, `scan_in[5]` +2.2 ps hold at FF; port-register skew 26.4 ps at SS (41.7 allowed) | r18 |
 | Clock insertion and skew at SS | at most 300 ps and 30 ps | 486.1 ps and 86.6 ps on the routed tree (project's clock-tree check); clock slew (40.0 ps) and the sign-off clock checks pass | r18 |
 | Detailed routing, LVS | no violation | router converged (0 markers after nine iterations); routing and LVS pass | r18 |
-| DRC | no class beyond a stock block's | 13 markers of M9.W.5 at the bump pads' pins | r18 |
+| DRC | no class beyond a stock block's | 13 markers of M9.W.5 at the bump pads' pins, in the default draw of windows and in seed 58 | r19 |
+| M8 and M9 spacing beside short edges, whole die | no gap under the rule | two gaps at pad centres, 15 nm (M9.S.1) at (24.202, 174.507) and 65 nm (M9.S.5) at (225.750, 124.532) (project's short-gap check on the GDS) | r19 |
 | Scan on the final netlist | every chain shifts | 8 chains of 2,924 or 2,925 flip-flops and the lockup latch shift, 8 of 8 | r18 |
 | No unknown control output after reset (four-state) | all 6 known | 6 of 6 | r18 |
 | Hand-off views | LEF and Liberty agree with the routed block | LEF check passes; Liberty check passes (5 ps allowed) | r18 |
@@ -68,13 +81,14 @@ IR maps of r18 at 1.25 times the workload's power, VDD and VSS (`make handoff`):
 
 ## Open items
 
-| Class | Figure (r18) | Cause and next step |
+| Class | Figure (r19, as r18) | Cause and next step |
 |---|---|---|
 | Hold | -1.0 ps at TT (1 endpoint) and -15.8 ps at FF (64) | 37 of the 64 endpoints end in `u_sao_window`, whose flip-flops are the tree's latest, and 23 in `u_dbf`; the route ECO's swaps to slower cells found no further candidate within their guards |
 | Slew | up to 26 pins over slew (0.359 ns) | nets that detailed routing lengthened after the last repair; the route ECO repairs by Vt swaps only, and a repair that adds cells needs a second route, which undid the repair in r13 |
 | Static drop | VSS 2.80% against 2.4%; 3.50% at 1.25 times against 3% | the south row between the band regfile pairs lies under the VDD bump (125, 25), whose pad cuts the VSS M9 straps; the VSS bumps are 50 um away. Next: more VSS feed in that strip, a grid change that needs its own review |
 | Clock tree | 486.1 ps insertion and 86.6 ps skew at SS (limits 300 and 30) | 108 ps from the west `clk` pin to the root, balancing delay buffers, and up to three levels below each gate |
 | DRC | 13 M9.W.5 markers at the pads | each bump's block pin is one 16 um M9 square over the pad's slotted straps; drawing the pin as the straps would remove it |
+| Short gaps | two gaps at pad centres, 15 and 65 nm | where the grid opens the slot across a pad's centre, a slot via whose plate stops short of the centre stayed; the 16 um pin hides it from the sign-off. The flow from commit 2ec790e removes such vias; a new layout needs the whole flow |
 
 ## Use
 
@@ -87,7 +101,7 @@ which judges every result. Only a run of `signoff` that ends in
 
 | Command | Does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutant checks, the model's self-checks and case files, the flow through global placement with its own checks of the constraints, floorplan and scan chains, and `signoff run --early` on the placed database |
+| `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutant checks, the model's self-checks and case files, the short-gap check's cases, the flow through global placement with its own checks of the constraints, floorplan, scan chains and short gaps, and `signoff run --early` on the placed database |
 | `make bench` | the top-level testbench, all runs |
 | `make lanes` | the throughput runs again at one and four decision lanes |
 | `make cases` | regenerates the test cases from the reference model |
