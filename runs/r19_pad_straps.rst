@@ -79,7 +79,8 @@ power        125.9 mW at TT
 
 ``signoff run signoff/ilf.toml -D flow=build/flow --only drc --seed 58``
 (the draw whose windows hold the first of the places above) finds the same
-13 markers of M9.W.5 and no M9.S.5.
+13 markers of M9.W.5 and no M9.S.5. The draws of seeds 7 and 21 (95
+windows each) found only M9.W.5 at the pads, 16 and 13 markers.
 
 Short gaps
 ==========
@@ -146,7 +147,7 @@ What failed or went unchecked
   databases.
 * The project's floorplan check has no verdict on r19's own placement
   database, which was overwritten before the check read it.
-* The sign-off's deck ran on 95 of the die's 475 windows in each of its two
-  draws (the default and seed 58); the short-gap check covers only the M8
-  and M9 spacing rules over the whole die.
+* The sign-off's deck ran on 95 of the die's 475 windows in each of its four
+  draws (the default and seeds 58, 7 and 21); the short-gap check covers
+  only the M8 and M9 spacing rules over the whole die.
 * No ``--release`` run was made on r19.
