@@ -196,9 +196,9 @@ instance power by the same solver script as sign-off (run record r08).
        would pass (15.8 mV in the probe), so the floorplan changes instead.
        The band regfiles stand in two pairs, each between two bumps of the
        south row, where no pad cuts either net's M9 over them (run r10).
-     - The ir check and the IR maps, open: run r12n drops 2.56% on VDD and
-       3.06% on VSS (r07: 3.01% and 3.74%), still at the south row, now in
-       the channel between the pairs and the strips beside the regfiles.
+     - The ir check and the IR maps, open: run r20 drops 1.95% on VDD and
+       2.80% on VSS (r07: 3.01% and 3.74%), still at the south row, in the
+       channel between the pairs under the VDD bump (125, 25).
    * - 21
      - Sign-off feeds each bump at its centre on the first shape found there,
        as a square of that shape's width. Where a strap crossed the centre,
@@ -216,7 +216,7 @@ instance power by the same solver script as sign-off (run record r08).
      - None yet. One pin box a slot left the rows of a channel between two
        macros with no path in the solver's model (PSM-0038 on 1,848 rails),
        and fed each bump on one 2 um strap. The pin stays the bump landing.
-     - The drc check, open: 13 markers at the pads in run r12n, its only
+     - The drc check, open: 13 markers at the pads in run r20, its only
        failing rule.
    * - 23
      - The landing patch of a stack beside a pad joins the stack's M8 plate to
@@ -251,8 +251,9 @@ instance power by the same solver script as sign-off (run record r08).
        single-cut stacks centred on the pin (4 a pin on the 256x128 macros,
        12 on the others). Solved with r07's power on r08's placement:
        18.2 mV on VDD and 21.2 mV on VSS (old M5 feed 18.0 and 22.9).
-     - The ir check and the IR maps, open (run r12n: 17.9 mV and 21.4 mV,
-       worst not at a macro but in the cells of the south row).
+     - The ir check and the IR maps, open (run r20: 13.7 mV on VDD at the
+       band regfile of ``u_band_stats_0`` and 19.6 mV on VSS at a clock
+       buffer, both in the south row).
    * - 27
      - With the band pairs moved, the strap pairs near the VSS pads at
        (125, 75) and (125, 175) left gaps under 2 um beside the straps, so

@@ -9,8 +9,8 @@ register ring, and they share the chip's clocks, resets and scan control.
 Each block is a hard macro with its own power grid, which lands on the chip's
 bumps.
 
-Measured figures are marked with the run that made them. Run r18 is the
-current layout (run record r18): its route converged in the committed flow,
+Measured figures are marked with the run that made them. Run r20 is the
+current layout (run record r20): its route converged in the committed flow,
 and its final database has had a whole sign-off run and ``make handoff``.
 The behaviour behind the ports is given in the block specification, and the
 field layouts in the interface description.
@@ -40,7 +40,7 @@ between runs and must be taken from the delivered layout. The north edge has
 no pins.
 
 =====  =====  ==================  ==================================  ===================
-Side   Layer  Range               Ports                               Position (r18)
+Side   Layer  Range               Ports                               Position (r20)
 =====  =====  ==================  ==================================  ===================
 West   M4     y 2.00 to 99.76     ``org_*``                           y 2.4 to 35.1
 West   M4                         ``side_*``                          y 20.0 to 99.6
@@ -84,7 +84,7 @@ The bumps lie on a 50 um grid from (25, 25) um. A bump at
 ``(25 + 50i, 25 + 50j)`` is VDD where ``i + j`` is even. A bump counts only
 where its whole 16 x 16 um pad lies in the die, which gives 10 pads of each
 net. The table gives the net of each bump and its static current at the
-workload power (r18).
+workload power (r20).
 
 ==========  ==============  ==============  ==============  ==============  ==============
 y \\ x      25              75              125             175             225
@@ -103,10 +103,10 @@ at 1.25 times the workload power (``ir_maps/bumps_VDD.txt`` and
 ================================  ==============================================================
 Figure                            Value
 ================================  ==============================================================
-Power at the workload activity    125.9 mW at TT (r18), of which 33.0 mW is the macros' estimate
-Supply current at that power      179.8 mA on each net (r18)
-Static drop at that power         1.95% on VDD (13.7 mV) and 2.80% on VSS (19.6 mV) (r18)
-Static drop at 1.25 times         2.44% on VDD (17.1 mV) and 3.50% on VSS (24.5 mV) (r18)
+Power at the workload activity    125.9 mW at TT (r20), of which 33.0 mW is the macros' estimate
+Supply current at that power      179.8 mA on each net (r20)
+Static drop at that power         1.95% on VDD (13.7 mV) and 2.80% on VSS (19.6 mV) (r20)
+Static drop at 1.25 times         2.44% on VDD (17.1 mV) and 3.50% on VSS (24.5 mV) (r20)
 ================================  ==============================================================
 
 The macros' share counts each of the eight 256-word macros at 3.0 mW and
@@ -117,7 +117,7 @@ Its sign-off limit is 2.4% of 0.7 V at the workload power. The requirements
 allow 3% at 1.25 times that power, which is the same limit because static
 drop scales with current. The block uses the whole of this figure below its
 bumps, and the block specification (Power grid) divides it among the layers.
-Run r18 is within the limit on VDD and over it on VSS, where the drop
+Run r20 is within the limit on VDD and over it on VSS, where the drop
 gathers in the south row between the band statistics macros, below the VDD
 bump at (125, 25); the miss is on the pending list.
 The chip's own drop from its supply down to the bumps is not part of the
@@ -134,25 +134,25 @@ Period in ``func``               833.33 ps (1.2 GHz)               5 ns (200 MHz
                                                                    ``clk``
 Period in ``shift``              10 ns                             10 ns, in phase with ``clk``
 Uncertainty, setup and hold      25 ps and 8 ps                    150 ps and 8 ps
-Insertion delay at SS            390.8 to 477.4 ps at the          65.4 to 68.8 ps (r18)
+Insertion delay at SS            390.8 to 477.4 ps at the          65.4 to 68.8 ps (r20)
                                  flip-flops, 348.5 to 401.5 ps at
-                                 the SRAM clock pins (r18)
-Insertion delay at TT            294.8 to 368.6 ps and 270.5 to    49.0 to 52.4 ps (r18)
-                                 310.7 ps (r18)
-Insertion delay at FF            240.3 to 305.6 ps and 225.6 to    39.8 to 43.4 ps (r18)
-                                 258.5 ps (r18)
+                                 the SRAM clock pins (r20)
+Insertion delay at TT            294.8 to 368.6 ps and 270.5 to    49.0 to 52.4 ps (r20)
+                                 310.7 ps (r20)
+Insertion delay at FF            240.3 to 305.6 ps and 225.6 to    39.8 to 43.4 ps (r20)
+                                 258.5 ps (r20)
 Latency to use at the ports      432.3 ps SS, 329.0 ps TT,         67.1 ps SS, 50.6 ps TT,
-                                 269.6 ps FF (r18)                 41.6 ps FF (r18)
+                                 269.6 ps FF (r20)                 41.6 ps FF (r20)
 ===============================  ================================  ================================
 
 The insertion delay target at SS is at most 300 ps, with at most 30 ps of
-skew. Run r18 misses both, and the misses are on the pending list. The
+skew. Run r20 misses both, and the misses are on the pending list. The
 figures are the clock arrivals at every register's clock pin on the routed
 parasitics from the ``clk`` port with no driver, one corner loaded at a
 time, midway between early and late so that the derates cancel, as
 ``make handoff`` writes them. The project's clock-tree check times the same
 tree behind the board driver of the constraints and reads 399.6 to 486.1 ps
-(86.6 ps of skew) at SS (r18).
+(86.6 ps of skew) at SS (r20).
 
 Every port budget counts from the mean clock arrival at the block's
 registers, so the latency to use at the ports is that mean at each corner.
@@ -279,10 +279,10 @@ south edge.
 =====================  =====================================================
 Item                   Value
 =====================  =====================================================
-Scan flip-flops        23,393 (r18)
-Chain lengths          2,924 or 2,925 (r18)
+Scan flip-flops        23,393 (r20)
+Chain lengths          2,924 or 2,925 (r20)
 Lockup latches         one, ``scan_lockup_0_0`` in chain 0
-Inverted chains        0, the others true (r18)
+Inverted chains        0, the others true (r20)
 =====================  =====================================================
 
 Chain 0 starts in the ring clock's flip-flops and passes to the core
@@ -324,7 +324,7 @@ TT, FF                       pins, with their mean, in the session of that corne
 The models are written without the board driver and without derates, and
 the chip applies its own. A model has one clock-to-output arc for each
 output, the late one, which also serves early timing. Hold at a receiver of a
-block output is therefore up to 132.5 ps (SS, r18) optimistic in the model
+block output is therefore up to 132.5 ps (SS, r20) optimistic in the model
 and must be taken from flat timing of the block at the chip. The models leave
 out the resets' one-period bound, because a model cannot carry
 ``-ignore_clock_latency``, and the chip must bound the resets itself.

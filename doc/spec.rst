@@ -749,9 +749,9 @@ RTL freeze
 The RTL was frozen at commit 7143c95. It has changed once since, at commit
 df58054, to mend a functional fault: the ingress holds eight reconstructed
 beats, so that a CTU's first block is taken while its header is still to
-come. Run r18 took that RTL from synthesis to the final database and GDS
+come. Run r20 took that RTL from synthesis to the final database and GDS
 with the committed flow, and through the sign-off command in both modes
-(run record r18). Every miss of it stands in ``signoff/pending`` with its
+(run record r20). Every miss of it stands in ``signoff/pending`` with its
 figure. None of them is a functional failure. The bench passes on the RTL
 and on the synthesized and the final netlist, the final netlist is proved
 equal to the synthesized one, and the comparison with the RTL passes. Two
@@ -762,5 +762,5 @@ change is followed by a full run from synthesis.
 
 At the freeze the die is 241.76 x 187.92 um and the core 237.44 x 183.60 um,
 with a starting utilization of 51.6%. The die stays fixed from the freeze
-on, so r18's netlist fills 52.8%. The 20 bump pads of the power grid
+on, so r20's netlist fills 52.8%. The 20 bump pads of the power grid
 section lie on that die.

@@ -178,7 +178,7 @@ gates must be on ``scan_en``. The design must contain exactly one latch. It
 must lie in chain 0 and be clocked by ``ring_clk``, with all of the chain's
 ``ring_clk`` flip-flops before it and only ``clk`` flip-flops after it. The
 chain report of the stitching step must agree with the wiring on each
-chain's length, first and last flip-flop and lockup latch. On run r18's
+chain's length, first and last flip-flop and lockup latch. On run r20's
 placed database the check passed with chains of 2,924 and 2,925 flip-flops
 and 129 ``ring_clk`` flip-flops ahead of the latch. It failed on three
 copies of a placed database of the same netlist: one with the ``SI`` pin of a flip-flop in
@@ -195,12 +195,12 @@ check measures every gap in every direction over the whole die, on drawn
 metal only: block pins are left out, so a pad's 16 um pin square does not
 cover a gap in the pad's own metal. It runs on the placed database in CI and
 on the GDS in ``make signoff``, and its cases in tests/cases/short_gaps run
-in ``make test``; the deck finds nothing in the corner case. On the grid
-database that the flow of commit 2dd37bd builds, it found nine pairs of M9
-stack plates 55 nm apart above the north row of pads (M9.S.5). On run r19's
-GDS it found two gaps at pad centres, 15 nm (M9.S.1) and 65 nm (M9.S.5);
-the database and the GDS of r19 read the same (74,666 M8 and 33,605 M9
-shapes, the same two gaps).
+in ``make test``; the deck finds nothing in the corner case. On run r20's
+placed database and GDS it finds no gap (74,658 M8 and 33,597 M9 shapes).
+It failed on the grid database of the flow of commit 2dd37bd (nine pairs of
+M9 stack plates 55 nm apart above the north row of pads, M9.S.5) and on run
+r19's GDS (two slot-via plates 15 and 65 nm from the cut end of their slot
+at pad centres, M9.S.1 and M9.S.5).
 
 The hand-off views and the documents have checks of their own.
 
@@ -222,7 +222,7 @@ Script                              Checks                                      
 ``scripts/check_short_gaps.py``     M8 and M9 spacing beside short edges (S.1, S.2,    the cases ``fail_*`` of tests/cases/short_gaps
                                     S.4 and S.5 of the design rule manual), measured   (stack plates 55 nm apart, two corners 71 nm
                                     in every direction over the whole die, on the      apart, an M8 landing 50 nm from a strap, no M8);
-                                    placed database in CI and on the GDS in            the grid database of run r18's flow, with nine
+                                    placed database in CI and on the GDS in            the grid database of commit 2dd37bd, with nine
                                     ``make signoff``                                   pairs of stack plates 55 nm apart above the
                                                                                        north pads; run r19's GDS (two gaps at pad
                                                                                        centres)
@@ -245,17 +245,24 @@ Known limits of the bench
   synchronized request is seen only after a core reset with the ring in
   reset. In simulation the held words change at a single ring edge, so the
   torn copy that such a core could take in silicon never shows.
-* Mutant 100 of the draw at commit 7143c95 survives. It holds
-  ``run_row < 6`` in ``ilf_ingress`` at 1, which keeps the read enable of
-  ``u_left_cols`` asserted in the rows that need no read. The extra reads
-  return words that are never used and no output changes, but this is not
-  proved and no test shows the extra reads.
-* Mutant 94 of the same draw is proved equivalent. Because the luma record
+* Mutant 100 of the draw holds ``run_row < 6`` in ``ilf_ingress`` at 1,
+  which keeps the read enable of ``u_left_cols`` asserted in the rows that
+  need no read. It survived at commit 7143c95; in run r20's sign-off run the
+  mutant check proves it equivalent.
+* Mutant 102 of the draw survives in run r20's sign-off run. It holds
+  ``spare_last`` of ``ilf_dbk_out`` at 0, so a last beat that waits in the
+  spare register would leave without ``dbk_last``. The bench compares
+  ``dbk_last`` on every beat, so no run sends a CTU's last beat through the
+  spare register: that needs ``dbk_ready`` low while the port register holds
+  a beat, in the cycle that the last beat is taken. The random gaps of the
+  stalls runs never meet it. The mutant is not proved equivalent, and no
+  run yet forces that case.
+* Mutant 94 of the draw is proved equivalent. Because the luma record
   select of ``ilf_dbf`` is worked out a cycle ahead, the ``luma_quadrant``
   register is read only on a path that the proof shows is never taken. The
   register is therefore redundant.
-* Mutant 90 of the draw survives at commits ae54606 and 7143c95, and no
-  port can show it. It holds the load enable of ``luma_masks[0]`` in
+* Mutant 90 of the draw survives at commits ae54606 and 7143c95 and in run
+  r20's sign-off run, and no port can show it. It holds the load enable of ``luma_masks[0]`` in
   ``ilf_dbf`` at 1, so the quarter mask of the first luma window of a slot
   is reloaded in every cycle and not only while the luma entry is empty.
   Each reload reads the same slot and CTU context as the entry, because the

@@ -208,6 +208,15 @@ includes the scan-enable pins until the flow buffers that net.
      - 0
      - router converged (0 markers after nine iterations); sign-off as r18 (13 M9.W.5 at the pads, none of M9.S.5 in the default draw or seed 58); short-gap check: two gaps at pad centres
      - as r18
+   * - `r20 <r20_pad_centres.rst>`_
+     - df58054
+     - whole flow from synthesis (flow at commit 36bb9fd: pad centres opened without slot vias beside the cut ends)
+     - +19.2 (global route); -32.4 extracted, +6.4 after the route ECO; sign-off +6.4
+     - 0.0
+     - -3.7 FF after the tree; -0.2 FF at global route, 3,640 buffers; sign-off -1.0 TT and -15.8 FF (64)
+     - 0
+     - router converged (0 markers after nine iterations); sign-off SIGNOFF OPEN on slack (hold), ir, drc (13 M9.W.5 at the pads) and electrical (slew); short-gap check passes on the GDS
+     - 116,928 instances at global route; 104,950 cells after synthesis
 
 Clock tree, grid and routing
 ============================
@@ -316,4 +325,11 @@ instance power, since r08 has no sign-off run.
      - 3,070 after the tree, 3,640 after global route
      - 39,849, 5,904, 4,796, 221, 40, 6, 1, 1, 0
      - 30.2, 44.1, 35.0, 21.7, 8.3, 7.1, 1.3, 0.0, 0.8 min; 2 h 28 min in all
+     - 1.95% / 2.80% (2.44% / 3.50% at 1.25 times)
+   * - r20
+     - 486.1 / 86.6 (routed)
+     - 5,061
+     - 3,070 after the tree, 3,640 after global route
+     - 39,849, 5,904, 4,796, 221, 40, 6, 1, 1, 0
+     - 25.2, 37.1, 29.5, 18.3, 7.0, 6.1, 1.1, 0.0, 0.5 min; 2 h 10 min in all
      - 1.95% / 2.80% (2.44% / 3.50% at 1.25 times)
